@@ -1,0 +1,60 @@
+# Ocarina-FRC block limits, from the specification
+kind = "block"
+kit = "asap7"
+cells = 100000                  # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 2                 # static drop, each rail
+
+[routing]
+top_layer = "M7"                # signals on M1 to M7
+top_supply_layer = "M9"         # M8 and M9 carry power
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeram7_128x64 = 4.0
+
+# Clocks by mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "fabric_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
+
+# Port budgets in functional mode
+[[timing.port]]
+name = "shape_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "trap_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Throughput: longest scanline of a lane holding 256 active edges
+[[goal]]
+figure = "bench_lane_scanline_cycles"
+max = 270
