@@ -432,8 +432,10 @@ discards input up to and including the beat with ``shape_tlast`` (at once if
 the error beat carried it), emits no further trapezoid of that swath and sends
 the end record with the code. Input errors (1 to 5) are found while the swath
 loads, before any trapezoid is sent. Error 6 is found in the sweep, after the
-whole input has been taken, so trapezoids of earlier scanlines may already have
-left. ``IRQ.error`` is set when the end record is sent.
+whole input has been taken. The scanline on which it happens is completed by
+the other lanes, and by the failing lane up to the side that overflowed, and
+their records are sent. No record closes after that side in the failing lane,
+and no later scanline is processed. ``IRQ.error`` is set when the end record is sent.
 
 Registers
 ---------
@@ -477,7 +479,7 @@ Unmapped words read as zero and ignore writes. Bits not listed read as zero.
    * - 0x018
      - EDGES
      - RO
-     - pieces written to lanes since the core reset
+     - pieces written to lane buckets since the core reset; a piece that goes to two lanes counts twice
    * - 0x01C
      - TRAPEZOIDS
      - RO
