@@ -224,7 +224,8 @@ mirror first, then rotation, as in GDSII:
      - MXR270
      - (-y, -x)
 
-Offsets add in 30-bit two's complement arithmetic and wrap. The stack holds 128
+Offsets, and the transformed vertex coordinates, are computed in 30-bit two's
+complement arithmetic and wrap. The stack holds 128
 transforms. A place with 128 transforms already saved is a stack overflow
 (error 2), and a pop with none saved is a stack underflow (error 3).
 Placements left open at the end record are discarded.
@@ -335,7 +336,10 @@ every trapezoid closes.
 A trapezoid record gives the scanline range ``[top, bottom)`` and the x of each
 side at ``top`` and at ``bottom``. A piece side's x at a scanline is its key x
 clamped to ``[B_k, S_k+1]``, and a boundary side's x is ``B_k`` or ``S_k+1``.
-The rasterizer joins each side's two corners with a straight line.
+The rasterizer joins each side's two corners with a straight line. The bottom
+corners are sampled on the bottom scanline, which the trapezoid does not cover,
+so at a pointed end they can cross by a grid unit. For example, the triangle
+(20,0), (30,0), (25,10) gives bottom corners 25 and 24.
 
 Within a lane, records leave in the order in which their trapezoids close.
 Scanline by scanline, a trapezoid closes at the position, in key order, of
@@ -343,9 +347,9 @@ whichever of its two side pieces comes later. A trapezoid with a right
 boundary side closes after all pieces of the scanline. A trapezoid with two
 boundary sides closes at the same place. Across lanes the order is free.
 
-While it walks a scanline, each lane holds the sides of the previous
-scanline's trapezoids that it has met without their partners. Eight is the
-limit. A ninth is a crossing overflow (error 6), which can only happen when
+While it walks a scanline, each lane holds the side pieces of the previous
+scanline's trapezoids that it has met without their partners. The two boundary
+sides are kept apart and do not count. Eight is the limit. A ninth is a crossing overflow (error 6), which can only happen when
 edges of several trapezoids pass each other in a single scanline. The model
 checks the same limit.
 
@@ -427,7 +431,14 @@ Errors
      - crossing overflow
      - a ninth unpaired side in one lane on one scanline
 
-The first error aborts the swath. The block stops processing, accepts and
+The first error aborts the swath. A header inside a swath is malformed. A field
+error in a place record is reported as error 1 before any stack overflow. When
+the first beat is not a header, the end record carries swath number 0.
+
+Pieces of polygons completed before the beat at fault are written to the lanes
+and counted. For errors 4 and 5, the pieces of the failing polygon's earlier
+edges are written too, and a piece that overflows one lane is still written to
+the other lanes that take it. Nothing after the fault is written. The block stops processing, accepts and
 discards input up to and including the beat with ``shape_tlast`` (at once if
 the error beat carried it), emits no further trapezoid of that swath and sends
 the end record with the code. Input errors (1 to 5) are found while the swath

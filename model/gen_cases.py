@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+"""Write the testbench vectors in tests/cases/ from the reference model."""
+
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import frc_model as m  # noqa: E402
+
+CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+CYCLE_BUDGET = 150_000
+PENDING_RULES = ("pieces", "boundaries", "unbounded")
+
+
+# Shapes
+
+def circle(cx, cy, radius, count, phase=0.0):
+    return [(cx + round(radius * math.cos(phase + 2 * math.pi * i / count)),
+             cy + round(radius * math.sin(phase + 2 * math.pi * i / count)))
+            for i in range(count)]
+
+
+def ring_sector(cx, cy, inner, outer, start, stop, count):
+    angles = [start + (stop - start) * i / (count - 1) for i in range(count)]
+    outside = [(cx + round(outer * math.cos(a)), cy + round(outer * math.sin(a))) for a in angles]
+    inside = [(cx + round(inner * math.cos(a)), cy + round(inner * math.sin(a))) for a in reversed(angles)]
+    return outside + inside
+
+
+def rotated_rectangle(cx, cy, width, height, angle):
+    c, s = math.cos(angle), math.sin(angle)
+    corners = [(-width / 2, -height / 2), (width / 2, -height / 2), (width / 2, height / 2), (-width / 2, height / 2)]
+    return [(cx + round(x * c - y * s), cy + round(x * s + y * c)) for x, y in corners]
+
+
+def random_polygon(rng, cx, cy, radius, count):
+    """Star-shaped polygon with edges at arbitrary angles."""
+    angles = sorted(rng.uniform(0, 2 * math.pi) for _ in range(count))
+    return [(cx + round(radius * rng.uniform(0.45, 1.0) * math.cos(a)),
+             cy + round(radius * rng.uniform(0.45, 1.0) * math.sin(a))) for a in angles]
+
+
+def quad(left_bottom, right_bottom, right_top, left_top, bottom, top):
+    return [(left_bottom, bottom), (right_bottom, bottom), (right_top, top), (left_top, top)]
+
+
+# Cell hierarchy: a cell is a list of ("polygon", vertices) and ("ref", orientation, x, y, cell)
+
+def emit(cell):
+    beats = []
+    for item in cell:
+        if item[0] == "polygon":
+            beats += m.polygon(item[1])
+        else:
+            _, orientation, x, y, child = item
+            beats.append(m.place(orientation, x, y))
+            beats += emit(child)
+            beats.append(m.pop())
+    return beats
+
+
+class Stream:
+    def __init__(self, first_number=0):
+        self.beats = []
+        self.number = first_number
+
+    def swath(self, height, beats, x_origin=0, y_origin=0):
+        """One swath, with its shapes given relative to the swath origin."""
+        self.beats.append(m.header(self.number, height, x_origin, y_origin))
+        if x_origin or y_origin:
+            beats = [m.place(0, x_origin, y_origin)] + beats + [m.pop()]
+        self.beats += beats
+        self.beats.append(m.end())
+        self.number += 1
+
+    def raw(self, beats):
+        self.beats += beats
+        self.number += 1
+
+
+def shapes(*vertex_lists):
+    beats = []
+    for vertices in vertex_lists:
+        beats += m.polygon(vertices)
+    return beats
+
+
+# Workload
+
+def dense_strips():
+    """128 strips filling lane 1, all live on scanlines 56 to 71."""
+    rng = random.Random(11)
+    polygons = []
+    for slot in range(128):
+        x0 = 4096 + 32 * slot
+        kind = slot % 8
+        bottom = 8 + rng.randrange(0, 40)
+        top = 90 + rng.randrange(0, 34)
+        lean = rng.randrange(-3, 4)
+        if kind == 0:
+            # right side jumps the thin strip of the next slot
+            polygons.append(quad(x0 + 4, x0 + 22, x0 + 62, x0 + 4, 56, 72))
+        elif kind == 1:
+            polygons.append(quad(x0 + 4, x0 + 5, x0 + 5, x0 + 4, bottom, top))
+        elif kind == 3:
+            polygons.append(quad(x0 + 26, x0 + 27, x0 + 27, x0 + 26, bottom, top))
+        elif kind == 4:
+            # left side jumps the thin strip of the previous slot
+            polygons.append(quad(x0 + 10, x0 + 28, x0 + 28, x0 - 30, 56, 72))
+        elif kind == 5:
+            polygons.append(quad(x0 + 4, x0 + 12, x0 + 40, x0 + 4, bottom, top))
+        elif kind == 6:
+            polygons.append(quad(x0 + 4, x0 + 16, x0 + 16, x0 + 4, bottom, top))
+        elif kind == 7:
+            polygons.append(quad(x0 + 8, x0 + 24, x0 + 24, x0 - 20, bottom, top))
+        else:
+            polygons.append(quad(x0 + 6 - lean, x0 + 18 - lean, x0 + 18 + lean, x0 + 6 + lean, bottom, top))
+    return shapes(*polygons)
+
+
+def leaf_cells(rng):
+    contact = [("polygon", m.rectangle(0, 0, 14, 14))]
+    octagon = [("polygon", circle(0, 0, 18, 8, math.pi / 8))]
+    slanted = [("polygon", rotated_rectangle(0, 0, 40, 10, math.radians(30)))]
+    blob = [("polygon", random_polygon(rng, 0, 0, 26, 11))]
+    return contact, octagon, slanted, blob
+
+
+def workload_first(rng):
+    """Dense strips in lane 1, curved and nested shapes elsewhere."""
+    contact, octagon, slanted, blob = leaf_cells(rng)
+    pair = [("ref", 0, 0, 0, octagon), ("ref", 5, 40, 6, slanted), ("ref", 6, 80, 0, contact)]
+    row = [("ref", 0, 90 * i, 0, pair) for i in range(3)]
+    block = [("ref", 0, 0, 0, row), ("ref", 4, 20, 60, row)]
+
+    beats = []
+    # lane 0
+    beats += emit([("ref", 2, 3600, 100, block)])
+    beats += shapes(circle(1800, 60, 40, 48), ring_sector(2600, 40, 30, 55, 0.2, 2.9, 24))
+    beats += shapes(random_polygon(rng, 3300, 60, 40, 17))
+
+    # lane 1
+    beats += dense_strips()
+
+    # lanes 2 and 3
+    beats += emit([("ref", 1, 9000, 10, block), ("ref", 7, 11000, 110, block), ("ref", 3, 13000, 120, block)])
+    beats += shapes(circle(10200, 64, 50, 96), circle(10240, 70, 30, 48), circle(14500, 50, 45, 64))
+    beats += shapes(ring_sector(15400, 60, 20, 60, -1.0, 2.0, 32), random_polygon(rng, 12400, 70, 45, 21))
+    return beats
+
+
+def workload_second(rng):
+    """Curvilinear shapes across all lanes, nested four deep."""
+    contact, octagon, slanted, blob = leaf_cells(rng)
+    cell = [("ref", 0, 0, 0, blob), ("ref", 3, 30, 40, slanted)]
+    first = [("ref", orientation, 140 * i, 10 * i, cell) for i, orientation in enumerate((0, 3, 5, 6))]
+    second = [("ref", orientation, 140 * i, 10 * i, cell) for i, orientation in enumerate((1, 2, 4, 7))]
+    bank = [("ref", 0, 0, 0, first), ("ref", 6, 600, 40, second)]
+    top = [("ref", 0, 200, 10, bank), ("ref", 2, 11000, 90, bank), ("ref", 5, 12600, 8, bank)]
+
+    beats = emit(top)
+    beats += shapes(circle(1500, 48, 44, 64))
+    beats += shapes(ring_sector(4096, 48, 24, 46, -3.0, 0.0, 40), ring_sector(4096, 48, 24, 46, 0.14, 3.0, 40))
+    beats += shapes(circle(6000, 48, 40, 128, 0.3))
+    beats += shapes(*[random_polygon(rng, 6800 + 160 * i, 48, 40, 9 + 2 * i) for i in range(4)])
+    beats += shapes(circle(9500, 46, 40, 64), circle(9540, 52, 30, 48))
+    beats += shapes(circle(14900, 40, 38, 72), rotated_rectangle(15800, 50, 900, 20, math.radians(3)))
+    return beats
+
+
+def workload_third(rng):
+    """An array of rotated and mirrored cells, with overlaps."""
+    contact, octagon, slanted, blob = leaf_cells(rng)
+    cell = [("ref", 0, 0, 0, octagon), ("ref", 0, 20, 6, slanted), ("ref", 4, 10, 30, contact)]
+    row = [("ref", (2 * i) % 8, 120 * i, 0, cell) for i in range(8)]
+    array = [("ref", 0, 0, 14, row), ("ref", 6, 2000, 44, row)]
+    beats = emit([("ref", 0, 100 + 4000 * k, 0, array) for k in range(4)])
+    beats += shapes(rotated_rectangle(3000, 32, 12, 60, math.radians(20)))
+    beats += shapes(rotated_rectangle(11000, 30, 10, 56, math.radians(-25)))
+    return beats
+
+
+def workload():
+    rng = random.Random(5)
+    stream = Stream(0x100)
+    stream.swath(128, workload_first(rng), x_origin=-20000, y_origin=3000)
+    stream.swath(96, workload_second(rng))
+    stream.swath(64, workload_third(rng), x_origin=500000, y_origin=-700)
+    return stream.beats
+
+
+# Review cases
+
+def basic():
+    stream = Stream(0x200)
+
+    # unit squares and triangles
+    stream.swath(16, shapes(m.rectangle(0, 0, 1, 1), m.rectangle(5, 3, 6, 4), m.rectangle(4095, 2, 4097, 3),
+                            [(20, 0), (30, 0), (25, 10)], [(40, 10), (45, 0), (50, 10)],
+                            [(60, 0), (70, 0), (60, 12)]))
+
+    # clockwise polygon
+    stream.swath(40, shapes([(100, 0), (100, 30), (160, 30), (160, 20), (130, 20), (170, 0)]))
+
+    # one cell placed as R0 and as MXR180, overlapping
+    cell = [("polygon", [(0, 0), (300, 0), (300, 50), (120, 50), (60, 200), (0, 200)])]
+    stream.swath(220, emit([("ref", 0, 1000, 10, cell), ("ref", 6, 1250, 10, cell)]))
+
+    # abutting polygons, the later one starting lower
+    stream.swath(90, shapes(m.rectangle(2000, 20, 2100, 60), m.rectangle(2100, 0, 2200, 80)))
+
+    # west boundary, relative to a moved origin
+    stream.swath(200, shapes([(-100, 0), (600, 0), (600, 200), (100, 200)]), 70000, 1200)
+
+    # east boundary
+    stream.swath(200, shapes([(15800, 0), (16300, 0), (16500, 200), (16000, 200)]))
+
+    # strip boundary, and edges exactly on x = 4096
+    stream.swath(200, shapes([(3900, 0), (4300, 0), (4400, 100), (3800, 100)],
+                             m.rectangle(4096, 110, 4200, 150), m.rectangle(4000, 160, 4096, 190)))
+
+    # crossing pair with a new edge between them on the crossing scanline
+    stream.swath(100, shapes([(4900, 0), (5000, 0), (5200, 100), (5100, 100)],
+                             [(5200, 0), (5300, 0), (5100, 100), (5000, 100)],
+                             [(5100, 50), (5150, 80), (5050, 80)]))
+
+    # right side changes at a vertex with twenty edges between the sides
+    large = [(4200, 0), (5200, 0), (5300, 100), (5250, 200), (4400, 200)]
+    contacts = [m.rectangle(4450 + 60 * i, 80, 4480 + 60 * i, 120) for i in range(10)]
+    stream.swath(200, shapes(large, *contacts))
+
+    # clockwise polygon with a repeated lowest vertex and a needle, over a counter-clockwise one
+    needle = [(8800, 250), (9200, 250), (9000, 100), (9000, 100), (9000, 50), (9000, 100)]
+    stream.swath(300, shapes(m.rectangle(8500, 0, 9500, 300), needle))
+
+    # ten contacts starting on one scanline ahead of an active edge
+    contacts = [m.rectangle(4100 + 80 * i, 40, 4140 + 80 * i, 60) for i in range(10)]
+    stream.swath(100, shapes(m.rectangle(5000, 0, 5500, 100), *contacts))
+    return stream.beats
+
+
+def moves():
+    stream = Stream(0x300)
+
+    # one and two places each way
+    polygons = [
+        m.rectangle(100, 0, 140, 40),
+        quad(80, 90, 160, 80, 2, 42),
+        quad(300, 301, 301, 300, 0, 48),
+        quad(260, 280, 340, 260, 10, 26),
+        quad(500, 501, 501, 500, 0, 48),
+        quad(540, 560, 560, 460, 10, 26),
+        m.rectangle(700, 0, 740, 40),
+        quad(780, 800, 800, 710, 2, 42),
+    ]
+    mirrored = [[(9200 - x, y) for x, y in vertices] for vertices in polygons]
+    stream.swath(48, shapes(*polygons, *mirrored))
+
+    # an edge passing eight neighbours in one scanline
+    thin = [m.rectangle(300 + 2 * i, 0, 301 + 2 * i, 30) for i in range(4)]
+    stream.swath(32, shapes(*thin, [(320, 8), (330, 8), (330, 18), (200, 18)]))
+    return stream.beats
+
+
+def crossing_overflow():
+    """Nine trapezoids whose right sides all pass every left side in one scanline."""
+    polygons = []
+    for i in range(9):
+        left = 5000 + 20 * i
+        foot = 4810 + 20 * i
+        polygons.append([(foot, 4), (foot + 1600, 8), (left, 8), (left, 4)])
+    others = [m.rectangle(100, 0, 200, 3), m.rectangle(9000, 1, 9100, 5), m.rectangle(13000, 0, 13100, 9)]
+    return shapes(*others, *polygons)
+
+
+def errors():
+    stream = Stream(0x400)
+    recovery = [0]
+
+    def good():
+        k = recovery[0]
+        recovery[0] += 1
+        triangle = [(100 + 40 * k, 0), (130 + 40 * k, 0), (110 + 40 * k, 20)]
+        stream.swath(24, shapes(m.rectangle(4200 + 10 * k, 2, 4205 + 10 * k, 9), triangle))
+
+    # first beat not a header
+    stream.raw([m.place(0, 10, 10), m.pop(), m.end()])
+    good()
+
+    # unknown record type
+    stream.raw([m.header(stream.number, 16), m.place(0, 1, 1), (0, (7 << 124) | 0x55), m.pop(), m.end()])
+    good()
+
+    # vertex counts 2 and 257
+    stream.raw([m.header(stream.number, 16)] + m.polygon([(0, 0), (5, 5)]) + [m.end()])
+    good()
+    stream.raw([m.header(stream.number, 16)] + m.polygon([(0, 0), (5, 5), (9, 0), (4, 4)], count=257) + [m.end()])
+    good()
+
+    # heights 0 and 4097
+    stream.raw([m.header(stream.number, 0)] + shapes(m.rectangle(0, 0, 4, 4)) + [m.end()])
+    good()
+    stream.raw([m.header(stream.number, 4097)] + shapes(m.rectangle(0, 0, 4, 4)) + [m.end()])
+    good()
+
+    # coordinate field outside 30 bits, in the second vertex of the first polygon
+    stream.raw([m.header(stream.number, 16)] + m.polygon([(0, 0), (6, 0x20000000), (6, 6)]) + [m.end()])
+    # the ignored upper half of an odd polygon may hold anything
+    odd = m.polygon([(300, 0), (320, 0), (310, 10)])
+    odd[-1] = (0, odd[-1][1] | (0x40000000DEADBEEF << 64))
+    stream.swath(24, odd)
+
+    # shape_tlast on a place record
+    stream.raw([m.header(stream.number, 16), m.place(0, 4, 4, tlast=1)])
+    good()
+
+    # end record without shape_tlast, drained to the next one
+    stream.raw([m.header(stream.number, 16), m.end(tlast=0)] + shapes(m.rectangle(0, 0, 4, 4)) + [m.pop(tlast=1)])
+    good()
+
+    # 129 nested places
+    stream.raw([m.header(stream.number, 16)] + [m.place(i % 8, 1, 0) for i in range(129)] + [m.end()])
+    good()
+
+    # pop with an empty stack
+    stream.raw([m.header(stream.number, 16), m.place(2, 0, 0), m.pop(), m.pop(), m.end()])
+    good()
+
+    # edge of 32768 in x, and one of 32767 that is accepted
+    stream.raw([m.header(stream.number, 40)] + m.polygon([(500, 0), (500 + 32768, 10), (500, 20)]) + [m.end()])
+    stream.swath(40, shapes([(500, 0), (500 + 32767, 10), (500, 20)]))
+
+    # 257th piece for lane 2, from a last polygon that lies in lane 2 only
+    bars = [m.rectangle(8200 + 15 * i, i % 5, 8208 + 15 * i, 6 + i % 5) for i in range(128)]
+    stream.raw([m.header(stream.number, 16)] + shapes(*bars, [(11000, 0), (11020, 10), (11000, 10)]) + [m.end()])
+    good()
+
+    # crossing overflow
+    stream.swath(16, crossing_overflow())
+    good()
+    return stream.beats
+
+
+def reset():
+    stream = Stream(0x500)
+    stream.swath(24, shapes(m.rectangle(10, 2, 60, 20), [(5000, 0), (5100, 0), (5050, 22)]))
+    stream.swath(20, shapes(circle(9000, 10, 9, 16), m.rectangle(4090, 4, 4110, 12),
+                            [(14000, 1), (14300, 19), (13900, 19)]))
+    stream.swath(16, shapes(m.rectangle(16300, 0, 16500, 10), [(-50, 0), (40, 0), (40, 15), (-10, 15)]))
+    stream.swath(12, emit([("ref", 3, 6000, 10, [("polygon", [(0, 0), (8, 0), (0, 8)])])]))
+    return stream.beats
+
+
+def small():
+    stream = Stream(0x600)
+    hexagon = [("polygon", circle(0, 0, 12, 6))]
+    stream.swath(40, shapes(m.rectangle(100, 4, 130, 30), [(900, 2), (960, 2), (930, 36)],
+                            m.rectangle(8150, 10, 8250, 20), circle(12500, 20, 15, 16))
+                 + emit([("ref", 1, 3000, 20, hexagon)]))
+    return stream.beats
+
+
+# Files
+
+def write_hex(path, values):
+    lines = [f"{len(values):033x}"]
+    lines += [f"{tlast:x}{data:032x}" for tlast, data in values]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def lane_summary(result):
+    live = [0] * m.LANES
+    displacement = [0] * m.LANES
+    passes = 0
+    for swath in result.swaths:
+        for k, stats in enumerate(swath.lane_stats):
+            live[k] = max(live[k], stats.max_live)
+            displacement[k] = max(displacement[k], stats.max_displacement)
+            passes += stats.extra_passes
+    return live, displacement, passes
+
+
+def check_common(name, beats, base, eco):
+    for edge_order, reference in ((0, base), (1, eco)):
+        for rule in PENDING_RULES[1:]:
+            other = m.run(beats, edge_order, pending_rule=rule)
+            assert other.records == reference.records, f"{name}: unpaired-side count depends on boundaries"
+    assert base.stats[:2] == eco.stats[:2] and base.stats[3] == eco.stats[3], name
+    assert base.cycles < CYCLE_BUDGET and eco.cycles < CYCLE_BUDGET, f"{name}: {base.cycles} cycles"
+
+
+def check_workload(base, eco):
+    for result in (base, eco):
+        assert all(swath.error == 0 for swath in result.swaths)
+        live, displacement, passes = lane_summary(result)
+        assert live[1] == 256, live
+        assert max(displacement) <= 2, displacement
+        assert passes == 0
+        lane1 = [swath.lane_stats[1].max_displacement for swath in result.swaths]
+        assert max(lane1) == 2
+        for swath in result.swaths:
+            assert max(swath.lane_counts) <= m.LANE_CAPACITY
+
+
+def check_basic(base, eco):
+    assert all(swath.error == 0 for swath in base.swaths + eco.swaths)
+    assert base.swaths[3].records != eco.swaths[3].records
+
+
+def check_moves(base, eco):
+    for result in (base, eco):
+        first, second = result.swaths
+        assert max(s.max_displacement for s in first.lane_stats) == 2
+        assert sum(s.extra_passes for s in first.lane_stats) == 0
+        assert max(s.max_displacement for s in second.lane_stats) >= 5
+        assert sum(s.extra_passes for s in second.lane_stats) > 0
+
+
+def check_errors(base, eco):
+    expected = [1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 2, 0, 3, 0, 5, 0, 4, 0, 6, 0]
+    for result in (base, eco):
+        assert [swath.error for swath in result.swaths] == expected, [s.error for s in result.swaths]
+        overflow = result.swaths[-2]
+        assert overflow.trapezoids > 0
+
+
+def check_clean(base, eco):
+    assert all(swath.error == 0 for swath in base.swaths + eco.swaths)
+
+
+CASE_LIST = (
+    ("workload", workload, check_workload),
+    ("basic", basic, check_basic),
+    ("moves", moves, check_moves),
+    ("errors", errors, check_errors),
+    ("reset", reset, check_clean),
+    ("small", small, check_clean),
+)
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    print(f"{'case':10} {'swaths':>6} {'beats':>6} {'base':>6} {'eco':>6} {'pieces':>7} "
+          f"{'live per lane':>18} {'moves':>10} {'passes':>6} {'cycles':>8}")
+    for name, build, check in CASE_LIST:
+        beats = build()
+        base = m.run(beats, edge_order=0)
+        eco = m.run(beats, edge_order=1)
+        check_common(name, beats, base, eco)
+        check(base, eco)
+
+        write_hex(CASES / f"{name}.in.hex", beats)
+        write_hex(CASES / f"{name}.base.hex", base.records)
+        write_hex(CASES / f"{name}.eco.hex", eco.records)
+        write_hex(CASES / f"{name}.stats.hex", [(0, value) for value in base.stats])
+
+        live, displacement, passes = lane_summary(base)
+        print(f"{name:10} {len(base.swaths):6} {len(beats):6} {len(base.records):6} {len(eco.records):6} "
+              f"{base.stats[1]:7} {str(live):>18} {str(displacement):>10} {passes:6} {base.cycles:8}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,216 @@
+"""Hand-computed checks of the reference model."""
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+import frc_model as m  # noqa: E402
+
+
+def swath(number, height, *shapes, x_origin=0, y_origin=0):
+    beats = [m.header(number, height, x_origin, y_origin)]
+    for shape in shapes:
+        beats.extend(shape if isinstance(shape, list) else [shape])
+    beats.append(m.end())
+    return beats
+
+
+def trap(lane, top, bottom, left_top, right_top, left_bottom, right_bottom):
+    return m.trapezoid_record(lane, top, bottom, left_top, right_top, left_bottom, right_bottom)
+
+
+def lanes_of(result, index=0):
+    return result.swaths[index].lane_records
+
+
+def end_of(result, index=0):
+    return m.decode_end(result.swaths[index].end)
+
+
+# Shapes
+
+def test_unit_square():
+    result = m.run(swath(3, 4, m.polygon(m.rectangle(0, 0, 1, 1))))
+    assert result.records == [(0, trap(0, 0, 1, 0, 1, 0, 1)), (1, m.end_record(3, 0, 0, 1))]
+    assert result.stats == [1, 2, 1, 0]
+
+
+def test_clockwise_square_matches():
+    counter = m.run(swath(3, 4, m.polygon(m.rectangle(20, 1, 25, 3))))
+    clockwise = m.run(swath(3, 4, m.polygon(m.rectangle(20, 1, 25, 3)[::-1])))
+    assert counter.records == clockwise.records
+    assert lanes_of(counter)[0] == [trap(0, 1, 3, 20, 25, 20, 25)]
+
+
+def test_triangle_samples_scanline_centres():
+    result = m.run(swath(0, 20, m.polygon([(10, 0), (0, 10), (20, 10)])))
+    # the left side reaches x = -1 on scanline 10 and is clipped to 0
+    assert lanes_of(result)[0] == [trap(0, 0, 10, 9, 10, 0, 20)]
+
+
+def test_west_boundary_fills_from_zero():
+    vertices = [(-100 + 1000, 500), (600 + 1000, 500), (600 + 1000, 700), (100 + 1000, 700)]
+    result = m.run(swath(1, 300, m.polygon(vertices), x_origin=1000, y_origin=500))
+    assert lanes_of(result)[0] == [
+        trap(0, 0, 100, 0, 600, 0, 600),
+        trap(0, 100, 200, 0, 600, 100, 600),
+    ]
+    assert result.swaths[0].pieces == 3
+
+
+def test_strip_boundary_split():
+    result = m.run(swath(0, 4, m.polygon(m.rectangle(4000, 0, 4200, 2))))
+    assert lanes_of(result)[0] == [trap(0, 0, 2, 4000, 4096, 4000, 4096)]
+    assert lanes_of(result)[1] == [trap(1, 0, 2, 4096, 4200, 4096, 4200)]
+
+
+def test_boundary_winding_through_empty_lanes():
+    result = m.run(swath(0, 2, m.polygon(m.rectangle(100, 0, 16000, 1))))
+    assert lanes_of(result) == [
+        [trap(0, 0, 1, 100, 4096, 100, 4096)],
+        [trap(1, 0, 1, 4096, 8192, 4096, 8192)],
+        [trap(2, 0, 1, 8192, 12288, 8192, 12288)],
+        [trap(3, 0, 1, 12288, 16000, 12288, 16000)],
+    ]
+    assert result.swaths[0].pieces == 2
+
+
+def test_right_side_changes_at_vertex():
+    vertices = [(0, 0), (10, 0), (10, 5), (12, 10), (0, 10)]
+    result = m.run(swath(0, 10, m.polygon(vertices)))
+    assert lanes_of(result)[0] == [
+        trap(0, 0, 5, 0, 10, 0, 10),
+        trap(0, 5, 10, 0, 10, 0, 12),
+    ]
+
+
+def test_mirrored_and_rotated_placements():
+    mirrored = swath(0, 20, m.place(6, 100, 0), m.polygon([(0, 0), (10, 0), (0, 10)]), m.pop())
+    assert lanes_of(m.run(mirrored))[0] == [trap(0, 0, 10, 90, 100, 100, 100)]
+
+    nested = swath(0, 20, m.place(1, 50, 0), m.place(0, 10, 0),
+                   m.polygon(m.rectangle(0, 0, 4, 2)), m.pop(), m.pop())
+    assert lanes_of(m.run(nested))[0] == [trap(0, 10, 14, 48, 50, 48, 50)]
+
+
+def test_needle_and_repeated_vertex_keep_orientation():
+    clockwise = [(60, 40), (100, 40), (80, 20), (80, 20), (80, 10), (80, 20)]
+    assert m.signed_area2(clockwise) < 0
+    alone = m.run(swath(0, 50, m.polygon(clockwise)))
+    assert lanes_of(alone)[0] == [trap(0, 10, 20, 80, 80, 80, 80), trap(0, 20, 40, 79, 80, 59, 100)]
+
+    beats = swath(0, 50, m.polygon(m.rectangle(60, 5, 100, 40)), m.polygon(clockwise))
+    assert lanes_of(m.run(beats, edge_order=0))[0] == [
+        trap(0, 5, 10, 60, 100, 60, 100),
+        trap(0, 10, 20, 60, 80, 60, 80),
+        trap(0, 10, 20, 80, 100, 80, 100),
+        trap(0, 20, 40, 60, 100, 60, 100),
+    ]
+    assert lanes_of(m.run(beats, edge_order=1))[0] == [trap(0, 5, 40, 60, 100, 60, 100)]
+
+
+def test_edge_order_tie_break():
+    beats = swath(0, 8, m.polygon(m.rectangle(0, 2, 10, 6)), m.polygon(m.rectangle(10, 0, 20, 8)))
+    base = m.run(beats, edge_order=0)
+    eco = m.run(beats, edge_order=1)
+    assert lanes_of(base)[0] == [
+        trap(0, 2, 6, 0, 10, 0, 10),
+        trap(0, 0, 8, 10, 20, 10, 20),
+    ]
+    assert lanes_of(eco)[0] == [
+        trap(0, 0, 2, 10, 20, 10, 20),
+        trap(0, 2, 6, 0, 20, 0, 20),
+        trap(0, 6, 8, 10, 20, 10, 20),
+    ]
+
+
+# Errors
+
+def error_of(beats):
+    result = m.run(beats + swath(9, 4, m.polygon(m.rectangle(0, 0, 2, 2))))
+    assert len(result.swaths) == 2
+    assert result.swaths[1].error == 0 and result.swaths[1].trapezoids == 1
+    fields = end_of(result)
+    assert fields["trapezoids"] == 0
+    return fields["error"], fields["where"]
+
+
+def test_first_beat_not_header():
+    assert error_of([m.place(0, 0, 0), m.pop(), m.end()]) == (1, 0)
+
+
+def test_unknown_type():
+    assert error_of([m.header(0, 4), (0, 7 << 124), m.end()]) == (1, 1)
+
+
+def test_vertex_count_limits():
+    short = [m.header(0, 4), m.place(0, 0, 0)] + m.polygon([(0, 0), (1, 1)]) + [m.end()]
+    assert error_of(short) == (1, 2)
+    long = [m.header(0, 4)] + m.polygon([(0, 0), (1, 1), (2, 0)], count=257) + [m.end()]
+    assert error_of(long) == (1, 1)
+
+
+def test_height_limits():
+    assert error_of([m.header(0, 0), m.end()]) == (1, 0)
+    assert error_of([m.header(0, 4097), m.end()]) == (1, 0)
+    assert m.run([m.header(0, 4096), m.end()]).swaths[0].error == 0
+
+
+def test_coordinate_field_not_30_bit():
+    beats = [m.header(0, 4)] + m.polygon([(0, 0), (1, 0x20000000), (0, 1)]) + [m.end()]
+    assert error_of(beats) == (1, 1 + 1)
+    corner = -(1 << 29)
+    negative = [m.header(0, 8, corner, corner)]
+    negative += m.polygon([(corner, corner), (corner + 4, corner), (corner, corner + 4)]) + [m.end()]
+    result = m.run(negative)
+    # at the apex both sides meet on x = 0 and the earlier arrival, the right side, goes first
+    assert lanes_of(result)[0] == [trap(0, 0, 3, 0, 3, 0, 0), trap(0, 3, 4, 0, 0, 0, 0)]
+    assert lanes_of(m.run(negative, edge_order=1))[0] == [trap(0, 0, 4, 0, 3, 0, 0)]
+
+
+def test_tlast_rules():
+    early = [m.header(0, 4), m.place(0, 0, 0, tlast=1)]
+    assert error_of(early) == (1, 1)
+    late = [m.header(0, 4), m.end(tlast=0), m.pop(), m.end(tlast=1)]
+    assert error_of(late) == (1, 1)
+
+
+def test_stack_limits():
+    deep = [m.header(0, 4)] + [m.place(0, 1, 0)] * 129 + [m.end()]
+    assert error_of(deep) == (2, 129)
+    full = [m.header(0, 4)] + [m.place(0, 1, 0)] * 128 + [m.pop()] * 128 + [m.end()]
+    assert m.run(full).swaths[0].error == 0
+    assert error_of([m.header(0, 4), m.place(0, 0, 0), m.pop(), m.pop(), m.end()]) == (3, 3)
+
+
+def test_long_edge():
+    beats = [m.header(0, 40)] + m.polygon([(0, 0), (32768, 10), (0, 20)]) + [m.end()]
+    assert error_of(beats) == (5, 1)
+    limit = [m.header(0, 40)] + m.polygon([(0, 0), (32767, 10), (0, 20)]) + [m.end()]
+    assert m.run(limit).swaths[0].error == 0
+
+
+def test_edge_overflow():
+    shapes = []
+    for i in range(128):
+        shapes += m.polygon(m.rectangle(8200 + 20 * i, 0, 8210 + 20 * i, 4))
+    shapes += m.polygon([(10000, 0), (10010, 0), (10005, 3)])
+    result = m.run(swath(0, 8, *shapes))
+    assert end_of(result) == {"number": 0, "error": 4, "where": 1 + 128 * 3, "trapezoids": 0}
+    assert result.swaths[0].pieces == 256
+
+
+def test_crossing_overflow():
+    shapes = []
+    for i in range(9):
+        left = 1000 + 20 * i
+        foot = 810 + 20 * i
+        shapes += m.polygon([(foot, 4), (foot + 1600, 8), (left, 8), (left, 4)])
+    result = m.run(swath(0, 16, *shapes))
+    fields = end_of(result)
+    assert (fields["error"], fields["where"]) == (6, 5)
+    assert result.swaths[0].trapezoids == 0
+    # one fewer trapezoid stays within the limit
+    result = m.run(swath(0, 16, *shapes[:-3]))
+    assert result.swaths[0].error == 0
