@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the
+requirements alone, by working concrete cases through it. The first review
+gave R1 to R11, the second gave S1 to S5. Every finding below was accepted, and
+the specification carries its fix. The last column names the test or run that
+must show that the fix works. Testbench runs are named as in ``tb/README.rst``
+(``test=basic`` and so on), and a case inside a run by its swath in
+``model/gen_cases.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - One held edge cannot reorder an edge that passes two neighbours. Reading 100, 101, 99 writes 100, 99, 101 and costs an extra pass, and an edge moving right past k neighbours lands after 6 + k cycles.
+     - A sorted ordering window with a bounded hold. Its depth and reach were later derived from the 7-cycle count (S3): moves of up to two places either way are restored in the pass, and larger moves take counted extra passes.
+     - ``test=moves`` (one and two places each way in one pass; a five-place move with ``EXTRA_PASSES`` read back); the lane's landing assertion; ``test=workload`` (``EXTRA_PASSES`` = 0, 270 cycles)
+   * - R2
+     - high
+     - An edge across the swath's west boundary drops out of the boundary winding while it lies west of x = 0, so (-100,0), (600,0), (600,200), (100,200) fills [0,256) and [600,1024).
+     - Split edges at both swath boundaries. The west piece is a vertical edge at x = -1 in lane 0, the east piece is dropped. Lane 0's strip is open to the west, strips are half-open.
+     - ``test=basic``: west and east crossings, a strip crossing, an edge on x = 4096
+   * - R3
+     - high
+     - A mirrored placement reverses a polygon's vertex order, so overlapping R0 and mirrored copies sum to winding 0 and leave a hole.
+     - Normalize each polygon's windings by its orientation (found from its signed area after S2).
+     - ``test=basic``: overlapping R0 and mirrored copies, a clockwise polygon
+   * - R4
+     - medium
+     - A tie-break on the bucket address changes when the bucket is sorted, so abutting polygons order by the wrong arrival.
+     - An 8-bit arrival number stored in the entry and carried through every sort and table.
+     - ``test=basic``: abutting polygons, the later one starting lower, in both revisions
+   * - R5
+     - medium
+     - Merging new edges ahead of the ordering loop turns an ordinary crossing into a descent.
+     - New pieces are inserted at the read side by their advanced key, so the window sees one stream that is out of order only where pieces really crossed. All three loops keep a first form and are proved equivalent.
+     - ``test=basic``: crossing pair plus a new edge between them (one pass); ``make sec``; placed timing of each loop
+   * - R6
+     - medium
+     - With ``fabric_rst_n`` synchronized, an AHB write in the first cycles after its release is answered OKAY and dropped.
+     - ``fabric_rst_n`` is ``HRESETn`` and is used directly in the slave and registers. Only its copy into the core is synchronized.
+     - ``test=fabric_reset``
+   * - R7
+     - medium
+     - A register write or fabric reset mid-swath changes the edge-order bit within one swath.
+     - The core copies the enable and edge-order bit at the header and holds them for the swath.
+     - ``test=order``
+   * - R8
+     - medium
+     - A lane with 256 active edges can hold 129 open trapezoids, whose state does not fit in flops.
+     - Trapezoid state lives in the side pieces' own table entries (S1 gives the final form), within 128 bits.
+     - ``test=workload`` (a lane at 256 live pieces); ``test=errors`` (long edge)
+   * - R9
+     - high
+     - Fed at bumps with no supply on M7, the macros alone drop about 2% before any logic.
+     - Bumps modelled as 16 um pads with feed points along the M9 straps under them, sparse M7 straps, and a budget for the lane logic.
+     - Sign-off IR check at SS with the stated feed points (run record of the first routed pass)
+   * - R10
+     - high
+     - Registering ``trap_ready`` halves the output rate, and registering the AHB inputs delays every answer.
+     - ``trap_ready`` drives the output register's enable with a two-entry skid buffer in front. The AHB address-phase inputs feed the response registers directly.
+     - ``test=backpressure`` (eight records in eight cycles); ``test=regs`` (zero-wait back-to-back transfers); port timing at both corners
+   * - R11
+     - medium
+     - The lane columns fill the core height, leaving no room for the AHB block and clock pin at the north and south centre.
+     - The AHB slave sits north of the front-end column with its pins on the north edge of the west region. The clock enters at the south mouth of lane channel 1.
+     - Floorplan check in CI (pin sides, macro orientation, keep-outs)
+   * - S1
+     - high
+     - A large polygon with left edge A and right edge B holds ten small polygons between them. B ends at scanline 100 and B2 continues, so A-B2 must open with A's x at 100. A was written back 20 cycles before the emitter reached B2, with its old top, and nothing names the partner.
+     - A right side keeps its partner's arrival. A left side learns that its trapezoid restarted through a 256-bit restart vector on the next scanline, and recovers its x at the restart by one backward step. Old sides met without their partner wait in a pending list of eight, matched by arrival.
+     - ``test=basic``: the A-B-B2 case with 20 edges between; ``test=errors``: crossing overflow
+   * - S2
+     - high
+     - A clockwise polygon with a repeated vertex or a needle tip at its lowest point gives a cross product of 0, so it is not flipped and cancels a larger polygon under it.
+     - The orientation is the sign of the polygon's doubled signed area, accumulated while staging fills.
+     - ``test=basic``: repeated lowest vertex and needle tip over a larger polygon
+   * - S3
+     - high
+     - Twenty new edges ahead of an active edge make it wait over 20 cycles. A three-entry window whose entries may stay only three cycles is a FIFO and reorders nothing.
+     - Insertion at the read side: a waiting entry is read again, so the data used is one cycle old. The window's hold of 0 to 4 cycles follows from the counted pipeline, and its reach is two places each way.
+     - ``test=basic``: twenty new edges before an active one; the lane's landing assertion in every run
+   * - S4
+     - medium
+     - Enable and edge-order bits written together cross in separate synchronizers, so the header can be accepted one cycle before the new order arrives.
+     - A header is accepted only after the synchronized enable has been high for 4 core cycles, so every bit written with it has settled.
+     - ``test=order`` (enable and edge order in one write while a header waits)
+   * - S5
+     - medium
+     - After a core reset in mid-swath, neither stream has a defined restart point, so the receiver can take vertex data as a header.
+     - A core reset restarts the fetch unit's and the rasterizer's streams with the core. The first beat after it is a header, and a partial swath is discarded downstream.
+     - ``test=core_reset``
