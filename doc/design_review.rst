@@ -41,8 +41,8 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
    * - R5
      - medium
      - Merging new edges ahead of the ordering loop turns an ordinary crossing into a descent.
-     - New pieces are inserted at the read side by their advanced key, so the window sees one stream that is out of order only where pieces really crossed. All three loops keep a first form and are proved equivalent.
-     - ``test=basic``: crossing pair plus a new edge between them (one pass); ``make sec``; placed timing of each loop
+     - Superseded by S3, which moved insertion to the read side. A new piece is placed by the crossing edge's advanced key, so one new piece between a crossing pair still sorts in one pass, but the two pieces of a new polygon's apex count as two places and take one extra pass. All three loops keep a first form and are proved equivalent.
+     - ``test=basic``: crossing pair plus a new apex between them (exact output, extra pass counted); ``make sec``; placed timing of each loop. The single-piece case has no run of its own yet.
    * - R6
      - medium
      - With ``fabric_rst_n`` synchronized, an AHB write in the first cycles after its release is answered OKAY and dropped.
