@@ -474,7 +474,7 @@ Unmapped words read as zero and ignore writes. Bits not listed read as zero.
    * - 0x008
      - STATUS
      - RO
-     - 0 core_reset, 3:1 phase (0 idle, 1 load, 2 sort, 3 sweep, 4 drain), 4 error seen
+     - 0 core_reset, 3:1 phase (0 idle, 1 load, 2 sort, 3 sweep, 4 drain), 4 error seen (an end record with an error code was sent since the core reset)
    * - 0x00C
      - IRQ
      - W1C
@@ -506,7 +506,8 @@ Unmapped words read as zero and ignore writes. Bits not listed read as zero.
 
 ``ahb_irq`` is high while ``(IRQ[0] & CONTROL[1]) | (IRQ[1] & CONTROL[2])``.
 A write of 1 to an IRQ bit clears it. An event in the same fabric cycle as the
-clearing write wins.
+clearing write wins, and an error that arrives then is also loaded into ERROR.
+A read in the cycle after a write returns the written value.
 
 The counters and the status come from the core domain by handshake. They can
 lag the core by up to 16 fabric cycles, and each read gives a consistent
