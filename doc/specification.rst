@@ -5,8 +5,9 @@ Ocarina-FRC is the shape expander and trapezoid fracturer of one rasterizer
 slice. It flattens the cell references of a swath, builds exact edges from the
 polygons, and sweeps the swath scanline by scanline in four lanes, each owning
 a quarter of the swath width. It is built in ASAP7 at 800 MHz as one flat level,
-``ocarina_frc``, with 17 SRAM macros. What the ports and registers show is in
-``interface.rst``. This document describes how the block does it.
+``ocarina_frc``, with 17 SRAM macros. What the ports and registers show is
+given in *Ocarina-FRC interface*, and this document describes how the block
+does it.
 
 Units
 -----
@@ -32,7 +33,7 @@ Units
    * - Active-edge lane (x4)
      - ``frc_lane`` and its parts
      - bucket, table A, table B, 256x128 each
-   * - Trapezoid emitter output merge
+   * - Output merge
      - ``frc_trap_merge``
      - output buffer, two 256x128
    * - Swath control
@@ -93,7 +94,7 @@ Bucket and table entries share one 128-bit format.
      - grid x on the table's scanline, two's complement modulo 2^15
    * - 15
      - xlim
-     - x left the range -1 to 16384 on this scanline (only when the piece ends here); the key x is then 16384 for a quotient of 0 or more and -1 otherwise
+     - x left the range -1 to 16384 on this scanline (only when the piece ends here), and the key x is then 16384 for a quotient of 0 or more and -1 otherwise
    * - 31:16
      - q
      - slope quotient ``floor(dx / dy)``, signed
@@ -123,7 +124,7 @@ Bucket and table entries share one 128-bit format.
      - x of its side at the trapezoid's top, relative to ``B_k``
    * - 124:113
      - link
-     - a left side keeps its trapezoid's top scanline here; a right side keeps its partner's arrival in 120:113 and sets 124 when the partner is the left boundary
+     - a left side keeps its trapezoid's top scanline here, and a right side keeps its partner's arrival in 120:113 and sets 124 when the partner is the left boundary
    * - 127:125
      - spare
      -
@@ -133,9 +134,10 @@ In the bucket, before insertion, ``link`` holds the start scanline and
 
 The advance is ``x += q``, ``r += s``, and when ``r >= dy`` after the add,
 ``r -= dy`` and ``x += 1``. Because ``r`` is half the true remainder and the
-true step is even, this equals the exact step of ``x(r)`` in
-``interface.rst``. The step backwards is ``x -= q + c`` with ``c = (r < s)``,
-which the emitter uses to recover a piece's x on the previous scanline.
+true step is even, this equals the exact step of ``x(r)`` given in
+*Ocarina-FRC interface* (Polygons and edges). The step backwards is
+``x -= q + c`` with ``c = (r < s)``, which the emitter uses to recover a
+piece's x on the previous scanline.
 
 Lane pipeline
 -------------
@@ -156,7 +158,7 @@ clock edge at which the table samples the read address.
    * - 2
      - insertion select, advance and span emitter registered
    * - 3 to 7
-     - the table samples the write; an entry spends 0 to 4 cycles in the ordering window, which releases it straight to the table's write port
+     - the table samples the write, after the entry has spent 0 to 4 cycles in the ordering window, which releases it straight to the table's write port
 
 Insertion select. The new-piece merge sits at the read side. Each cycle it
 compares the advanced key of the captured table entry with the key of the
@@ -190,11 +192,11 @@ up to eight sides of the previous scanline's trapezoids met without their
 partner. A side is written back into its own entry before the entry enters the
 window:
 
-- every live in-strip piece gets ``role`` for scanline y;
-- a right side whose span continues keeps ``top_x`` and ``link``; one that
+- Every live in-strip piece gets ``role`` for scanline y.
+- A right side whose span continues keeps ``top_x`` and ``link``. One that
   opens a trapezoid gets its own x as ``top_x`` and the left side's arrival in
-  ``link``;
-- a left side cannot learn whether its trapezoid continues until the right
+  ``link``.
+- A left side cannot learn whether its trapezoid continues until the right
   side is read. When a trapezoid opens, the emitter sets the left side's bit in
   a 256-bit restart vector. On the next scanline, when that piece is read, its
   ``top_x`` becomes its x on scanline y, recovered with one backward step, and
@@ -239,16 +241,16 @@ meet at the edge bus and a few control lines, all on ``core_clk``.
      - one-cycle pulse when the end record has been taken and the last piece has been sent
    * - ``load_error``, ``load_error_code[3:0]``, ``load_error_where[15:0]``
      - front
-     - one-cycle pulse for the first input error of the swath (codes 1, 2, 3, 5); the front end then drains the input to ``shape_tlast`` by itself and pulses ``load_done`` when the drain ends
+     - one-cycle pulse for the first input error of the swath (codes 1, 2, 3, 5), after which the front end drains the input to ``shape_tlast`` by itself and pulses ``load_done`` when the drain ends
    * - ``header_enable``
      - back
-     - the front end may accept a header; high while the back end is idle and the enable has been seen for 4 cycles
+     - the front end may accept a header, high while the back end is idle and the enable has been seen for 4 cycles
    * - ``abort``
      - back
-     - one-cycle pulse for an error found in the back end during load (code 4); the front end stops sending pieces, drains the input to ``shape_tlast`` and pulses ``load_done``
+     - one-cycle pulse for an error found in the back end during load (code 4), on which the front end stops sending pieces, drains the input to ``shape_tlast`` and pulses ``load_done``
    * - ``edge_order``
      - back
-     - the swath's copy of ``CONTROL.edge_order``, held from ``swath_start``; 0 in the base revision
+     - the swath's copy of ``CONTROL.edge_order``, held from ``swath_start``, and 0 in the base revision
 
 The back end takes ``cfg_enable`` and ``cfg_edge_order`` from the register
 synchronizers, and gives the counters and status to ``frc_status_cdc``:
@@ -268,3 +270,468 @@ its read side. The end record follows the last trapezoid of the swath.
 
 The output register is enabled by ``trap_ready`` directly, with a two-entry skid
 buffer in front of it, so a record can leave every cycle.
+
+Floorplan
+---------
+
+The block is a 3:2 rectangle at 52% utilization, where utilization counts
+cells, taps and macros over the core. Data flows from west to east. Shapes
+enter on the west edge, the front end builds edges in the west region, the
+lanes sweep in the middle and trapezoids leave on the east edge.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Area (um2)
+   * - 14 ``fakeram_256x128``
+     - 16.72 x 84 um
+     - 19,663
+   * - 2 ``fakeram_256x64``
+     - 16.72 x 42 um
+     - 1,404
+   * - 1 ``fakeram7_128x64``
+     - 16.72 x 21.6 um
+     - 361
+   * - Standard cells, estimate
+     - about 52,000 cells
+     - 8,600
+   * - Taps
+     - about 8,760
+     - 255
+   * - Total
+     -
+     - 30,283
+
+The macro sizes are those of the kit's LEF views. The cell area is an estimate
+(0.165 um2 a cell, before scan) until the first synthesis. From then on the
+floorplan script measures the synthesized netlist and derives the outline from
+it. It counts every flop at the size of its scan twin, because the swap comes
+after the outline is fixed.
+
+At 52% the estimate needs a core of 30,283 / 0.52 = 58,240 um2. As a 3:2
+rectangle on whole rows of 0.27 um, that is 730 rows, 197.1 um high, and
+295.5 um wide. A margin of 2.16 um on each side gives a die of about 299.8 by
+201.4 um. The outline is fixed at RTL freeze from the measured area, and it
+joins the sign-off limits then.
+
+Arrangement
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Width (um)
+     - Contents
+   * - Front end
+     - 60
+     - shape input registers, front-end macro column, receiver, expander, transformer, edge builder, AHB slave and registers
+   * - Lanes 0 and 1
+     - 90.16
+     - macro columns 0 to 2 and the channels of lanes 0 and 1
+   * - Gap
+     - 5.2
+     - the backs of columns 2 and 3 with their halos
+   * - Lanes 2 and 3
+     - 90.16
+     - macro columns 3 to 5 and the channels of lanes 2 and 3
+   * - Output
+     - 50
+     - output merge, output-buffer column, output registers
+
+A lane pair is three macro columns and two channels, 3 x 16.72 + 2 x 20 =
+90.16 um. The gap is what the core width leaves, 295.5 - 60 - 50 - 2 x 90.16
+= 5.2 um. If the measured core comes out narrower than planned, the script
+takes the difference from the front-end and output regions in proportion and
+keeps the lane pairs whole.
+
+The lane array is six columns of two stacked 256x128 macros, flush with the
+north and south core edges. Each lane's logic sits in a vertical channel of
+20 um, and the pins of its three macros face into that channel. Lanes 0 and 1
+mirror each other about the column that holds their buckets, and so do lanes 2
+and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - North macro
+     - South macro
+     - Pins face
+   * - 0
+     - lane 0 table A
+     - lane 0 table B
+     - east
+   * - 1
+     - lane 0 bucket
+     - lane 1 bucket
+     - west (north), east (south)
+   * - 2
+     - lane 1 table A
+     - lane 1 table B
+     - west
+   * - 3
+     - lane 2 table A
+     - lane 2 table B
+     - east
+   * - 4
+     - lane 2 bucket
+     - lane 3 bucket
+     - west (north), east (south)
+   * - 5
+     - lane 3 table A
+     - lane 3 table B
+     - west
+
+A macro has its pins on the west edge in R0, so a south macro is placed R0 to
+face west and MY to face east. The north macros are flipped (MX and R180), so
+that their clock and address pins, at the top of the R0 view, face the
+corridor as those of the south macro below do. A lane of about 7,000 cells
+takes some 1,160 um2, or 30% of its 20 by 197 um channel, which leaves room for
+repair buffers and the lane's share of the corridor.
+
+The corridor is the height that the stacked macros leave at mid height,
+197.1 - 2 x 84 = 29.1 um at the estimated outline. It carries the edge bus
+from the edge builder to the buckets and the lane outputs to the output merge,
+each with a register stage, and the plan needs about 25 um for them.
+
+The front-end macros (vertex staging 0 and 1, then the placement stack) stand
+in one column from the south edge, 18 um in from the west edge, with their pins
+east. The column is 105.6 um tall. The 18 um strip to its west holds the shape
+input registers, and the 91.5 um above it holds the AHB slave and the
+registers. The two output-buffer macros (even addresses north, odd south) stand
+18 um in from the east edge with their pins east, towards the output registers
+and the trapezoid pins.
+
+Every macro has a 2 um halo, which is a hard blockage for placement and a gap
+in the rows. Taps are placed every 25 um, and row pieces shorter than 14 um
+beside the macros are dropped.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``shape_*``
+     - 131
+     - M4
+   * - East
+     - ``trap_*``
+     - 131
+     - M4
+   * - North, over the front-end region
+     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
+     - 89
+     - M5
+   * - South, at the mouth of lane channel 1
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - M5
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 34
+     - M5
+
+The north segment is the densest, with 89 pins on 60 um, and that is under a
+tenth of its M5 tracks at 48 nm. The core clock pin stands in the middle of
+lane channel 1, 123.4 um from the west core edge, with ``core_rst_n`` 2 um east
+of it. The scan pins are spread along the south edge, clear of the clock pins,
+with chain 15 westmost (next to the fabric logic) and chains 0 to 14 in order
+from west to east.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Drives
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - everything but the AHB slave and its registers
+   * - ``fabric_clk``
+     - 5.0 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - the AHB slave and its registers
+
+In ``shift`` the tester drives both clock ports at 10 ns with ``scan_en``
+high.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The core clock enters at the south mouth of lane channel 1, runs up that
+channel to the corridor and spreads from there as a balanced tree. The SRAMs
+hang on the register tree rather than on a tree of their own, so a macro's
+clock pin is balanced with the flop that captures its read data. Insertion
+delay must be 350 ps or less, and skew within 80 ps, at every register and
+macro clock pin, at both corners. The reason is at chip level. Neighbouring
+slices and rasterizers exchange data flop to flop on a clock that the top
+balances, so the port budgets hold only if every register of this block sees
+the clock close to the block's mean arrival.
+
+The fabric clock enters on the north edge of the front-end region and has its
+own small tree, which has no limit beyond the timing of its paths.
+
+Clock gates are the kit's integrated clock gate behind ``frc_clock_gate``. Its
+test enable is tied to ``scan_en``, so every gated register shifts.
+
+Resets
+~~~~~~
+
+Every register has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. ``core_rst_n`` is asserted asynchronously at the pin and
+passes the two-flop synchronizer ``frc_reset_sync`` before it reaches any
+logic. From there the core reset is timed as ordinary data at 1.25 ns.
+``fabric_rst_n`` is the AHB ``HRESETn``. It is released synchronously to
+``fabric_clk`` and goes directly to the AHB slave and registers, so a transfer
+in the first cycle after its release is served. What a reset of either domain
+alone does is given in *Ocarina-FRC interface* (Clocks and resets).
+
+Crossings
+~~~~~~~~~
+
+All crossings sit in ``frc_status_cdc`` and use ``frc_sync``, whose two stages
+carry no other load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``CONTROL.enable``
+     - fabric to core
+     - Two-flop synchronizer. A header is accepted only after the synchronized enable has been high for 4 core cycles.
+   * - counters, status and end-record events
+     - core to fabric
+     - Request and acknowledge handshake. The core holds the bundle still in a register while the request is open.
+   * - core reset
+     - pin to fabric
+     - Two-flop synchronizer on ``fabric_clk``, read as ``STATUS.core_reset``.
+   * - fabric reset
+     - pin to core
+     - Two-flop synchronizer on ``core_clk``. It resets only the core side of the handshake.
+
+The 4-cycle rule is there because bits written together in one AHB write cross
+in separate synchronizers and can land a cycle apart. Waiting 4 cycles after
+the enable settles lets the edge-order bit of the ECO revision settle too,
+before the header copies both. The constraints bound every crossing path to
+one core clock period with clock latency ignored, so the held data has settled
+before its qualifier leaves the synchronizer on the other side.
+
+Timing budgets
+--------------
+
+The core clock period is 1.25 ns. Setup uncertainty is 40 ps, and cells and
+wires are derated by 5% early and late. The worst register-to-register path
+therefore has about (1.25 - 0.04) / 1.05 = 1.15 ns of delay before derating.
+The SRAMs have only a typical timing view, which both corners use, so they get
+10% each way in place of a slow and a fast view, and every figure that rests on
+them is an estimate. Setup and hold are checked at both corners. Hold is
+tightest at FF, where it is fixed, with 8 ps of uncertainty.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at the block's registers. What
+is left inside the block is the period less the port delay and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input and output delay
+     - Left inside the block
+   * - Shape input
+     - ``core_clk``
+     - 625 ps
+     - 1.25 - 0.625 - 0.04 = 0.585 ns
+   * - Trapezoid output
+     - ``core_clk``
+     - 500 ps
+     - 1.25 - 0.50 - 0.04 = 0.71 ns
+   * - AHB-Lite
+     - ``fabric_clk``
+     - 2.0 ns
+     - 5.0 - 2.0 - 0.04 = 2.96 ns
+
+Inputs are captured and outputs launched by registers next to their pins,
+with two exceptions that the protocols need. ``trap_ready`` drives the enable
+of the output register directly, through the select of the two-entry skid
+buffer, and has the whole 0.71 ns for that. The AHB address-phase inputs feed
+the response registers directly, including the decode for the read data, and
+have 2.96 ns.
+
+Inside the block
+~~~~~~~~~~~~~~~~
+
+The three ordering recurrences (insertion select, ordering window and sort
+merge) must keep at least a quarter of the period, 312 ps, of setup slack after
+placement. We need the margin for the ECO, which adds a tie-break level to
+every one of their compares and cannot move the clock tree or the macros to
+pay for it. The descent detector gets the same change, but it ends in a
+register and is not a recurrence.
+
+SRAM read data arrives 218 ps after the clock (240 ps with the late derate)
+and is captured in a flop before any logic. The edge bus and the lane outputs
+get a register stage in the corridor, because the edge builder and lane 3's
+bucket are up to about 180 um apart.
+
+Synthesis maps to LVT only. Repair may swap cells to SLVT where timing needs
+it, up to 28% of the cells.
+
+Power and IR drop
+-----------------
+
+The limit is a static drop of 2% per rail at the SS corner, 12.6 mV at
+0.63 V. Every macro is taken at 4 mW, 68 mW for the 17, and the logic at its
+power on the workload run.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails along the rows
+   * - M5, M6
+     - straps at 5.4 um pitch
+   * - M7
+     - sparse straps, one pair every 27 um, so that about 96% of M7 stays free for signals
+   * - M8, M9
+     - mesh at 10.8 um pitch, 1.6 um wide, over the whole block
+   * - M4
+     - the SRAMs' supply pins, reached by the M5 straps that run over them
+
+Signals route on M1 to M7. The block's supply pins are its M9 straps.
+
+Bumps
+~~~~~
+
+The IR analysis is fed where the chip's bumps are. For this plan each rail's
+bumps stand on a 50 um grid, the two rails offset by 25 um, which gives about
+24 bumps per rail over the core. Each bump is a 16 um pad, and it is given to
+the analysis as feed points along the M9 straps of its rail under the pad. We
+never feed every strap, which is the default and would hide the drop between
+bumps.
+
+Budget
+~~~~~~
+
+Over its own footprint a 256x128 macro draws 4 mW / 1,404 um2 = 2.85 W/mm2, a
+256x64 5.7 W/mm2 and the 128x64 11.1 W/mm2. The 17 macros together draw
+68 mW / 21,428 um2 = 3.2 W/mm2 of macro area, or 1.17 W/mm2 spread over the
+core. The lane array is denser, 48 mW over 2 x 90.16 x 197.1 um = 1.35 W/mm2.
+
+To first order the drop at a point grows with the current drawn around it, so
+we split the 12.6 mV between the macros and the logic. The grid must hold the
+macros alone to half of it, 6.3 mV. That leaves the other half to the lane
+logic, which can then draw up to the macros' own density over the lane array,
+about 48 mW for the four lanes or 12 mW a lane. The first routed pass checks
+both shares.
+
+In a hierarchy the IR-drop limit is shared between the levels, because their
+drops add. This block is one flat level and takes the whole 2% for now. If the
+chip assigns it a share, the limit and the budget above shrink with it.
+
+Test
+----
+
+The block has full scan with 16 chains. Chains 0 to 14 are on ``core_clk`` and
+chain 15 on ``fabric_clk``, so no chain crosses a domain and no lockup latch is
+needed. The flops are swapped for their scan twins (same drive and threshold)
+after the floorplan and stitched by location after global placement. The core
+registers are cut into 15 strips of equal count from west to east, and each
+chain runs up and back down its strip, so that both ends sit near the scan pins
+on the south edge. The fabric registers form chain 15 alone. No chain may end
+on the first stage of a synchronizer, whose output would then reach a port.
+``scan_out`` is held low unless ``test_mode`` is high.
+
+``scan_en`` has its own buffer tree, grouped by location with at most 24 loads
+a buffer. It also drives the test enable of every clock gate.
+
+Verification
+------------
+
+The reference model in ``model/`` follows *Ocarina-FRC interface* and has its
+own tests. It generates the test vectors in ``tests/cases``, whose format and
+cases are described in *Test vectors* there. The self-checking testbench in
+``tb/`` runs the vectors through the block in both revisions, with the runs
+listed beside it, and the workload run prints the throughput figure
+``lane_scanline_cycles``. Unit benches for the front end, a lane, the back end
+and the registers are in ``tests/``.
+
+``make sec`` proves each restructured ordering loop sequentially equivalent to
+its first form from reset in ``func``.
+
+The sign-off command checks the testbench on the RTL and the netlists, with
+coverage and mutants, equivalence, the clock-domain crossings, setup and hold
+in both modes at SS and FF with extracted parasitics, port budgets, electrical
+limits, placement, routing, the power grid, static IR drop, DRC and LVS. Our
+own scripts cover a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, and the targets
+that the command does not measure: utilization, SLVT share, clock insertion and
+skew, pin sides, macro orientation, scan chains and the ECO's disturbance.
+
+ECO revision
+------------
+
+The ECO revision orders an entering edge before a leaving one at equal key x
+when ``CONTROL.edge_order`` (bit 8) is set. The key becomes
+``{key x, leaving, arrival}`` at every compare site. The leaving bit already
+rides in every key (bit 8 of the 24-bit key), and the base compare skips it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compare site
+     - Instances per lane
+   * - Sort merge
+     - 3
+   * - Insertion select
+     - 3
+   * - Ordering window
+     - 2
+   * - Descent detector
+     - 1
+   * - Total
+     - 9
+
+That is 36 sites for the four lanes. At about four gates a site the change
+comes to some 150 cells with the register bit and its synchronizer.
+
+In the fabric domain the change adds one flop, ``CONTROL[8]``, and its read
+path. It crosses to the core through a new two-flop synchronizer placed beside
+the enable's, and the core copies it at the header as it copies the enable,
+under the same 4-cycle rule.
+
+The ECO is a script on the routed base database. It adds or moves at most 300
+standard cells, and cells that legalization moves count too, so new cells go
+into free sites next to their loads. The clock tree and the macros are frozen.
+New flops join existing clock leaves and existing scan chains. The RTL change
+is a patch in ``eco/``, which make applies to a copy, so that the base RTL and
+scripts stay as they are and make can still rebuild the base database. The
+changed netlist is proved equivalent to the patched RTL. The revision has its
+own sign-off configuration with the same limits, a ``[frozen]`` table for the
+tree and the macros, and its own cell limit.
