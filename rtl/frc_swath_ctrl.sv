@@ -94,7 +94,7 @@ module frc_swath_ctrl #(
       end else if (enable_run != 2'd3) begin
         enable_run <= enable_run + 2'd1;
       end
-      header_enable <= (state == IDLE) && !swath_start && cfg_enable && (enable_run == 2'd3);
+      header_enable <= (state == IDLE) && !swath_start && !headerless && cfg_enable && (enable_run == 2'd3);
     end
   end
 
@@ -120,6 +120,11 @@ module frc_swath_ctrl #(
                          && (!error_held || (overflow_beat <= end_where))
                          && (!load_error || (state != LOAD) || (overflow_beat <= load_error_where));
   assign front_wins = (state == LOAD) && load_error && !error_held && !overflow_wins;
+
+  // A stream whose first beat is not a header is a swath of its own, numbered 0.
+  logic headerless;
+
+  assign headerless = (state == IDLE) && load_error && !swath_start;
 
   // Lane reports
   logic [LANES-1:0] lane_seen;
@@ -223,6 +228,11 @@ module frc_swath_ctrl #(
             load_done_seen <= 1'b0;
             load_enable <= 1'b1;
             end_code <= '0;
+          end else if (headerless) begin
+            state <= LOAD;
+            load_done_seen <= 1'b0;
+            load_enable <= 1'b0;
+            end_code <= load_error_code;
           end
         end
 
@@ -292,11 +302,13 @@ module frc_swath_ctrl #(
   always_ff @(posedge clk) begin
     if (swath_start && (state == IDLE)) begin
       end_number <= swath_number;
+    end else if (headerless) begin
+      end_number <= '0;
     end
     overflow_beat <= load_beat;
     if (overflow_wins) begin
       end_where <= overflow_beat;
-    end else if (front_wins) begin
+    end else if (front_wins || headerless) begin
       end_where <= load_error_where;
     end else if (lanes_reported && row_failed) begin
       end_where <= {3'd0, row_y - 13'd1};
