@@ -149,7 +149,7 @@ module frc_front_piece_queue #(
   // Ops are issued in job order and each main job has three, so the next
   // job's first result comes no earlier than the cycle in which this job
   // leaves
-  assert property (@(posedge clk) disable iff (rst || clear)
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || clear)
                    !(take_result && result_tag == OP_Q && collected && !pop));
 
   // Format the entry. x is taken modulo 2^15, which is exact because a main

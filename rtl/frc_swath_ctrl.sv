@@ -436,19 +436,19 @@ module frc_swath_ctrl #(
   assign stat_end_where = sent_where;
 
   // Sequencing checks
-  rows_only_in_sweep: assert property (@(posedge clk) disable iff (rst)
+  rows_only_in_sweep: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     row_start |-> (state == SWEEP));
 
-  lanes_loaded_only_in_load: assert property (@(posedge clk) disable iff (rst)
+  lanes_loaded_only_in_load: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (|load_valid) |-> loading);
 
-  no_abort_after_load_done: assert property (@(posedge clk) disable iff (rst)
+  no_abort_after_load_done: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     abort |-> !load_done_seen);
 
-  edge_order_held: assert property (@(posedge clk) disable iff (rst)
+  edge_order_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (state != IDLE) |=> $stable(edge_order));
 
-  end_code_known_at_finish: assert property (@(posedge clk) disable iff (rst)
+  end_code_known_at_finish: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (state == FINISH) |-> ((end_code == 4'd0) || ((end_code >= 4'd1) && (end_code <= 4'd6))));
 
 endmodule

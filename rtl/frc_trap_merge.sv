@@ -266,25 +266,25 @@ module frc_trap_merge #(
   assign sent_end = output_load_q && valid_q && last_q;
 
   // Protocol and queue checks
-  no_bank_collision: assert property (@(posedge clk) disable iff (rst)
+  no_bank_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(stage_write && read_issue && (read_pointer[0] == write_pointer[0])));
 
-  skid_never_overflows: assert property (@(posedge clk) disable iff (rst)
+  skid_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (read_pending && capture_held) |-> (skid_fill < 2'd2));
 
-  head_is_buffered: assert property (@(posedge clk) disable iff (rst)
+  head_is_buffered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pop_capture |-> capture_valid);
 
-  no_read_when_empty: assert property (@(posedge clk) disable iff (rst)
+  no_read_when_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_issue |-> !queue_empty);
 
-  trap_held_until_taken: assert property (@(posedge clk) disable iff (rst)
+  trap_held_until_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (trap_valid && !trap_ready) |=> (trap_valid && $stable(trap_data) && $stable(trap_last)));
 
-  last_only_on_end: assert property (@(posedge clk) disable iff (rst)
+  last_only_on_end: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     trap_last |-> (trap_valid && (trap_data[127:124] == TYPE_END)));
 
-  one_lane_granted: assert property (@(posedge clk) disable iff (rst)
+  one_lane_granted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(rec_ready));
 
 endmodule

@@ -287,7 +287,7 @@ module frc_vertex_xform (
 
     // The edge builder reads a slot only once it is full, and the last
     // vertex is written long before that
-    assert property (@(posedge clk) disable iff (rst) !(write && read));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && read));
   end
 
   // Relative to the first vertex. Edges shorter than 2^15 keep these within
