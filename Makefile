@@ -1,0 +1,86 @@
+# Ocarina-FRC build
+
+BUILD := build/flow
+DESIGN ?= design.json
+FIGURES := doc/figures
+
+include tools/flow.mk
+
+design = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN)")); v=d.get("$(1)") or []; print(" ".join(v) if isinstance(v,list) else v)')
+DESIGN_TOP := $(call design,top)
+DESIGN_FILES := $(call design,files)
+export DESIGN_TOP DESIGN_FILES
+export DESIGN_INC := $(call design,inc)
+export DESIGN_DEFINES := $(call design,defines)
+export FLOW_BUILD := $(BUILD)
+export SDC := constraints/func.sdc
+export SYNTH_OUT := $(BUILD)
+export SYNTH_REPORTS := $(BUILD)/reports
+
+LAYOUT_COMMON := flow/config flow/setup.tcl constraints/func.sdc
+
+.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-test check-placement picture clean FORCE
+all: place
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/detail_place.odb
+ci-flow: check-floorplan check-floorplan-test
+
+# Each stage reruns only when the content of its inputs changes: its stamp file is rewritten only then.
+# A third argument adds settings that live in no file of their own.
+define content_stamp
+$(BUILD)/stamps/$(1).sha: FORCE $(filter $(BUILD)/%,$(2))
+	@mkdir -p $$(@D)
+	@{ echo "$(3)"; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+$(eval $(call content_stamp,synth,$(DESIGN_FILES) tools/synth.tcl constraints/func.sdc,$(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES)))
+$(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(BUILD)/logs
+	/usr/bin/time -f "synth %e s %M kB" -o $(BUILD)/logs/synth.time $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/synth.log; exit 1)
+
+# Layout stages, each from the database of the one before
+define layout_stage
+$(eval $(call content_stamp,$(1),$(2) flow/$(1).tcl $(LAYOUT_COMMON)))
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).sha
+	@mkdir -p $(BUILD)/logs
+	/usr/bin/time -f "$(1) %e s %M kB" -o $(BUILD)/logs/$(1).time $(LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	  || (grep -h "FLOW FAIL\|rror" $(BUILD)/logs/$(1).log | tail -20; exit 1)
+endef
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/pdn.odb))
+$(eval $(call layout_stage,place,$(BUILD)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/place.odb))
+$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
+
+# Floorplan and scan targets on the globally placed, stitched design
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan: $(BUILD)/scan_stitch.odb
+	CHECK_DEF=$(BUILD)/scan_stitch.def $(CHECK_FLOORPLAN)
+
+# The check must fail on a settings file that routes signals on M8.
+check-floorplan-test: $(BUILD)/scan_stitch.odb
+	@if CHECK_DEF=$(BUILD)/scan_stitch.def CHECK_SETTINGS=tests/cases/floorplan_check/signal_on_m8.tcl \
+	    $(CHECK_FLOORPLAN) > $(BUILD)/logs/check_floorplan_test.log 2>&1; then \
+	  echo "check_floorplan passed a settings file with signals on M8"; exit 1; \
+	fi
+	@grep -q "MISS routing layers" $(BUILD)/logs/check_floorplan_test.log
+	@echo "check_floorplan refuses signals on M8: as expected"
+
+# The same targets after legalization, with cells held clear of the macro halos too
+check-placement: $(BUILD)/detail_place.odb
+	CHECK_DEF=$(BUILD)/detail_place.def CHECK_LEGALIZED=1 $(CHECK_FLOORPLAN)
+
+# Placement picture
+picture: $(BUILD)/detail_place.odb
+	@mkdir -p $(FIGURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$(FIGURES)/placement.png \
+	  openroad -no_init -no_splash -exit scripts/placement_picture.tcl
+
+clean:
+	rm -rf $(BUILD)
