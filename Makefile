@@ -84,3 +84,26 @@ picture: $(BUILD)/detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Verification
+SIGNOFF_CONFIG := signoff/ocarina_frc.toml
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci test-model sec bench signoff-bench signoff-early
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+sec:
+	python3 scripts/sec.py
+
+bench:
+	python3 scripts/run_bench.py
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
+
+signoff-early: $(BUILD)/scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def --out build/signoff-early
+
+# The continuous-integration run, the README's test command
+ci: test-model sec signoff-bench ci-flow ci-equiv signoff-early

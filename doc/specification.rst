@@ -573,6 +573,14 @@ uncertainty.
      - 2.0 ns
      - 5.0 - 2.0 - 0.04 = 2.96 ns
 
+Every input, the clocks included, is driven by the LVT ``BUFx4_ASAP7_75t_L``
+and every output carries 4 fF. ``fabric_rst_n`` is the AHB reset and takes the
+AHB budget. In ``shift`` mode both clocks run at 10 ns, the functional ports
+keep the budgets above, and ``scan_in`` and ``scan_out`` get 2.5 ns, a quarter
+of the shift period. In ``func`` mode ``scan_in`` gets the shape input's
+625 ps, so that the scan data pin of each chain's first register is still
+checked.
+
 Inputs are captured and outputs launched by registers next to their pins,
 with two exceptions that the protocols need. ``trap_ready`` drives the enable
 of the output register directly, through the select of the two-entry skid
