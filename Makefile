@@ -107,3 +107,11 @@ signoff-early: $(BUILD)/scan_stitch.odb
 
 # The continuous-integration run, the README's test command
 ci: test-model sec signoff-bench ci-flow ci-equiv signoff-early
+
+# ECO revision: the patch applied to a copy of the RTL, and its testbench runs
+.PHONY: eco-rtl eco-bench
+eco-rtl:
+	python3 scripts/eco_design.py
+
+eco-bench: eco-rtl
+	python3 scripts/run_bench.py --design build/eco/design.json --build build/eco/bench --extra +rev=eco
