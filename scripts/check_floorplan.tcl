@@ -193,21 +193,26 @@ proc clock_port {net} {
   return none
 }
 # Scan data pins behind a net, through the buffers that repair may have put on it
-proc scan_loads {net} {
+# Repair may put buffers or inverter pairs between a register and the next one's
+# scan input, so an odd number of inverters on the way is a fault of its own.
+proc scan_loads {net {inverted 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
+      if {$inverted} { lappend ::scan_inversions [$inst getName] }
       lappend loads $inst
-    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+    } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
       set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} { lappend loads {*}[scan_loads $out] }
+      set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+      if {$out ne "NULL"} { lappend loads {*}[scan_loads $out $flip] }
     }
   }
   return $loads
 }
+set scan_inversions {}
 
 # Whether a net reaches the port within three cells, as through the test_mode gate and buffers
 proc reaches_port {net port {depth 3}} {
@@ -248,6 +253,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set loads [scan_loads $net]
   }
   if {[llength $loads] > 1} { lappend faults "chain $chain forks after $length registers" }
+  if {[llength $::scan_inversions]} {
+    lappend faults "chain $chain reaches [lindex $::scan_inversions 0] through an odd number of inverters"
+    set ::scan_inversions {}
+  }
   if {$last eq "" || ![reaches_port [[$last findITerm QN] getNet] scan_out\[$chain\]]} {
     lappend faults "chain $chain does not end at scan_out\[$chain\]"
   } elseif {[string match $sync_flop_pattern [plain [$last getName]]]} {
