@@ -165,16 +165,35 @@ compares the advanced key of the captured table entry with the key of the
 bucket's next new piece and passes the smaller. The read address for the next
 edge is chosen in the same cycle: the same entry again when a new piece went
 first, else the following one. An entry that waits is read again, so the data
-that is used is always one cycle old. This is the first of the three
-one-cycle recurrences.
+that is used is always one cycle old. The re-read leaves one empty cycle after
+a lone new piece, which therefore costs two cycles, while a run of new pieces
+costs one cycle each. This is the first of the three one-cycle recurrences.
+
+A table entry whose last scanline lies before the read scanline has ended. The
+span emitter still reads it, but it is not written again. No new piece goes
+ahead of an ended entry, because the new piece's place is only known against
+the next live entry. If a new piece took the ended entry's cycle instead, it
+could land ahead of any number of live entries. The ended entry goes on to the
+window as a ghost, which carries its advanced key and takes its cycle in the
+stream but is never held or written.
 
 Ordering window. The window holds up to two entries in key order and takes at
 most one a cycle. It releases the smallest of its entries and the incoming one
-when it would otherwise hold three, releases its oldest when that has been
-held four cycles, and drains in order when the stream ends. An entry can
+when it would otherwise hold three, releases its oldest table entry when that
+has been held four cycles, and drains in order when the stream ends. New
+pieces have no age limit, because the 7-cycle rule covers only entries read
+from a table, and releasing one early would put it out of order. A ghost is
+never held. When the window holds two entries, a ghost releases the smaller
+one if that one goes first, and otherwise nothing leaves. An entry can
 therefore move up to two places either way in one pass. A larger move leaves a
 descent, which the write side detects by comparing each written key with the
 one before. The window is the second recurrence.
+
+Ghosts and the empty cycle after a lone new piece still count toward a table
+entry's four cycles, so a move of two places across one of them can leave a
+descent. In the stream X, A, ghost, B, C, where X belongs between B and C, X
+reaches its limit as C arrives and is written ahead of B. The next pass then
+restores the order.
 
 Sort merge. In the sort phase a two-input merge reads both runs from one
 single-port memory through two small prefetch buffers and writes one entry a

@@ -134,8 +134,10 @@ module frc_insert_select
   assign head_discard = captured_head ? discard : held_discard;
   assign new_first = captured_head ? (carry ? new_first1 : new_first0) : new_first_held;
 
-  assign take_new = !start && sweep && new_valid && (!table_left || (head_known && (head_discard || new_first)));
-  assign take_table = !start && captured_head && !hold && (discard || !take_new);
+  // A new piece never goes ahead of an ended entry, because its place is only known against the
+  // next live one. Taking the ended entry's cycle instead could move it past any number of entries.
+  assign take_new = !start && sweep && new_valid && (!table_left || (head_known && !head_discard && new_first));
+  assign take_table = !start && captured_head && !hold && !take_new;
   assign pass_table = take_table && !discard;
 
   // address candidates

@@ -268,15 +268,21 @@ module frc_lane
 
   // selected entry, registered
   logic stage_valid;
+  logic stage_ghost;
+  logic stage_timed;
   logic [ENTRY_W-1:0] stage_entry;
   logic [KEY_W-1:0] stage_key;
 
+  // An ended entry goes on to the window as a ghost, which keeps its place in the stream and is never
+  // written.
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= pass_table || take_new;
+      stage_valid <= take_table || take_new;
     end
+    stage_ghost <= take_table && !pass_table;
+    stage_timed <= !take_new;
   end
 
   always_ff @(posedge clk) begin
@@ -306,6 +312,8 @@ module frc_lane
     .clear(pass_start),
     .edge_order(edge_order),
     .in_valid(stage_valid),
+    .in_ghost(stage_ghost),
+    .in_timed(stage_timed),
     .in_key(stage_key),
     .in_data(stage_entry),
     .drain(read_finished && !stage_valid),
@@ -346,10 +354,10 @@ module frc_lane
     end
   end
 
+  // The written key loads every cycle, because a ghost makes write_valid depend on the window's
+  // compare. It is used only where written_valid marks it.
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      written_key <= write_key;
-    end
+    written_key <= write_key;
     if (written_valid) begin
       previous_key <= written_key;
     end

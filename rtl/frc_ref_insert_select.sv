@@ -99,8 +99,10 @@ module frc_ref_insert_select
     .a_first(new_first)
   );
 
-  assign take_new = !start && sweep && new_valid && (!table_left || (head_known && (head_discard || new_first)));
-  assign take_table = !start && captured_head && !hold && (discard || !take_new);
+  // A new piece never goes ahead of an ended entry, because its place is only known against the
+  // next live one. Taking the ended entry's cycle instead could move it past any number of entries.
+  assign take_new = !start && sweep && new_valid && (!table_left || (head_known && !head_discard && new_first));
+  assign take_table = !start && captured_head && !hold && !take_new;
   assign pass_table = take_table && !discard;
 
   // next read address

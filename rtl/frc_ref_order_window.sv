@@ -7,6 +7,8 @@ module frc_ref_order_window
   input  logic               clear,
   input  logic               edge_order,
   input  logic               in_valid,
+  input  logic               in_ghost,
+  input  logic               in_timed,
   input  logic [KEY_W-1:0]   in_key,
   input  logic [ENTRY_W-1:0] in_data,
   input  logic               drain,
@@ -18,6 +20,8 @@ module frc_ref_order_window
 
   logic lo_valid;
   logic hi_valid;
+  logic lo_timed;
+  logic hi_timed;
   logic [2:0] lo_age;
   logic [2:0] hi_age;
   logic [KEY_W-1:0] lo_key;
@@ -43,21 +47,24 @@ module frc_ref_order_window
   );
 
   // release
+  logic store;
   logic release_in;
   logic release_lo;
   logic release_hi;
+
+  assign store = in_valid && !in_ghost;
 
   always_comb begin
     release_in = 1'b0;
     release_lo = 1'b0;
     release_hi = 1'b0;
-    if (hi_valid && hi_age == 3'd4) begin
+    if (hi_valid && hi_timed && hi_age == 3'd4) begin
       release_hi = 1'b1;
-    end else if (lo_valid && lo_age == 3'd4) begin
+    end else if (lo_valid && lo_timed && lo_age == 3'd4) begin
       release_lo = 1'b1;
     end else if (hi_valid && in_valid) begin
       if (in_before_lo) begin
-        release_in = 1'b1;
+        release_in = store;
       end else begin
         release_lo = 1'b1;
       end
@@ -74,6 +81,8 @@ module frc_ref_order_window
   // slots for the next cycle
   logic lo_valid_next;
   logic hi_valid_next;
+  logic lo_timed_next;
+  logic hi_timed_next;
   logic [2:0] lo_age_next;
   logic [2:0] hi_age_next;
   logic [KEY_W-1:0] lo_key_next;
@@ -84,6 +93,8 @@ module frc_ref_order_window
   always_comb begin
     lo_valid_next = lo_valid;
     hi_valid_next = hi_valid;
+    lo_timed_next = lo_timed;
+    hi_timed_next = hi_timed;
     lo_age_next = lo_age + 3'd1;
     hi_age_next = hi_age + 3'd1;
     lo_key_next = lo_key;
@@ -91,58 +102,69 @@ module frc_ref_order_window
     lo_data_next = lo_data;
     hi_data_next = hi_data;
     if (release_lo) begin
-      if (hi_valid && in_valid && in_before_hi) begin
+      if (hi_valid && store && in_before_hi) begin
+        lo_timed_next = in_timed;
         lo_age_next = 3'd1;
         lo_key_next = in_key;
         lo_data_next = in_data;
       end else if (hi_valid) begin
+        lo_timed_next = hi_timed;
         lo_age_next = hi_age + 3'd1;
         lo_key_next = hi_key;
         lo_data_next = hi_data;
-        hi_valid_next = in_valid;
-        if (in_valid) begin
+        hi_valid_next = store;
+        if (store) begin
+          hi_timed_next = in_timed;
           hi_age_next = 3'd1;
           hi_key_next = in_key;
           hi_data_next = in_data;
         end
       end else begin
-        lo_valid_next = in_valid;
-        if (in_valid) begin
+        lo_valid_next = store;
+        if (store) begin
+          lo_timed_next = in_timed;
           lo_age_next = 3'd1;
           lo_key_next = in_key;
           lo_data_next = in_data;
         end
       end
     end else if (release_hi) begin
-      hi_valid_next = in_valid;
-      if (in_valid && in_before_lo) begin
+      hi_valid_next = store;
+      if (store && in_before_lo) begin
+        lo_timed_next = in_timed;
         lo_age_next = 3'd1;
         lo_key_next = in_key;
         lo_data_next = in_data;
+        hi_timed_next = lo_timed;
         hi_age_next = lo_age + 3'd1;
         hi_key_next = lo_key;
         hi_data_next = lo_data;
-      end else if (in_valid) begin
+      end else if (store) begin
+        hi_timed_next = in_timed;
         hi_age_next = 3'd1;
         hi_key_next = in_key;
         hi_data_next = in_data;
       end
-    end else if (in_valid && !release_in) begin
+    end else if (store && !release_in) begin
       if (!lo_valid) begin
         lo_valid_next = 1'b1;
+        lo_timed_next = in_timed;
         lo_age_next = 3'd1;
         lo_key_next = in_key;
         lo_data_next = in_data;
       end else if (in_before_lo) begin
         hi_valid_next = 1'b1;
+        lo_timed_next = in_timed;
         lo_age_next = 3'd1;
         lo_key_next = in_key;
         lo_data_next = in_data;
+        hi_timed_next = lo_timed;
         hi_age_next = lo_age + 3'd1;
         hi_key_next = lo_key;
         hi_data_next = lo_data;
       end else begin
         hi_valid_next = 1'b1;
+        hi_timed_next = in_timed;
         hi_age_next = 3'd1;
         hi_key_next = in_key;
         hi_data_next = in_data;
@@ -161,6 +183,8 @@ module frc_ref_order_window
   end
 
   always_ff @(posedge clk) begin
+    lo_timed <= lo_timed_next;
+    hi_timed <= hi_timed_next;
     lo_age <= lo_age_next;
     hi_age <= hi_age_next;
     lo_key <= lo_key_next;
