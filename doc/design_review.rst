@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The first review
-gave R1 to R11, the second gave S1 to S5. Every finding below was accepted, and
+gave R1 to R11, the second gave S1 to S5, and S6 comes from the first workload run of the lane. Every finding below was accepted, and
 the specification carries its fix. The last column names the test or run that
 must show that the fix works. Testbench runs are named as in ``tb/README.rst``
 (``test=basic`` and so on), and a case inside a run by its swath in
@@ -98,3 +98,8 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - After a core reset in mid-swath, neither stream has a defined restart point, so the receiver can take vertex data as a header.
      - A core reset restarts the fetch unit's and the rasterizer's streams with the core. The first beat after it is a header, and a partial swath is discarded downstream.
      - ``test=core_reset``
+   * - S6
+     - medium
+     - The first RTL of the lane took 475 extra ordering passes on the workload, whose moves stay within two places. A new piece could slip ahead of an ended table entry at the read side, and ended entries and re-reads left empty cycles that aged the window's entries out of order.
+     - A new piece never goes ahead of an ended entry. An ended entry passes the window as a ghost that is never written, and only table entries, which the 7-cycle rule covers, are held to the age limit. The first forms changed alike.
+     - ``test=workload`` (``EXTRA_PASSES`` = 0, longest scanline 265 cycles); ``make sec``; the lane bench

@@ -528,7 +528,9 @@ Throughput
 In the sweep, each lane passes over its table once per scanline at one piece a
 cycle. The ordering step restores, in the same pass, the order of pieces that
 moved up to two places either way past their neighbours since the last
-scanline. A larger move leaves a descent, which the lane removes with extra
+scanline. A new piece counts as a place, and so does a single cycle in which
+the pass has nothing to order (a lone new piece costs one), so a two-place move
+with such a cycle inside it can still leave a descent. A larger move leaves a descent, which the lane removes with extra
 ordering passes before the next scanline, counted in ``EXTRA_PASSES``. A lane
 with 256 live pieces and no such move finishes a scanline in 270 core cycles
 or fewer. ``LONGEST_SCANLINE`` reports the longest scanline pass, measured from
