@@ -162,7 +162,9 @@ set x [expr {$west + $frontend_column_x}]
 set y $south
 foreach inst [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $roles staging]] [dict get $roles stack]] {
   place_facing $inst $x $y east south
-  set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+  # Abutting macros put the upper one's lowest pin 48 nm from the lower one's M4 obstruction, under the
+  # wide-metal spacing of 72 nm, so each keeps one row of gap.
+  set y [expr {$y + [um [[$inst getMaster] getHeight]] + 0.27}]
 }
 
 # Output-buffer column

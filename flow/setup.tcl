@@ -122,3 +122,40 @@ proc check_constrained_endpoints {} {
   }
   puts "Endpoints: all constrained"
 }
+
+# Additions of the layout tool in use, from the folder that LAYOUT_HOOKS names; none without it
+proc stage_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)]} return
+  set file $::env(LAYOUT_HOOKS)/$name.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+# Worst setup and hold slack and setup TNS at each corner, into STAGE_timing.txt
+proc report_corner_timing {stage} {
+  global corners report_dir
+  set channel [open $report_dir/${stage}_timing.txt w]
+  puts $channel [format "%-8s %10s %12s %10s %10s" corner "setup ps" "setup TNS" "hold ps" "hold TNS"]
+  foreach corner $corners {
+    set row [list $corner]
+    foreach side {max min} {
+      set worst ""
+      set total 0.0
+      foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+        set slack [get_property $end slack]
+        if {$worst eq ""} { set worst $slack }
+        set total [expr {$total + $slack}]
+      }
+      if {$worst eq ""} {
+        set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+        set worst [get_property [lindex $ends 0] slack]
+      }
+      lappend row $worst $total
+    }
+    puts $channel [format "%-8s %10.1f %12.1f %10.1f %10.1f" {*}$row]
+  }
+  close $channel
+  puts [exec cat $report_dir/${stage}_timing.txt]
+}

@@ -1,0 +1,124 @@
+# Clock trees, timing repair on propagated clocks, detailed placement
+source flow/setup.tcl
+load_stage detail_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins off the tree
+# The builder would put the macros on a tree of their own, clocked well before the registers that capture
+# their read data. They are left out here and joined to the register tree below.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $pin [$pin getNet]
+  $pin disconnect
+}
+
+# Trees
+estimate_parasitics -placement
+set cts_options {}
+stage_hook cts_options
+clock_tree_synthesis -buf_list $cts_buffers {*}$cts_options
+
+# SRAMs on the register tree
+# Each macro gets a buffer of its own beside its clock pin, fed from the same net as the nearest leaf buffer
+# of its clock, so that it sees the clock when the registers of that leaf do.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc tree_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isCoreAutoPlaceable]} { return $net }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { return $net }
+    set net [$input getNet]
+  }
+  return $net
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Y"} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+  }
+  if {$registers == 0} continue
+  lappend leaves [list [$driver getInst] [[tree_root $net] getName]]
+}
+
+set master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+foreach {pin clock_net} $sram_clocks {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf buffer root
+    if {$root ne [$clock_net getName]} continue
+    lassign [$buffer getLocation] x y
+    set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$here < $distance} {
+      set distance $here
+      set nearest $buffer
+    }
+  }
+  if {$nearest eq ""} { fail "no leaf of [$clock_net getName] for [[$pin getInst] getName]" }
+
+  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # Just outside the macro's halo, on the side of its pins
+  set macro_box [[$pin getInst] getBBox]
+  set step [expr {round(($macro_halo + 0.5) * $dbu)}]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - $step - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $step}]
+  }
+  $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock: %s on the leaf of %s, %.1f um away" \
+    [[$pin getInst] getName] [$nearest getName] [expr {double($distance) / $dbu}]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Port budgets from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $report_dir/cts_latency_tree.txt
+
+# Timing repair at both corners
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supply_pins
+
+# Reports
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $report_dir/cts_latency.txt
+report_corner_timing cts
+report_checks -path_delay max -group_path_count 5 > $report_dir/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 > $report_dir/cts_hold_paths.txt
+report_design_area > $report_dir/cts_area.txt
+
+save_stage cts 1
