@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Sequential equivalence of each restructured ordering loop against its first form."""
 import json
-import os
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -81,7 +81,8 @@ def prove(first, restructured, files, workdir):
         "[files]",
     ] + sources
     (workdir / "sec.sby").write_text("\n".join(sby) + "\n")
-    result = subprocess.run(["timeout", "900", "sby", "-f", "sec.sby"], cwd=workdir,
+    # The sort merge's proof took 14 minutes on a loaded machine, so each proof gets 30.
+    result = subprocess.run(["timeout", "1800", "sby", "-f", "sec.sby"], cwd=workdir,
                             capture_output=True, text=True)
     (workdir / "sby.log").write_text(result.stdout + result.stderr)
     status = "UNKNOWN"
@@ -102,10 +103,10 @@ def main():
         files = [Path(f).resolve() for f in sys.argv[3:]]
     else:
         files = sorted(rtl.glob("frc_*.sv"))
-    results = []
-    for first, restructured in pairs:
-        workdir = ROOT / "build" / "sec" / restructured
-        results.append(prove(first, restructured, files, workdir))
+    with ThreadPoolExecutor(max_workers=len(pairs)) as pool:
+        jobs = [pool.submit(prove, first, restructured, files, ROOT / "build" / "sec" / restructured)
+                for first, restructured in pairs]
+        results = [job.result() for job in jobs]
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
     return 0 if all(results) else 1
