@@ -239,7 +239,32 @@ def basic():
     # ten contacts starting on one scanline ahead of an active edge
     contacts = [m.rectangle(4100 + 80 * i, 40, 4140 + 80 * i, 60) for i in range(10)]
     stream.swath(100, shapes(m.rectangle(5000, 0, 5500, 100), *contacts))
+
+    # thin clockwise rectangles over a counter-clockwise one
+    stream.swath(48, shapes(m.rectangle(100, 0, 16300, 46), *thin_clockwise()))
+
+    # six to eight unpaired sides in one scanline, one count per lane
+    stream.swath(16, crossing_fan(6, 1000) + crossing_fan(7, 5000) + crossing_fan(8, 9000)
+                 + crossing_fan(8, 13000))
     return stream.beats
+
+
+def thin_clockwise():
+    """Clockwise rectangles 2^k wide and 1 to 3 high, listed from a bottom corner.
+
+    Their doubled area is small beside the terms of its sum, so one wrong bit
+    in the width of a term turns their orientation, and they cut a hole.
+    """
+    polygons = []
+    for k in range(14):
+        width = 1 << k
+        height = 1 + k % 3
+        x = 200 + 37 * k
+        y = 3 * k + 2
+        corners = [(x, y), (x, y + height), (x + width, y + height), (x + width, y)]
+        first = 0 if k % 2 == 0 else 3
+        polygons.append(corners[first:] + corners[:first])
+    return polygons
 
 
 def moves():
@@ -259,21 +284,52 @@ def moves():
     mirrored = [[(9200 - x, y) for x, y in vertices] for vertices in polygons]
     stream.swath(48, shapes(*polygons, *mirrored))
 
+    # ties on one key x at the front of each lane's stream
+    stream.swath(88, front_ties())
+
     # an edge passing eight neighbours in one scanline
     thin = [m.rectangle(300 + 2 * i, 0, 301 + 2 * i, 30) for i in range(4)]
     stream.swath(32, shapes(*thin, [(320, 8), (330, 8), (330, 18), (200, 18)]))
     return stream.beats
 
 
-def crossing_overflow():
-    """Nine trapezoids whose right sides all pass every left side in one scanline."""
+def front_ties():
+    """Sides that meet a vertical side of their own polygon on one key x, first in the lane's order.
+
+    Each twisted quad gives its vertical side one arrival and the side that
+    meets it the next, and the quads step right and up, so that each tie is the
+    leftmost pair of its lane. Narrow strips on the right of the lane push the
+    arrivals of the sides that give way to 1, 3, 5, 9, 17, 33, 65 and 129, so
+    every arrival bit is the highest one set in one of them.
+    """
+    beats = []
+    for lane in range(4):
+        left = 4096 * lane + 300
+        fillers = 0
+        for k, arrival in enumerate((1, 3, 5, 9, 17, 33, 65, 129)):
+            strips = []
+            while fillers + 2 * k + 2 * len(strips) < arrival - 1:
+                x = left + 3000 + 6 * (fillers // 2 + len(strips))
+                strips.append(m.rectangle(x, 0, x + 2, 86))
+            fillers += 2 * len(strips)
+            x = left + 60 * k
+            y = 10 * k
+            beats += shapes(*strips, [(x, y), (x, y + 8), (x + 6, y + 8), (x - 4, y)])
+    return beats
+
+
+def crossing_fan(count, left):
+    """Trapezoids whose right sides all pass every left side in one scanline."""
     polygons = []
-    for i in range(9):
-        left = 5000 + 20 * i
-        foot = 4810 + 20 * i
-        polygons.append([(foot, 4), (foot + 1600, 8), (left, 8), (left, 4)])
+    for i in range(count):
+        foot = left - 190 + 20 * i
+        polygons.append([(foot, 4), (foot + 1600, 8), (left + 20 * i, 8), (left + 20 * i, 4)])
+    return shapes(*polygons)
+
+
+def crossing_overflow():
     others = [m.rectangle(100, 0, 200, 3), m.rectangle(9000, 1, 9100, 5), m.rectangle(13000, 0, 13100, 9)]
-    return shapes(*others, *polygons)
+    return shapes(*others) + crossing_fan(9, 5000)
 
 
 def errors():
@@ -306,6 +362,12 @@ def errors():
     stream.raw([m.header(stream.number, 4097)] + shapes(m.rectangle(0, 0, 4, 4)) + [m.end()])
     good()
 
+    # origin fields outside 30 bits, each with a top bit that alone would pass
+    stream.raw([m.header(stream.number, 16, y_origin=0x60000000)] + shapes(m.rectangle(0, 0, 4, 4)) + [m.end()])
+    good()
+    stream.raw([m.header(stream.number, 16, x_origin=0x9FFFFFF0)] + shapes(m.rectangle(0, 0, 4, 4)) + [m.end()])
+    good()
+
     # coordinate field outside 30 bits, in the second vertex of the first polygon
     stream.raw([m.header(stream.number, 16)] + m.polygon([(0, 0), (6, 0x20000000), (6, 6)]) + [m.end()])
     # the ignored upper half of an odd polygon may hold anything
@@ -332,6 +394,12 @@ def errors():
     # edge of 32768 in x, and one of 32767 that is accepted
     stream.raw([m.header(stream.number, 40)] + m.polygon([(500, 0), (500 + 32768, 10), (500, 20)]) + [m.end()])
     stream.swath(40, shapes([(500, 0), (500 + 32767, 10), (500, 20)]))
+
+    # long edge in the second polygon while later polygons still fill the front end
+    later = [circle(3000 + 400 * i, 20, 15, 24) for i in range(6)]
+    stream.raw([m.header(stream.number, 40)]
+               + shapes(m.rectangle(100, 0, 140, 30), [(600, 0), (600, 32768), (620, 10)], *later) + [m.end()])
+    good()
 
     # 257th piece for lane 2, from a last polygon that lies in lane 2 only
     bars = [m.rectangle(8200 + 15 * i, i % 5, 8208 + 15 * i, 6 + i % 5) for i in range(128)]
@@ -383,6 +451,11 @@ def lane_summary(result):
     return live, displacement, passes
 
 
+def swath_moves(base, eco, index):
+    """Most places any piece moves between two scanlines of one swath, in either revision."""
+    return max(stats.max_displacement for result in (base, eco) for stats in result.swaths[index].lane_stats)
+
+
 def check_common(name, beats, base, eco):
     for edge_order, reference in ((0, base), (1, eco)):
         for rule in PENDING_RULES[1:]:
@@ -408,19 +481,25 @@ def check_workload(base, eco):
 def check_basic(base, eco):
     assert all(swath.error == 0 for swath in base.swaths + eco.swaths)
     assert base.swaths[3].records != eco.swaths[3].records
+    thin, fans = base.swaths[-2:]
+    assert thin.trapezoids == m.LANES
+    assert [stats.max_pending for stats in fans.lane_stats] == [6, 7, 8, 8]
 
 
 def check_moves(base, eco):
     for result in (base, eco):
-        first, second = result.swaths
+        first, ties, second = result.swaths
         assert max(s.max_displacement for s in first.lane_stats) == 2
         assert sum(s.extra_passes for s in first.lane_stats) == 0
+        assert max(s.max_displacement for s in ties.lane_stats) == 1
+        assert sum(s.extra_passes for s in ties.lane_stats) == 0
         assert max(s.max_displacement for s in second.lane_stats) >= 5
         assert sum(s.extra_passes for s in second.lane_stats) > 0
 
 
 def check_errors(base, eco):
-    expected = [1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 2, 0, 3, 0, 5, 0, 4, 0, 6, 0]
+    expected = [1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 2, 0, 3, 0, 5, 0, 5, 0, 4, 0,
+                6, 0]
     for result in (base, eco):
         assert [swath.error for swath in result.swaths] == expected, [s.error for s in result.swaths]
         overflow = result.swaths[-2]
@@ -456,6 +535,7 @@ def main():
         write_hex(CASES / f"{name}.base.hex", base.records)
         write_hex(CASES / f"{name}.eco.hex", eco.records)
         write_hex(CASES / f"{name}.stats.hex", [(0, value) for value in base.stats])
+        write_hex(CASES / f"{name}.swaths.hex", [(0, swath_moves(base, eco, i)) for i in range(len(base.swaths))])
 
         live, displacement, passes = lane_summary(base)
         print(f"{name:10} {len(base.swaths):6} {len(beats):6} {len(base.records):6} {len(eco.records):6} "

@@ -77,6 +77,7 @@ package frc_tb_pkg;
     int           swath_beat_count [SWATHS_MAX];
     int           swath_expect_first [2][SWATHS_MAX];
     int           swath_expect_count [2][SWATHS_MAX];
+    int           swath_moves [SWATHS_MAX];
     string        case_name [CASES_MAX];
     int           case_swath_first [CASES_MAX];
     int           case_swath_count [CASES_MAX];
@@ -345,6 +346,14 @@ package frc_tb_pkg;
         case_has_stats[index] = 1;
       end
 
+      // Largest move of each swath, which decides whether it may take extra passes
+      path = {"tests/cases/", name, ".swaths.hex"};
+      read_hex(path, count);
+      if (count != case_swath_count[index])
+        fatal($sformatf("%s: %0d values for %0d swaths", path, count, case_swath_count[index]));
+      for (int i = 0; i < count; i++)
+        swath_moves[first_swath + i] = int'(load_mem[i + 1][31:0]);
+
       $display("case %s: %0d swaths, %0d beats", name, case_swath_count[index], beats);
     endtask
 
@@ -365,6 +374,15 @@ package frc_tb_pkg;
 
     function automatic int swath_trapezoids(input int swath, input bit eco);
       return swath_expect_count[eco][swath] - 1;
+    endfunction
+
+    function automatic int case_moves(input int index);
+      int most;
+      most = 0;
+      for (int s = case_swath_first[index]; s < case_swath_first[index] + case_swath_count[index]; s++)
+        if (swath_moves[s] > most)
+          most = swath_moves[s];
+      return most;
     endfunction
 
     function automatic bit revisions_differ(input int swath);
@@ -723,7 +741,14 @@ package frc_tb_pkg;
     // Moves core_rst_n at a random point of the coming cycle and returns once
     // the pin has moved
     task automatic drive_core_reset(input bit level);
-      vif.core_rst_n_delay_ns = core_period_ns * (0.05 + 0.5 * rand_fraction());
+      real delay;
+      delay = 0.05 + 0.5 * rand_fraction();
+
+      // The pin moves 0.3 periods after the edge plus this delay. Keep it off
+      // the falling edge, where the monitors sample the pin and would race it.
+      if (delay > 0.17 && delay < 0.23)
+        delay += 0.06;
+      vif.core_rst_n_delay_ns = core_period_ns * delay;
       vif.core_rst_n_next = level;
       while (vif.core_rst_n !== level)
         core_cycles(1);
@@ -829,6 +854,9 @@ package frc_tb_pkg;
             fail($sformatf("%s: %0d swaths ended with an error, case has %0d", what,
                            error_ends_since_reset, case_stats[stats_case][3]));
         end
+        if (case_moves(stats_case) <= 2 && values[3] != 0)
+          fail($sformatf("%s: EXTRA_PASSES reads %0d, but no piece of the case moves more than two places",
+                         what, values[3]));
       end
       $display("%s: swaths %0d edges %0d trapezoids %0d extra passes %0d longest scanline %0d",
                what, values[0], values[1], values[2], values[3], values[4]);
@@ -875,6 +903,7 @@ package frc_tb_pkg;
 
     task automatic test_moves();
       int          index;
+      int          swath;
       logic [31:0] passes_before;
       logic [31:0] passes_after;
       int          moved;
@@ -886,15 +915,18 @@ package frc_tb_pkg;
       passes_before = 0;
       moved = 0;
       for (int s = 0; s < case_swath_count[index]; s++) begin
-        run_one(case_swath_first[index] + s, "moves");
+        swath = case_swath_first[index] + s;
+        run_one(swath, "moves");
         fabric_cycles(SETTLE_FABRIC);
         ahb_read(REG_EXTRA, passes_after);
         if (passes_after < passes_before)
           fail($sformatf("moves: EXTRA_PASSES fell from %0d to %0d", passes_before, passes_after));
         if (passes_after > passes_before) begin
-          $display("moves: %s took %0d extra passes", swath_label(case_swath_first[index] + s),
-                   passes_after - passes_before);
+          $display("moves: %s took %0d extra passes", swath_label(swath), passes_after - passes_before);
           moved++;
+          if (swath_moves[swath] <= 2)
+            fail($sformatf("moves: %s took %0d extra passes, but no piece moves more than two places",
+                           swath_label(swath), passes_after - passes_before));
         end
         passes_before = passes_after;
       end
@@ -912,6 +944,8 @@ package frc_tb_pkg;
       logic [31:0] irq;
       logic [31:0] code;
       logic [31:0] enables;
+      logic [31:0] passes_before;
+      logic [31:0] passes_after;
       logic [15:0] codes_seen;
 
       load_case(case_for("errors"), index);
@@ -922,6 +956,7 @@ package frc_tb_pkg;
       error_swaths = 0;
       codes_seen = '0;
       first_error = '0;
+      passes_before = 0;
 
       for (int s = 0; s < case_swath_count[index]; s++) begin
         swath = case_swath_first[index] + s;
@@ -940,6 +975,12 @@ package frc_tb_pkg;
             first_error = {last_end_record[103:88], 12'h000, last_end_record[107:104]};
           error_pending = 1;
         end
+
+        ahb_read(REG_EXTRA, passes_after);
+        if (swath_moves[swath] <= 2 && passes_after != passes_before)
+          fail($sformatf("errors: EXTRA_PASSES went from %0d to %0d in %s, where no piece moves more than two places",
+                         passes_before, passes_after, swath_label(swath)));
+        passes_before = passes_after;
 
         check_irq_pin($sformatf("errors: after %s", swath_label(swath)), irq);
         if (irq !== {30'h0, error_pending, 1'b1})
@@ -1052,8 +1093,43 @@ package frc_tb_pkg;
       end
     endtask
 
+    // Pulses core_rst_n once the swath has had the given number of beats
+    // accepted, then checks that the same swath runs whole after the reset
+    task automatic reset_after_beats(input int swath, input int beats);
+      int target;
+      target = beats_accepted + beats;
+      plan.push_back(swath);
+      last_progress_cycle = vif.core_cycle_count;
+      while (beats_accepted < target) begin
+        core_cycles(1);
+        if (vif.core_cycle_count - last_progress_cycle > STALL_LIMIT)
+          report_stall("core_reset: reset at a beat");
+      end
+      drive_core_reset(1'b0);
+      core_cycles(rand_range(1, 4));
+      drive_core_reset(1'b1);
+      run_one(swath, $sformatf("core_reset: %s after a reset at beat %0d",
+                               swath_label(swath), beats));
+    endtask
+
+    // Waits until STATUS shows the sort phase of the swath in flight
+    task automatic wait_sort_phase(input string what);
+      logic [31:0] status;
+      last_progress_cycle = vif.core_cycle_count;
+      forever begin
+        ahb_read(REG_STATUS, status);
+        if (status[3:1] == 3'd2)
+          break;
+        if (status[3:1] > 3'd2 || flight_swath.size() == 0)
+          fatal($sformatf("%s: the sort phase was not seen (STATUS 0x%08h)", what, status));
+        if (vif.core_cycle_count - last_progress_cycle > STALL_LIMIT)
+          report_stall(what);
+      end
+    endtask
+
     task automatic test_core_reset();
       int          index;
+      int          sort_index;
       int          swath;
       int          target;
       int          accepted_before;
@@ -1063,6 +1139,7 @@ package frc_tb_pkg;
       logic [31:0] status;
 
       load_case(case_for("reset"), index);
+      load_case(case_for("workload"), sort_index);
       reset_all();
       sink_mode = SINK_ALWAYS;
       source_gap_percent = 0;
@@ -1096,6 +1173,27 @@ package frc_tb_pkg;
                          REG_SWATHS + 12'(4 * i), values[i]));
       expect_reg(REG_CONTROL, control_readback(control_shadow), "core_reset: after the reset");
       run_one(swath, "core_reset: swath after a reset in load");
+
+      // A reset at every beat of every swath, so that each unit of the front
+      // end meets it while holding an item
+      for (int s = case_swath_first[index]; s < case_swath_first[index] + case_swath_count[index]; s++)
+        for (int beats = 1; beats < swath_beat_count[s]; beats++)
+          reset_after_beats(s, beats);
+
+      // Reset while the lanes sort, at a random point of the phase
+      swath = case_swath_first[sort_index];
+      fabric_cycles(SETTLE_FABRIC);
+      read_counters(values);
+      ahb_read(REG_IRQ, irq_before);
+      plan.push_back(swath);
+      wait_headers(headers_accepted + 1, "core_reset: reset in sort");
+      wait_sort_phase("core_reset: reset in sort");
+      core_cycles(rand_range(0, 800));
+      drive_core_reset(1'b0);
+      fabric_cycles(8);
+      check_registers_kept("core_reset: reset in sort", irq_before, values[0], values[1]);
+      drive_core_reset(1'b1);
+      run_one(case_swath_first[index], "core_reset: swath after a reset in sort");
 
       // Reset while records flow
       swath = longest_swath(index, 1);
@@ -1142,6 +1240,7 @@ package frc_tb_pkg;
     task automatic test_fabric_reset();
       int          index;
       int          swath;
+      int          refilled;
       logic [31:0] control;
       logic [31:0] value;
       logic [31:0] values [5];
@@ -1221,13 +1320,35 @@ package frc_tb_pkg;
       ahb_write(REG_CONTROL, control);
       sink_mode = SINK_ALWAYS;
       wait_swaths("fabric_reset: swath ending in the reset");
-      fabric_cycles(4);
+
+      // The reset outlasts the lag limit after the end record, so from its
+      // release SWATHS may read only 0 or the new count
+      fabric_cycles(SETTLE_FABRIC);
       drive_fabric_reset(1'b1, 1);
       control_shadow = '0;
       source_eco_next = 0;
-      fabric_cycles(1);
-      expect_reg(REG_CONTROL, 0, "fabric_reset: write during the reset");
-      expect_reg(REG_ERROR, 0, "fabric_reset: after the reset");
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op(0, REG_CONTROL, 0));
+      ahb_ops.push_back(ahb_op(0, REG_ERROR, 0));
+      for (int i = 0; i < 18; i++)
+        ahb_ops.push_back(ahb_op(0, REG_SWATHS, 0));
+      ahb_issue();
+      if (ahb_read_data[0] !== 0)
+        fail($sformatf("fabric_reset: CONTROL reads 0x%08h after a write during the reset",
+                       ahb_read_data[0]));
+      if (ahb_read_data[1] !== 0)
+        fail($sformatf("fabric_reset: ERROR reads 0x%08h after the reset", ahb_read_data[1]));
+      refilled = -1;
+      for (int i = 2; i < 20; i++) begin
+        if (ahb_read_data[i] !== 0 && ahb_read_data[i] !== ends_since_reset)
+          fail($sformatf("fabric_reset: SWATHS reads %0d in cycle %0d after the reset, 0 or %0d expected",
+                         ahb_read_data[i], i + 1, ends_since_reset));
+        if (refilled < 0 && ahb_read_data[i] === ends_since_reset)
+          refilled = i + 1;
+      end
+      if (refilled < 0 || refilled > 16)
+        fail($sformatf("fabric_reset: SWATHS not refilled 16 cycles after the reset (%0d)", refilled));
+      $display("fabric_reset: SWATHS refilled in cycle %0d after the reset", refilled);
       fabric_cycles(SETTLE_FABRIC);
       read_counters(values);
       if (values[0] !== ends_since_reset)
