@@ -15,3 +15,10 @@ export THREADS
 
 # Layout
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+export LAYOUT_HOOKS := tools/hooks
+
+# Equivalence
+# The placed block proves in about 40 s at 4 threads, so a run past ten minutes counts as a failure. A netlist
+# that must fail gets one minute.
+EQUIVALENCE = EQUIV_BUDGET=600 tools/equiv.sh prove
+EQUIVALENCE_MUST_FAIL = EQUIV_BUDGET=60 tools/equiv.sh expect-fail
