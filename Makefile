@@ -72,6 +72,29 @@ check-floorplan-test: $(BUILD)/scan_stitch.odb
 	@grep -q "MISS routing layers" $(BUILD)/logs/check_floorplan_test.log
 	@echo "check_floorplan refuses signals on M8: as expected"
 
+# Equivalence of the stitched, globally placed netlist with the RTL
+# Both sides lose the scan outputs, and scan_en and test_mode are held low, so the proof covers functional mode.
+EQUIV_BUILD := build/equiv
+EQUIV_NETLIST := $(EQUIV_BUILD)/scan_stitch_functional.v
+export EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN)"))["clocks"]))')
+export EQUIV_HOLD := scan_en=0 test_mode=0
+export EQUIV_DROP_PORTS := scan_out
+
+.PHONY: ci-equiv ci-equiv-test
+$(EQUIV_NETLIST): $(BUILD)/scan_stitch.odb flow/write_netlist.tcl
+	@mkdir -p $(EQUIV_BUILD)
+	NETLIST_FILE=$(EQUIV_BUILD)/scan_stitch.v FUNCTIONAL_NETLIST_FILE=$@ $(LAYOUT) flow/write_netlist.tcl \
+	  > $(EQUIV_BUILD)/write_netlist.log 2>&1 || (grep -h "FLOW FAIL\|rror" $(EQUIV_BUILD)/write_netlist.log | tail -20; exit 1)
+
+ci-equiv: $(EQUIV_NETLIST)
+	@$(EQUIVALENCE) $(EQUIV_BUILD)/proof $(EQUIV_NETLIST)
+
+# The proof must not pass the netlist with one AND gate made an OR.
+ci-equiv-test: $(EQUIV_NETLIST)
+	@sed -f tests/cases/equiv/and_to_or.sed $(EQUIV_NETLIST) > $(EQUIV_BUILD)/and_to_or.v
+	@if cmp -s $(EQUIV_NETLIST) $(EQUIV_BUILD)/and_to_or.v; then echo "and_to_or.sed changed no gate"; exit 1; fi
+	@$(EQUIVALENCE_MUST_FAIL) $(EQUIV_BUILD)/and_to_or $(EQUIV_BUILD)/and_to_or.v
+
 # The same targets after legalization, with cells held clear of the macro halos too
 check-placement: $(BUILD)/detail_place.odb
 	CHECK_DEF=$(BUILD)/detail_place.def CHECK_LEGALIZED=1 $(CHECK_FLOORPLAN)
@@ -106,7 +129,7 @@ signoff-early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def --out build/signoff-early
 
 # The continuous-integration run, the README's test command
-ci: test-model sec signoff-bench ci-flow ci-equiv signoff-early
+ci: test-model sec signoff-bench ci-flow ci-equiv ci-equiv-test signoff-early
 
 # ECO revision: the patch applied to a copy of the RTL, and its testbench runs
 .PHONY: eco-rtl eco-bench
@@ -115,3 +138,47 @@ eco-rtl:
 
 eco-bench: eco-rtl
 	python3 scripts/run_bench.py --design build/eco/design.json --build build/eco/bench --extra +rev=eco
+
+# Clock tree, routing and GDS, each stage from the database of the one before
+.PHONY: cts route gds check-clock check-clock-test layout-picture
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/detail_route.odb
+gds: $(BUILD)/final.gds
+
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb $(wildcard $(LAYOUT_HOOKS)/*.tcl)))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb))
+$(eval $(call layout_stage,final,$(BUILD)/detail_route.odb))
+
+# The routed DEF merged with the kit's cell layouts. The SRAMs have no layout in the kit and stay black boxes.
+GDS_LEFS := $(TECH_LEF) $(foreach flavor,L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(MACRO_LEFS)
+GDS_CELLS := $(foreach flavor,L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/def2gds.py
+	klayout -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd top=$(DESIGN_TOP) \
+	  -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" \
+	  -rd "allow_empty=fakeram.*" -r scripts/def2gds.py > $(BUILD)/logs/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+
+# Clock insertion delay and skew at every register and macro clock pin, at both corners
+CHECK_CLOCK = openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_check.tcl
+CLOCK_SUMMARY = grep -E "^(PASS|MISS|CLOCK CHECK)|sinks, insertion"
+check-clock: $(BUILD)/final.odb
+	@CLOCK_DEF=$(BUILD)/final.def $(CHECK_CLOCK) > $(BUILD)/logs/check_clock.log 2>&1; status=$$?; \
+	  $(CLOCK_SUMMARY) $(BUILD)/logs/check_clock.log; exit $$status
+
+# The check must fail where the limits lie below what the tree measures.
+check-clock-test: $(BUILD)/cts.odb
+	@if CLOCK_DEF=$(BUILD)/cts.def CLOCK_LIMITS=tests/cases/clock_check/tight_limits.tcl \
+	    $(CHECK_CLOCK) > $(BUILD)/logs/check_clock_test.log 2>&1; then \
+	  echo "clock_check passed limits below the measured tree"; exit 1; \
+	fi
+	@$(CLOCK_SUMMARY) $(BUILD)/logs/check_clock_test.log
+	@grep -q "MISS core_clk insertion" $(BUILD)/logs/check_clock_test.log
+	@grep -q "MISS core_clk skew" $(BUILD)/logs/check_clock_test.log
+	@echo "clock_check refuses a tree over its limits: as expected"
+
+# Picture of the routed layout
+layout-picture: $(BUILD)/final.odb
+	@mkdir -p $(FIGURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(FIGURES)/layout.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
