@@ -2,6 +2,11 @@
 source flow/setup.tcl
 load_stage scan_stitch
 
+# Port buffers
+# Every port that switches gets a buffer of its own. The scan enable and test mode ports, which the
+# constraints hold by case analysis, already drive the roots of their trees.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

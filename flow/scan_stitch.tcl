@@ -5,6 +5,11 @@ load_stage place
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+proc port_location {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -104,9 +109,11 @@ foreach insts $chains {
     }
   }
 
-  # scan_out is low unless test_mode is high.
+  # scan_out is low unless test_mode is high. The gate stands at its port, so the test_mode net runs along
+  # the south edge and the long wire is the chain's last link, which repair can buffer.
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
-  $gate setLocation {*}[[lindex $insts end] getLocation]
+  lassign [port_location scan_out\[$chain\]] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode
@@ -151,48 +158,62 @@ proc split_groups {sinks limit} {
 }
 
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+proc build_tree {port_name sinks fanout} {
+  global block buffer_master
+  set level 0
+  set buffers 0
+  # The port itself always drives buffers, since a port that meets logic directly fails the electrical check.
+  while {$level == 0 || [llength $sinks] > $fanout} {
+    set next {}
+    set index 0
+    foreach group [split_groups $sinks $fanout] {
+      set name ${port_name}_buffer_${level}_$index
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      # The buffer takes the place of the sink nearest the centre, which is clear of every macro and halo.
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+      set nearest [lindex [lsort -integer -index 0 [lmap sink $group {
+        list [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}] {*}[lrange $sink 1 2]
+      }]] 0]
+      lassign $nearest distance x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_out]
+      [$buffer findITerm Y] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
+      }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+      incr buffers
+    }
+    set sinks $next
+    incr level
+  }
+  set port_net [[$block findBTerm $port_name] getNet]
+  foreach sink $sinks {
+    [lindex $sink 0] connect $port_net
+  }
+  puts "$port_name tree: $buffers buffers in $level levels"
+}
+
 set sinks {}
 foreach insts $chains {
   foreach inst $insts {
     lappend sinks [list [$inst findITerm SE] {*}[center $inst]]
   }
 }
-set level 0
-set buffers 0
-while {[llength $sinks] > $scan_enable_fanout} {
-  set next {}
-  set index 0
-  foreach group [split_groups $sinks $scan_enable_fanout] {
-    set name scan_en_buffer_${level}_$index
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    # The buffer takes the place of the sink nearest the centre, which is clear of every macro and halo.
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
-    set nearest [lindex [lsort -integer -index 0 [lmap sink $group {
-      list [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}] {*}[lrange $sink 1 2]
-    }]] 0]
-    lassign $nearest distance x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_out]
-    [$buffer findITerm Y] connect $net
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-      $iterm connect $net
-    }
-    lappend next [list [$buffer findITerm A] $x $y]
-    incr index
-    incr buffers
-  }
-  set sinks $next
-  incr level
+build_tree scan_en $sinks $scan_enable_fanout
+
+# test_mode tree
+set sinks {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set gate [$block findInst scan_out_gate_$chain]
+  lappend sinks [list [$gate findITerm B] {*}[center $gate]]
 }
-set scan_en [[$block findBTerm scan_en] getNet]
-foreach sink $sinks {
-  [lindex $sink 0] connect $scan_en
-}
-puts "scan_en tree: $buffers buffers in $level levels"
+build_tree test_mode $sinks 4
 
 check_supply_pins
 estimate_parasitics -placement

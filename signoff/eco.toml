@@ -11,3 +11,8 @@ gds = "build/eco/final.gds"
 start = "build/flow/final.def"
 keep = ["pins", "outline"]
 reason = "the ECO adds the edge-order compare and its control bit on the routed base; the clock tree and macros stay where they are"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.control_edge_order"]
+reason = "CONTROL.edge_order into the core through its own two-flop synchronizer; the header copies it only after the enable has settled"
