@@ -182,3 +182,8 @@ layout-picture: $(BUILD)/final.odb
 	@mkdir -p $(FIGURES)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(FIGURES)/layout.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# Whole sign-off of the base revision, with the project's own layout checks
+.PHONY: signoff
+signoff: gds check-placement check-clock
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/ocarina_frc-base
