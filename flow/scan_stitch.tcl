@@ -93,6 +93,7 @@ set chains [linsert $chains $fabric_chain [serpentine $flops(fabric_clk)]]
 
 # Stitch
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set test_mode [[$block findBTerm test_mode] getNet]
 set record [open $report_dir/scan_chains.txt w]
 set chain 0
@@ -117,12 +118,19 @@ foreach insts $chains {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode
+  # The gate is constant in functional mode, where port buffering skips it, so its port buffer is made here.
   set port [$block findBTerm scan_out\[$chain\]]
   set old [$port getNet]
   $port disconnect
+  set gate_net [odb::dbNet_create $block scan_chain_${chain}_gate]
+  [$gate findITerm Y] connect $gate_net
+  set port_buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+  $port_buffer setLocation $gate_x $gate_y
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $gate_net
   set out_net [odb::dbNet_create $block scan_chain_${chain}_out]
   $port connect $out_net
-  [$gate findITerm Y] connect $out_net
+  [$port_buffer findITerm Y] connect $out_net
   if {$old ne "NULL" && ![llength [$old getBTerms]]} {
     set readers 0
     foreach iterm [$old getITerms] {
@@ -157,9 +165,11 @@ proc split_groups {sinks limit} {
   return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_groups [lrange $sorted $cut end] $limit]]
 }
 
+# Buffers next to the sinks are small. Those above them drive longer wires, so they are larger.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set trunk_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 proc build_tree {port_name sinks fanout} {
-  global block buffer_master
+  global block buffer_master trunk_buffer_master
   set level 0
   set buffers 0
   # The port itself always drives buffers, since a port that meets logic directly fails the electrical check.
@@ -168,7 +178,8 @@ proc build_tree {port_name sinks fanout} {
     set index 0
     foreach group [split_groups $sinks $fanout] {
       set name ${port_name}_buffer_${level}_$index
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set master [expr {$level == 0 ? $buffer_master : $trunk_buffer_master}]
+      set buffer [odb::dbInst_create $block $master $name]
       # The buffer takes the place of the sink nearest the centre, which is clear of every macro and halo.
       set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]

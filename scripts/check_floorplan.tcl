@@ -214,8 +214,8 @@ proc scan_loads {net {inverted 0}} {
 }
 set scan_inversions {}
 
-# Whether a net reaches the port within three cells, as through the test_mode gate and buffers
-proc reaches_port {net port {depth 3}} {
+# Whether a net reaches the port within four cells, as through repair buffers, the test_mode gate and its port buffer
+proc reaches_port {net port {depth 4}} {
   if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return 1 }
   if {!$depth} { return 0 }
   foreach iterm [$net getITerms] {
