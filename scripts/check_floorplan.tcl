@@ -214,12 +214,15 @@ proc scan_loads {net {inverted 0}} {
 }
 set scan_inversions {}
 
-# Whether a net reaches the port within four cells, as through repair buffers, the test_mode gate and its port buffer
-proc reaches_port {net port {depth 4}} {
+# Whether a net reaches the port through at most twelve buffers, inverters and the test_mode gate: the
+# repair buffers of a long last link, the gate and its port buffer
+proc reaches_port {net port {depth 12}} {
   if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return 1 }
   if {!$depth} { return 0 }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|AND2)} $master]} continue
     foreach out [[$iterm getInst] getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port [expr {$depth - 1}]]} {
         return 1
