@@ -78,7 +78,9 @@ set core_scan_in {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
 }
-set_input_delay -clock core_clk -max 625 [get_ports $core_scan_in]
-set_input_delay -clock core_clk -min 0 [get_ports $core_scan_in]
-set_input_delay -clock fabric_clk -max 625 [get_ports {scan_in[15]}]
-set_input_delay -clock fabric_clk -min 0 [get_ports {scan_in[15]}]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 625 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set fabric_outside [at_mean_arrival fabric_clk]
+set_input_delay {*}$fabric_outside -max 625 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[15]}]
