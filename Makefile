@@ -110,7 +110,7 @@ clean:
 
 # Verification
 SIGNOFF_CONFIG := signoff/ocarina_frc.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci test-model sec bench signoff-bench signoff-early
 test-model:
