@@ -41,9 +41,53 @@ clock tree is at FF without hold repair.
      - 86,539 after synthesis
      - 13,219 plus 1,635 for scan
 
+   * - r03
+     - lane with ghost entries in the window
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r04
+     - recurrence margin in synthesis and placement repair
+     - detailed placement
+     - +53
+     - 0
+     - 
+     - not routed
+     - not routed
+     - 97,418 placed
+     - 
+   * - r05
+     - first routed layout
+     - GDS, sign-off stopped after timing
+     - +120.9 (flow's extraction)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 (after a row between the front-end macros)
+     - 99,500 placed
+     - 
+   * - r06
+     - port buffers and scan-output buffers
+     - GDS and whole sign-off
+     - -80.5 (scan inputs, func SS)
+     - -418
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 108,296 placed
+     - 
+
 Records
 -------
 
 - ``r01_lanes.rst``: the first synthesis and the lane count.
 - ``r02_placement.rst``: the first placement and the recurrences' slack.
 - ``r03_workload_passes.rst``: extra ordering passes on the workload.
+- ``r04_recurrence_timing.rst``: the recurrences' slack after placement.
+- ``r05_first_route.rst``: the first routed layout and the first whole sign-off.
+- ``r06_second_route.rst``: port buffers, and the whole sign-off of the routed layout.
