@@ -23,6 +23,13 @@ The whole sign-off of this layout (commit 853c171, layout built at commit
    FAIL  slack        35 of 36 items passed
            fail setup/func/SS: -0.080523 ns (at least 0), scan_in[5] to
            u_back_end.g_lane[1].u_lane.bucket_captured[1]$_DFF_P_/SI; 6 of 47172 endpoints miss
+   PASS  macros, power, gatesim, routing, exceptions, constrained, clocks, sdc
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 2.0363 % (at most 2), 12.8 mV at u_front_end.u_expander.u_stack.u_macro (28.52, 97.536)
+           note: static, with ideal supplies: VDD over its 90 pin shapes on M9; VSS over its 93 pin shapes on M9
+
+The drc, rtl, mutants, goals, faults and record checks had not finished when
+the session ended, so this run left no ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +61,13 @@ first register of each chain can stand anywhere in the die, so the 625 ps
 budget is overrun by up to 80 ps on 6 endpoints. Both are listed in
 ``signoff/pending`` with their fixes: a root buffer at the scan-enable port,
 and stitching that starts each chain next to its port.
+
+The project's clock check on this layout found 238.3 ps of insertion at SS
+and 164.0 ps at FF, within 350 ps, but 130.2 ps of skew at SS (87.9 ps at
+FF): the clock pin of vertex-staging macro 1 arrives at 108.0 ps, while every
+other pin lies between 218.5 and 238.3 ps. The layout of r05 measured
+19.9 ps. The SRAM hook-up in the clock-tree stage must pick a leaf net for
+that macro. The static drop is at the placement stack, whose 4 mW sits in
+361 um2, with the supply fed over every M9 pin shape. The plan's bump feed
+points are not modelled yet, and the grid over the front-end column needs
+denser straps.
