@@ -23,13 +23,15 @@ The whole sign-off of this layout (commit 853c171, layout built at commit
    FAIL  slack        35 of 36 items passed
            fail setup/func/SS: -0.080523 ns (at least 0), scan_in[5] to
            u_back_end.g_lane[1].u_lane.bucket_captured[1]$_DFF_P_/SI; 6 of 47172 endpoints miss
-   PASS  macros, power, gatesim, routing, exceptions, constrained, clocks, sdc
+   PASS  macros, power, gatesim, routing, exceptions, constrained, clocks, sdc, mutants
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 157 of the die's 782 windows; --seed draws others
    FAIL  ir           1 of 2 items passed
            fail drop/VDD: 2.0363 % (at most 2), 12.8 mV at u_front_end.u_expander.u_stack.u_macro (28.52, 97.536)
            note: static, with ideal supplies: VDD over its 90 pin shapes on M9; VSS over its 93 pin shapes on M9
 
-The drc, rtl, mutants, goals, faults and record checks had not finished when
-the session ended, so this run left no ``runs/signoff.csv``.
+The rtl, goals, faults and record checks had not finished when the session
+ended, so this run left no ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
