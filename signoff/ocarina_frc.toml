@@ -108,3 +108,9 @@ reason = "the AHB reset reaches the core domain only through a two-flop synchron
 scheme = "qualified"
 from = ["u_status_cdc.hold", "u_status_cdc.hold_done", "u_status_cdc.hold_error", "u_status_cdc.hold_code", "u_status_cdc.hold_where"]
 reason = "the status bundle and the end-record events are held in the core while the request is open, and the fabric loads them only when its synchronized request toggles"
+
+# Synthesis with the recurrences' margin rebuilds the divider's stage registers in other encodings, which
+# the register-by-register comparison with the RTL cannot follow.
+[[retimed]]
+registers = ["u_front_end.u_builder.u_divider.*"]
+reason = "synthesis re-encodes the shared divider's pipeline registers; the placed netlist is proved equal to the RTL as a whole by the equivalence run in CI (2,339 compare points)"
