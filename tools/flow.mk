@@ -22,3 +22,7 @@ export LAYOUT_HOOKS := tools/hooks
 # that must fail gets one minute.
 EQUIVALENCE = EQUIV_BUDGET=600 tools/equiv.sh prove
 EQUIVALENCE_MUST_FAIL = EQUIV_BUDGET=60 tools/equiv.sh expect-fail
+
+# Gate-level simulation of the final netlist
+# The command is followed by the top module, a file list and plusargs.
+export NETLIST_SIM := poppy sim -nospecify --threads $(THREADS) --top
