@@ -14,38 +14,158 @@ in *Ocarina-FRC specification*.
 Views
 -----
 
-The hand-off views are built by ``make handoff`` from a clean checkout, a
-target that is completed together with the layout. It writes the base revision to
-``build/handoff/base`` and the ECO revision to ``build/handoff/eco``, with the
-same file names in each.
+``make handoff`` writes the hand-off views of the routed block to
+``build/handoff`` and checks them before it ends. It starts from the final
+database of the layout flow, which make builds first where it is missing or
+out of date, and takes about two and a half minutes on 4 threads once the
+layout exists. ``HANDOFF_FROM`` can name another folder that holds
+``final.odb``, ``final.v`` and ``final.gds``, for example a copy kept while
+the layout is being rebuilt.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - Contents
    * - GDS
      - ``ocarina_frc.gds``
-     - merged with the kit's cell layouts, with the SRAMs left as abstracts because the kit ships no layout for them
+     - the routed layout merged with the kit's cell layouts, with the SRAMs left as abstracts because the kit ships no layout for them
    * - LEF
      - ``ocarina_frc.lef``
-     - outline, pins, routing blockages on M1 to M7, supply pins on M9
+     - outline, signal pins on M4 (west and east) and M5 (north and south), supply pins on the M8 and M9 straps, and a blockage over the whole outline on every layer that the block uses, M1 to M9
    * - Liberty
      - ``ocarina_frc_SS.lib``, ``ocarina_frc_FF.lib``
-     - one per corner, from the routed block in ``func``
+     - one timing model per corner, of the routed block in ``func``
    * - Netlist
      - ``ocarina_frc.v``
-     - final netlist, scan stitched
+     - final netlist, scan stitched, without taps, decaps and fillers
    * - SPEF
      - ``ocarina_frc_SS.spef``, ``ocarina_frc_FF.spef``
-     - maximum RC with SS, minimum RC with FF
+     - parasitics of every routed net, one file per corner
    * - SDC
      - ``ocarina_frc_func.sdc``, ``ocarina_frc_shift.sdc``
-     - one per mode
+     - one per mode, readable without the sign-off's own procedures
+   * - Manifest
+     - ``manifest.txt``
+     - size in bytes and SHA-256 checksum of each file above
 
-Figures that rest on the SRAMs' timing are estimates, because the kit gives
-the SRAMs only a typical view.
+The corners are SS and FF and the modes ``func`` and ``shift``, as for
+sign-off. Figures that rest on the SRAMs' timing are estimates, because the
+kit gives the SRAMs only a typical view.
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS and the netlist are the layout flow's own, copied. The layout tool
+writes the rest from the final database: the LEF with ``flow/handoff.tcl``,
+the parasitics and timing models with ``flow/handoff_corner.tcl``, and the
+constraints with ``flow/handoff_mode.tcl``.
+
+Each corner gets a session that loads its own libraries alone, so that no
+time of the other corner can leak into its model. The session extracts the
+routed wires with the kit's rules, writes the SPEF, and then writes the model
+from a copy of ``constraints/func.sdc`` without the ``set_driving_cell`` line.
+A model writer that counts the driver into every arc, on the clock ports too,
+makes hold at the top look better than it is. On r06 the models came out the
+same with and without the driver, apart from rounding, and the copy guards
+against a writer that does count it. The kit's extraction rules hold a single
+model, so both SPEF files contain the same values, apart from rounding in a
+few coupling capacitances, and the corners differ in their cell libraries
+only.
+
+The constraints count every port budget from the mean clock arrival at the
+block's registers. In ``constraints/`` they get it from ``at_mean_arrival``, a
+procedure of the sign-off command, which an integrator does not have. The
+hand-off copies name instead the register clock pin that it picks on the
+routed tree, the one nearest the mean at both corners, for example::
+
+  set outside [list -clock core_clk -reference_pin [get_pins {u_back_end.g_lane[0].u_lane.table_a_captured[59]$_DFF_P_/CLK}]]
+
+A comment in each file gives the chosen pins with their arrivals and the mean
+at each corner. A fixed number would not serve, because the mean arrival of
+``core_clk`` moves from 225.0 ps at SS to 148.4 ps at FF on r06. On that
+layout, the copies and the originals gave the same worst setup and hold slack
+into and out of the ports, at both corners and in both modes.
+
+``scripts/check_handoff.py`` then compares the views with the netlist and with
+each other, and fails on any of these misses:
+
+- a pin of the LEF or of either Liberty, or a port of either SPEF, that the
+  netlist lacks, or a port that they lack, or a direction that differs
+- a signal pin off M4 and M5, or a supply pin that does not reach M9
+- a GDS whose top cell or outline differs from the LEF's
+- a clock pin not marked as a clock, a timed input without a setup and a
+  hold arc, or a timed output without a clock-to-output arc, at either corner,
+  or arcs that differ between the corners
+- a port on no extracted net, or SPEF files with different nets
+- an SDC that still needs a sign-off procedure, or that gives a warning or a
+  query that matches nothing when it is read on the netlist with the kit's
+  Liberty
+- a manifest that does not match the files
+
+The untimed ports are the clocks, the constant outputs and unread inputs
+listed in the sign-off configuration, and ``scan_en``, ``test_mode`` and
+``scan_out``, which case analysis holds in ``func``. ``core_rst_n`` has no
+hold arc, because its hold check is cut. ``make handoff-test`` runs the check
+on a copy of the LEF in which ``tests/cases/handoff_check/rename_pin.sed``
+has renamed ``trap_ready``, and passes only if the check refuses it.
+
+Using the views
+~~~~~~~~~~~~~~~
+
+The timing models include the block's clock trees. Every arc counts from the
+clock port, and each clock's tree appears as its minimum and maximum clock
+tree path. On r06, at the smallest input slew, these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest sink
+     - Latest sink
+   * - ``core_clk``
+     - SS
+     - 96.1 ps
+     - 231.0 ps
+   * - ``core_clk``
+     - FF
+     - 68.1 ps
+     - 156.4 ps
+   * - ``fabric_clk``
+     - SS
+     - 121.7 ps
+     - 131.5 ps
+   * - ``fabric_clk``
+     - FF
+     - 84.4 ps
+     - 90.9 ps
+
+The latest sink is a register. The earliest sink of ``core_clk`` is the clock
+pin of a vertex staging SRAM, which is clocked about 110 ps before the
+registers and is an open item of the layout. The top's tree must balance the
+block at its registers, as described under Clocks, and not at that pin.
+
+The setup and hold values of the models include the block's derates (5% on
+cells and wires, 10% on the SRAMs). The clock-to-output arcs and the clock
+tree paths do not, so the top's own cell derate must cover them. At
+``shape_tvalid``, for example, the SS setup value is 118.1 ps with the
+derates and 93.2 ps without them. The top must not derate the models' checks
+a second time. Note also that the area in the models is that of the cells
+(37,645 um2 on r06), and the outline is given by the LEF.
+
+The models have no input driver, so the top counts its own driver and wire
+into each port. They keep the case analysis of ``func`` and the exceptions on
+``core_rst_n``, but not the bounds and hold cuts between the two clocks.
+``fabric_rst_n`` therefore has arcs against ``core_clk`` and ``core_rst_n``
+against ``fabric_clk``, both ending at reset synchronizers in the block. The
+top must treat the two clocks as asynchronous, as the block does. Scan shift
+has no model, and is timed on the netlist and SPEF with
+``ocarina_frc_shift.sdc``.
+
+``VDD`` and ``VSS`` are pins on the block's mesh straps on M8 and M9. The top
+connects to the M9 straps from above, where the IR analysis places the bumps.
 
 Ports
 -----
