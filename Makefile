@@ -247,3 +247,51 @@ handoff-test: $(HANDOFF)/manifest.txt
 	@grep -q "^MISS LEF pins against netlist ports: 1 missing (trap_ready); 1 not in the netlist (trap_ready_renamed)" \
 	  $(HANDOFF)/logs/check_test.log
 	@echo "check_handoff refuses a LEF with a renamed pin: as expected"
+
+# Gate-level checks of the final netlist: a shift through every scan chain and a four-state reset
+NETSIM := build/netsim
+NETSIM_NETLIST ?= $(BUILD)/final.v
+NETSIM_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+NETLIST_CHECKS = python3 scripts/netlist_checks.py --cell-models $(ASAP7)/verilog/stdcell
+
+.PHONY: check-scan check-scan-test check-reset check-reset-test
+check-scan: $(BUILD)/final.odb
+	@$(NETLIST_CHECKS) scan --netlist $(NETSIM_NETLIST) --chains $(NETSIM_CHAINS) --build $(NETSIM)/scan
+
+# The check must fail on a chain with two registers in each other's place, and on a chain with a cut link.
+check-scan-test: $(BUILD)/final.odb
+	@mkdir -p $(NETSIM)/scan_test
+	@for mode in reorder cut; do \
+	  python3 tests/cases/scan_check/mutate_chain.py $$mode $(NETSIM_NETLIST) $(NETSIM_CHAINS) \
+	    $(NETSIM)/scan_test/$$mode.v || exit 1; \
+	  if $(NETLIST_CHECKS) scan --netlist $(NETSIM)/scan_test/$$mode.v --chains $(NETSIM_CHAINS) \
+	      --build $(NETSIM)/scan_test/$$mode > $(NETSIM)/scan_test/$$mode.log 2>&1; then \
+	    echo "the scan check passed a netlist with a $$mode chain"; exit 1; \
+	  fi; \
+	  grep -E "^chain .*MISS|^SCAN FAIL: [0-9]" $(NETSIM)/scan_test/$$mode.log; \
+	  grep "^  MISS" $(NETSIM)/scan_test/$$mode.log | head -2; \
+	done
+	@grep -q "MISS chain 5 register 700 " $(NETSIM)/scan_test/reorder.log
+	@grep -q "MISS chain 9 scan_out" $(NETSIM)/scan_test/cut.log
+	@test $$(grep -c "MISS$$" $(NETSIM)/scan_test/reorder.log) -eq 1 -a $$(grep -c "MISS$$" $(NETSIM)/scan_test/cut.log) -eq 1
+	@echo "the scan check refuses a reordered chain and a cut chain: as expected"
+
+check-reset: $(BUILD)/final.odb
+	@$(NETLIST_CHECKS) reset --netlist $(NETSIM_NETLIST) --build $(NETSIM)/reset
+
+# The check must fail on a trap_valid register that ignores reset, and on a run without a fabric reset.
+check-reset-test: $(BUILD)/final.odb
+	@mkdir -p $(NETSIM)/reset_test
+	@python3 tests/cases/reset_check/hold_trap_valid.py $(NETSIM_NETLIST) $(NETSIM)/reset_test/hold_trap_valid.v
+	@if $(NETLIST_CHECKS) reset --netlist $(NETSIM)/reset_test/hold_trap_valid.v \
+	    --build $(NETSIM)/reset_test/hold_trap_valid > $(NETSIM)/reset_test/hold_trap_valid.log 2>&1; then \
+	  echo "the reset check passed a trap_valid register without reset"; exit 1; \
+	fi
+	@if $(NETLIST_CHECKS) reset --netlist $(NETSIM_NETLIST) --build $(NETSIM)/reset_test/no_fabric_reset \
+	    --plusargs +fabric_reset_cycles=0 > $(NETSIM)/reset_test/no_fabric_reset.log 2>&1; then \
+	  echo "the reset check passed a run without a fabric reset"; exit 1; \
+	fi
+	@grep -E "^MISS [a-z_ ]+ =|^RESET FAIL: [0-9]" $(NETSIM)/reset_test/*.log
+	@grep -q "MISS trap_valid = x" $(NETSIM)/reset_test/hold_trap_valid.log
+	@grep -q "MISS ahb_irq = x" $(NETSIM)/reset_test/no_fabric_reset.log
+	@echo "the reset check refuses a register without reset and a missing fabric reset: as expected"
