@@ -48,7 +48,7 @@ diff -ruN a/rtl/frc_ahb_regs.sv b/rtl/frc_ahb_regs.sv
 diff -ruN a/rtl/frc_key_compare.sv b/rtl/frc_key_compare.sv
 --- a/rtl/frc_key_compare.sv
 +++ b/rtl/frc_key_compare.sv
-@@ -1,14 +1,17 @@
+@@ -1,16 +1,14 @@
 -// Lane key order: key x, then arrival
 -/* verilator lint_off UNUSEDSIGNAL */
 +// Lane key order: key x, then leaving when edge_order is set, then arrival
@@ -60,15 +60,29 @@ diff -ruN a/rtl/frc_key_compare.sv b/rtl/frc_key_compare.sv
  );
 -/* verilator lint_on UNUSEDSIGNAL */
  
--  // The leaving bit [8] rides in every key but takes no part in the base revision.
--  assign a_first = {a[23:9], a[7:0]} < {b[23:9], b[7:0]};
-+  // With edge_order set, an entering edge (leaving bit 0) goes first at equal x.
-+  logic [23:0] a_key;
-+  logic [23:0] b_key;
+   // Compare parts
+   // The three parts stay as named nets in the netlist, because the ECO revision puts the leaving bit [8]
+-  // between the x and arrival parts and must find them there. The leaving bit takes no part in the base.
++  // between the x and arrival parts and must find them there.
+   (* keep *) logic x_first;
+   (* keep *) logic x_equal;
+   (* keep *) logic arrival_first;
+@@ -18,6 +16,16 @@
+   assign x_first = a[23:9] < b[23:9];
+   assign x_equal = a[23:9] == b[23:9];
+   assign arrival_first = a[7:0] < b[7:0];
+-  assign a_first = x_first | (x_equal & arrival_first);
 +
-+  assign a_key = {a[23:9], a[8] & edge_order, a[7:0]};
-+  assign b_key = {b[23:9], b[8] & edge_order, b[7:0]};
-+  assign a_first = a_key < b_key;
++  // Leaving bit
++  // With edge_order set, an entering edge (leaving bit 0) goes first at equal x.
++  logic a_leaving;
++  logic b_leaving;
++  logic tie_first;
++
++  assign a_leaving = a[8] & edge_order;
++  assign b_leaving = b[8] & edge_order;
++  assign tie_first = (a_leaving == b_leaving) ? arrival_first : b_leaving;
++  assign a_first = x_first | (x_equal & tie_first);
  
  endmodule
 diff -ruN a/rtl/frc_status_cdc.sv b/rtl/frc_status_cdc.sv
