@@ -23,8 +23,15 @@ stage_hook cts_options
 clock_tree_synthesis -buf_list $cts_buffers {*}$cts_options
 
 # SRAMs on the register tree
-# Each macro gets a buffer of its own beside its clock pin, fed from the same net as the nearest leaf buffer
-# of its clock, so that it sees the clock when the registers of that leaf do.
+# Each macro gets a buffer of its own beside its clock pin, fed from the same net as a nearby leaf buffer of
+# its clock, so that it sees the clock when the registers of that leaf do. Leaves that feed clock gates arrive
+# early, because the gated branches below them are balanced against the rest, so only leaves of registers
+# whose arrival lies near the median are taken.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -50,29 +57,41 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Y"} continue
   set registers 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
   }
   if {$registers == 0} continue
-  lappend leaves [list [$driver getInst] [[tree_root $net] getName]]
+  set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+  lappend leaves [list [$driver getInst] [[tree_root $net] getName] $arrival]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 set master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
 foreach {pin clock_net} $sram_clocks {
+  set own [lsearch -all -inline -index 1 -exact $leaves [$clock_net getName]]
+  if {![llength $own]} { fail "no leaf of [$clock_net getName] for [[$pin getInst] getName]" }
+  set middle [median [lmap leaf $own { lindex $leaf 2 }]]
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   set distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf buffer root
-    if {$root ne [$clock_net getName]} continue
+  foreach leaf $own {
+    lassign $leaf buffer root arrival
+    if {abs($arrival - $middle) > $sram_leaf_window} continue
     lassign [$buffer getLocation] x y
     set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$here < $distance} {
       set distance $here
       set nearest $buffer
+      set nearest_arrival $arrival
     }
   }
-  if {$nearest eq ""} { fail "no leaf of [$clock_net getName] for [[$pin getInst] getName]" }
+  if {$nearest eq ""} { fail "no leaf of [$clock_net getName] near its median arrival" }
 
   set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
   set net [odb::dbNet_create $block sram_clknet_$index]
@@ -91,15 +110,14 @@ foreach {pin clock_net} $sram_clocks {
   }
   $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock: %s on the leaf of %s, %.1f um away" \
-    [[$pin getInst] getName] [$nearest getName] [expr {double($distance) / $dbu}]]
+  puts [format "SRAM clock: %s on the leaf of %s, %.1f um away, leaf at %.1f ps against a median of %.1f ps" \
+    [[$pin getInst] getName] [$nearest getName] [expr {double($distance) / $dbu}] $nearest_arrival $middle]
   incr index
 }
 global_connect
 detailed_placement
 
-# Port budgets from the mean arrival of the built tree
-set ::clock_tree_built 1
+# Port budgets from the mean arrival of the built tree, SRAM pins included
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

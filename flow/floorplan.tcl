@@ -210,9 +210,12 @@ place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $clock_x
 place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$clock_x + 2.0}] 0] -force_to_die_boundary
 
 # Scan pins spread along the south edge, with chain 15 westmost, next to the fabric logic, and the other
-# chains in order from west to east, clear of the clock pins.
-set scan_order [list scan_en test_mode scan_in\[$fabric_chain\] scan_out\[$fabric_chain\]]
+# chains in order from west to east, clear of the clock pins. scan_en and test_mode stand mid-way, so that
+# the top of each buffer tree is about as far from every part of the block.
+set scan_order [list scan_in\[$fabric_chain\] scan_out\[$fabric_chain\]]
+set core_chains [expr {$scan_chains - 1}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain == $core_chains / 2} { lappend scan_order scan_en test_mode }
   if {$chain != $fabric_chain} { lappend scan_order scan_in\[$chain\] scan_out\[$chain\] }
 }
 set pitch [expr {($core_width - 10.0) / [llength $scan_order]}]

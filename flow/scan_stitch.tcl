@@ -91,6 +91,20 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 set chains [linsert $chains $fabric_chain [serpentine $flops(fabric_clk)]]
 
+# Chain heads
+# The first register of a chain is the one nearest its scan_in port. Its scan-in path carries the port
+# buffer and the hold buffers of the functional mode, so any wire on it comes out of a tight budget.
+proc nearest_first {insts port} {
+  lassign [port_location $port] port_x port_y
+  set ranked [lsort -integer -index 0 [lmap inst $insts {
+    lassign [center $inst] x y
+    list [expr {abs($x - $port_x) + abs($y - $port_y)}] $inst
+  }]]
+  set first [lindex $ranked 0 1]
+  set index [lsearch -exact $insts $first]
+  return [concat [list $first] [lreplace $insts $index $index]]
+}
+
 # Stitch
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
@@ -98,7 +112,7 @@ set test_mode [[$block findBTerm test_mode] getNet]
 set record [open $report_dir/scan_chains.txt w]
 set chain 0
 foreach insts $chains {
-  set insts [move_last_clear_of_sync $insts]
+  set insts [move_last_clear_of_sync [nearest_first $insts scan_in\[$chain\]]]
   set net [[$block findBTerm scan_in\[$chain\]] getNet]
   foreach inst $insts {
     [$inst findITerm SI] connect $net
@@ -170,6 +184,10 @@ set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set trunk_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 proc build_tree {port_name sinks fanout} {
   global block buffer_master trunk_buffer_master
+  # Loads that the RTL already put on the port, such as a clock gate's test enable, join the tree.
+  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
+    lappend sinks [list $iterm {*}[center [$iterm getInst]]]
+  }
   set level 0
   set buffers 0
   # The port itself always drives buffers, since a port that meets logic directly fails the electrical check.
@@ -203,11 +221,20 @@ proc build_tree {port_name sinks fanout} {
     set sinks $next
     incr level
   }
-  set port_net [[$block findBTerm $port_name] getNet]
+  # Root buffer at the port
+  # The port's own driver is small, so a large buffer beside the pin drives the long wires to the top level.
+  set root [odb::dbInst_create $block $trunk_buffer_master ${port_name}_buffer_root]
+  lassign [port_location $port_name] x y
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set root_net [odb::dbNet_create $block ${port_name}_buffer_root_out]
+  [$root findITerm Y] connect $root_net
   foreach sink $sinks {
-    [lindex $sink 0] connect $port_net
+    [lindex $sink 0] connect $root_net
   }
-  puts "$port_name tree: $buffers buffers in $level levels"
+  [$root findITerm A] connect [[$block findBTerm $port_name] getNet]
+  incr buffers
+  puts "$port_name tree: $buffers buffers in [expr {$level + 1}] levels"
 }
 
 set sinks {}
