@@ -183,9 +183,17 @@ layout-picture: $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(FIGURES)/layout.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
-# Whole sign-off of the base revision, with the project's own layout checks
+# Bump feed points of the IR check, taken from the routed DEF. The sign-off reads the committed copy, which must
+# match what the layout gives.
+.PHONY: power-sources
+power-sources: $(BUILD)/final.odb
+	python3 scripts/bump_sources.py $(BUILD)/final.def $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml \
+	  || (echo "signoff/power_sources.toml differs from $(BUILD)/power_sources.toml: copy it over"; exit 1)
+
+# Whole sign-off of the base revision, with the project's own layout and netlist checks
 .PHONY: signoff
-signoff: gds check-placement check-clock
+signoff: gds power-sources check-placement check-clock check-scan check-reset
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/ocarina_frc-base
 
 # Hand-off views of the routed block
@@ -295,3 +303,23 @@ check-reset-test: $(BUILD)/final.odb
 	@grep -q "MISS trap_valid = x" $(NETSIM)/reset_test/hold_trap_valid.log
 	@grep -q "MISS ahb_irq = x" $(NETSIM)/reset_test/no_fabric_reset.log
 	@echo "the reset check refuses a register without reset and a missing fabric reset: as expected"
+
+# ECO revision on the routed base
+# The patched RTL is synthesized with the same script for its register cones. The layout stages start from the
+# base's final database and never write into its folder.
+ECO := build/eco
+eco_design = $(shell python3 -c 'import json; v=json.load(open("$(ECO)/design.json")).get("$(1)") or []; print(" ".join(v) if isinstance(v,list) else v)')
+
+.PHONY: eco-synth eco-layout eco-equiv eco-check eco-check-test
+eco-synth: $(ECO)/synth.v
+
+$(ECO)/stamps/synth.sha: eco-rtl tools/synth.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	@{ echo "$(DESIGN_TOP)"; sha256sum $(call eco_design,files) tools/synth.tcl constraints/func.sdc; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/synth.v: $(ECO)/stamps/synth.sha
+	@mkdir -p $(ECO)/logs
+	DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) SYNTH_REPORTS=$(ECO)/reports \
+	  /usr/bin/time -f "synth %e s %M kB" -o $(ECO)/logs/synth.time $(SYNTHESIZE) > $(ECO)/logs/synth.log 2>&1 \
+	  || (tail -30 $(ECO)/logs/synth.log; exit 1)

@@ -1,5 +1,5 @@
 # Sign-off of the flat block, base and ECO revisions (-D variant=eco)
-include = ["signoff/ocarina_frc.limits.toml", "signoff/$variant.toml"]
+include = ["signoff/ocarina_frc.limits.toml", "signoff/$variant.toml", "signoff/power_sources.toml"]
 name = "ocarina_frc-$variant"
 
 [vars]
