@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The first review
-gave R1 to R11, the second gave S1 to S5, and S6 comes from the first workload run of the lane. Every finding below was accepted, and
+gave R1 to R11, the second gave S1 to S5, S6 comes from the first workload run of
+the lane, and S7 from planning the ECO on the flat netlist. Every finding below was accepted, and
 the specification carries its fix. The last column names the test or run that
 must show that the fix works. Testbench runs are named as in ``tb/README.rst``
 (``test=basic`` and so on), and a case inside a run by its swath in
@@ -103,3 +104,8 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - The first RTL of the lane took 475 extra ordering passes on the workload, whose moves stay within two places. A new piece could slip ahead of an ended table entry at the read side, and ended entries and re-reads left empty cycles that aged the window's entries out of order.
      - A new piece never goes ahead of an ended entry. An ended entry passes the window as a ghost that is never written, and only table entries, which the 7-cycle rule covers, are held to the age limit. The first forms changed alike.
      - ``test=workload`` (``EXTRA_PASSES`` = 0, longest scanline 265 cycles); ``make sec``; the lane bench
+   * - S7
+     - medium
+     - Flat synthesis turns each key compare into one block of gates, and the ECO's leaving bit goes between its x and arrival parts. Patching such a block needs a new equality of the 15 x bits at every compare site, about 20 cells each, or some 560 cells for the 28 sites that synthesis keeps, against the ECO's limit of 300.
+     - The compare's three parts (x before, x equal, arrival before) stay as named nets in the netlist. The ECO builds a tie term from the arrival part, the two leaving bits and ``edge_order`` (about three cells a site) and moves the arrival part's loads to it.
+     - The ECO's disturbance count and its equivalence proof against the ECO RTL

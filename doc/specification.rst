@@ -642,12 +642,14 @@ Grid
      - Use
    * - M1, M2
      - rails along the rows
-   * - M5, M6
-     - straps at 5.4 um pitch
+   * - M5
+     - straps 0.12 um wide, one pair every 2.7 um
+   * - M6
+     - straps 0.288 um wide, one pair every 5.4 um
    * - M7
-     - sparse straps, one pair every 27 um, so that about 96% of M7 stays free for signals
+     - sparse straps 0.544 um wide, one pair every 13.5 um, so that about 92% of M7 stays free for signals
    * - M8, M9
-     - mesh at 10.8 um pitch, 1.6 um wide, over the whole block
+     - mesh 1.6 um wide, one pair every 5.4 um, over the whole block
    * - M4
      - the SRAMs' supply pins, reached by the M5 straps that run over them
 
@@ -662,6 +664,22 @@ bumps stand on a 50 um grid, the two rails offset by 25 um, which gives about
 the analysis as feed points along the M9 straps of its rail under the pad. We
 never feed every strap, which is the default and would hide the drop between
 bumps.
+
+We place the VSS bumps on the multiples of 50 um from the die's lower-left
+corner and the VDD bumps 25 um off in x and y. Under a pad lie one or two M9
+straps of its rail, and each gets a feed point every 2 um along the pad's
+height. ``scripts/bump_sources.py`` reads the routed DEF and writes these points
+to ``signoff/power_sources.toml``, which the sign-off configuration includes.
+``make power-sources`` writes them again from the current layout and fails
+when the committed file differs.
+
+The strap pitches come from the drop at bump feed. On the first routed layout,
+with M5 at 5.4 um, M7 at 27 um and the mesh at 10.8 um, the drop was 2.48% at
+the placement stack macro and about 10 mV in the densest logic. The macros'
+M4 pins reach the grid only where an M5 strap crosses them, so the M5 pitch
+sets the macros' drop, and the mesh and M7 pitches set that between bumps.
+With the pitches in the table the same layout and power estimate to 1.26%
+(run record r07).
 
 Budget
 ~~~~~~
@@ -691,12 +709,17 @@ needed. The flops are swapped for their scan twins (same drive and threshold)
 after the floorplan and stitched by location after global placement. The core
 registers are cut into 15 strips of equal count from west to east, and each
 chain runs up and back down its strip, so that both ends sit near the scan pins
-on the south edge. The fabric registers form chain 15 alone. No chain may end
+on the south edge. The register nearest a chain's ``scan_in`` pin goes first,
+because in functional mode the path from that pin carries the hold buffers and
+must fit the 625 ps input budget. The fabric registers form chain 15 alone. No chain may end
 on the first stage of a synchronizer, whose output would then reach a port.
 ``scan_out`` is held low unless ``test_mode`` is high.
 
 ``scan_en`` has its own buffer tree, grouped by location with at most 24 loads
-a buffer. It also drives the test enable of every clock gate.
+a buffer. It also drives the test enable of every clock gate, which joins the
+tree like a scan register. ``scan_en`` and ``test_mode`` enter in the middle of
+the south edge, and each drives one large buffer beside its pin, which drives
+the top of its tree.
 
 Verification
 ------------
@@ -734,19 +757,30 @@ rides in every key (bit 8 of the 24-bit key), and the base compare skips it.
 
    * - Compare site
      - Instances per lane
-   * - Sort merge
+   * - Insertion select (new piece against both carries and the held entry)
      - 3
-   * - Insertion select
-     - 3
-   * - Ordering window
+   * - Ordering window (against its low and high entries)
      - 2
+   * - Sort merge (the two list heads)
+     - 1
    * - Descent detector
      - 1
-   * - Total
-     - 9
+   * - Read-order check (feeds an assertion only, removed by synthesis)
+     - 1
 
-That is 36 sites for the four lanes. At about four gates a site the change
-comes to some 150 cells with the register bit and its synchronizer.
+Flat synthesis would merge each compare into the logic around it, and a patch
+would then need a new 15-bit equality at every site. So ``frc_key_compare``
+keeps its three parts as named nets: ``x_first``, ``x_equal`` and
+``arrival_first``, with ``a_first = x_first | (x_equal & arrival_first)``. The
+ECO form is ``a_first = x_first | (x_equal & tie_first)``, where ``tie_first``
+is ``arrival_first`` when both leaving bits (each ANDed with ``edge_order``)
+agree and the second operand's leaving bit when they differ. At each site the
+ECO adds ``tie_first`` in about three cells and moves the loads of
+``arrival_first`` to it. The two carry compares of the insertion select share
+their operands' arrival and leaving bits, so synthesis keeps one
+``arrival_first`` for both, and one tie term serves them. That gives 24 tie
+terms for the four lanes, about 75 cells, and some 100 cells with the register
+bit, its synchronizer and the fan-out of ``edge_order``.
 
 In the fabric domain the change adds one flop, ``CONTROL[8]``, and its read
 path. It crosses to the core through a new two-flop synchronizer placed beside
