@@ -183,6 +183,22 @@ layout-picture: $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(FIGURES)/layout.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
+# SLVT share of the routed block's cells
+CHECK_VT = openroad -no_init -no_splash -exit scripts/check_vt.tcl
+.PHONY: check-vt check-vt-test
+check-vt: $(BUILD)/final.odb
+	@CHECK_DEF=$(BUILD)/final.def $(CHECK_VT) > $(BUILD)/logs/check_vt.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|MISS|VT CHECK)|^Cells" $(BUILD)/logs/check_vt.log; exit $$status
+
+# The check must fail under a limit below the layout's share.
+check-vt-test: $(BUILD)/final.odb
+	@if CHECK_DEF=$(BUILD)/final.def CHECK_SETTINGS=tests/cases/vt_check/low_limit.tcl \
+	    $(CHECK_VT) > $(BUILD)/logs/check_vt_test.log 2>&1; then \
+	  echo "check_vt passed a limit below the layout's share"; exit 1; \
+	fi
+	@grep -q "^MISS SLVT share" $(BUILD)/logs/check_vt_test.log
+	@echo "check_vt refuses a share over its limit: as expected"
+
 # Bump feed points of the IR check, taken from the routed DEF. The sign-off reads the committed copy, which must
 # match what the layout gives.
 .PHONY: power-sources
@@ -193,7 +209,7 @@ power-sources: $(BUILD)/final.odb
 
 # Whole sign-off of the base revision, with the project's own layout and netlist checks
 .PHONY: signoff
-signoff: gds power-sources check-placement check-clock check-scan check-reset
+signoff: gds power-sources check-placement check-vt check-clock check-scan check-reset
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/ocarina_frc-base
 
 # Hand-off views of the routed block
@@ -305,13 +321,17 @@ check-reset-test: $(BUILD)/final.odb
 	@echo "the reset check refuses a register without reset and a missing fabric reset: as expected"
 
 # ECO revision on the routed base
-# The patched RTL is synthesized with the same script for its register cones. The layout stages start from the
-# base's final database and never write into its folder.
+# The patched RTL is synthesized with the same script, for the next-state cones of its new registers. The
+# layout stages start from the base's final database, which ECO_BASE may move to a copy, and write only into
+# build/eco.
 ECO := build/eco
+ECO_BASE ?= $(BUILD)
+ECO_LAYOUT = env FLOW_BUILD=$(ECO) ECO_BASE=$(ECO_BASE) $(LAYOUT)
 eco_design = $(shell python3 -c 'import json; v=json.load(open("$(ECO)/design.json")).get("$(1)") or []; print(" ".join(v) if isinstance(v,list) else v)')
 
 .PHONY: eco-synth eco-layout eco-equiv eco-check eco-check-test
 eco-synth: $(ECO)/synth.v
+eco-layout: $(ECO)/final.gds
 
 $(ECO)/stamps/synth.sha: eco-rtl tools/synth.tcl constraints/func.sdc
 	@mkdir -p $(@D)
@@ -320,6 +340,57 @@ $(ECO)/stamps/synth.sha: eco-rtl tools/synth.tcl constraints/func.sdc
 
 $(ECO)/synth.v: $(ECO)/stamps/synth.sha
 	@mkdir -p $(ECO)/logs
-	DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) SYNTH_REPORTS=$(ECO)/reports \
+	@echo "synthesis of the ECO RTL into $@"
+	@DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) SYNTH_REPORTS=$(ECO)/reports \
 	  /usr/bin/time -f "synth %e s %M kB" -o $(ECO)/logs/synth.time $(SYNTHESIZE) > $(ECO)/logs/synth.log 2>&1 \
 	  || (tail -30 $(ECO)/logs/synth.log; exit 1)
+
+# Netlist patch: tie-break cells at every lane compare, and the cones of the new and changed registers
+$(ECO)/patch.tcl: $(ECO)/synth.v $(ECO_BASE)/final.odb scripts/eco_patch.py scripts/eco_netlist.py
+	@mkdir -p $(ECO)/logs
+	/usr/bin/time -f "patch %e s %M kB" -o $(ECO)/logs/patch.time python3 scripts/eco_patch.py \
+	  --base $(ECO_BASE)/final.v --base-registers $(ECO_BASE)/registers.tsv --base-def $(ECO_BASE)/final.def \
+	  --eco $(ECO)/synth.v --eco-registers $(ECO)/registers.tsv \
+	  --liberty-dir $(ASAP7_LIB_DIR) --macro-libs $(MACRO_LIBS) \
+	  --out $@ --report $(ECO)/reports/eco_patch.txt > $(ECO)/logs/patch.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/patch.log; exit 1)
+
+# Layout stages of the ECO, each from the database of the one before. The last writes final.odb.
+define eco_stage
+$(ECO)/$(3).odb: $(2) flow/$(1).tcl $(LAYOUT_COMMON)
+	@mkdir -p $(ECO)/logs
+	/usr/bin/time -f "$(1) %e s %M kB" -o $(ECO)/logs/$(1).time $(ECO_LAYOUT) flow/$(1).tcl > $(ECO)/logs/$(1).log 2>&1 \
+	  || (grep -h "FLOW FAIL\|rror" $(ECO)/logs/$(1).log | tail -20; exit 1)
+endef
+$(eval $(call eco_stage,eco_place,$(ECO)/patch.tcl $(ECO_BASE)/final.odb,eco_place))
+$(eval $(call eco_stage,eco_route,$(ECO)/eco_place.odb,eco_route))
+$(eval $(call eco_stage,eco_final,$(ECO)/eco_route.odb,final))
+
+$(ECO)/final.gds: $(ECO)/final.odb scripts/def2gds.py
+	klayout -zz -rd def_file=$(ECO)/final.def -rd gds_file=$@ -rd top=$(DESIGN_TOP) \
+	  -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" \
+	  -rd "allow_empty=fakeram.*" -r scripts/def2gds.py > $(ECO)/logs/gds.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/gds.log; exit 1)
+
+# Equivalence of the ECO layout's netlist with the ECO RTL, in functional mode like ci-equiv
+eco-equiv: $(ECO)/final.odb
+	@DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) $(EQUIVALENCE) $(ECO)/proof $(ECO)/final_functional.v
+
+# Disturbance of the ECO layout against the base: at most 300 standard cells changed, no clock-tree cell or
+# macro changed
+ECO_CHECK = python3 scripts/eco_disturbance.py $(ECO_BASE)/final.def
+eco-check: $(ECO)/final.odb
+	@mkdir -p $(ECO)/reports
+	@$(ECO_CHECK) $(ECO)/final.def > $(ECO)/reports/disturbance.txt 2>&1; status=$$?; \
+	  cat $(ECO)/reports/disturbance.txt; exit $$status
+
+# The check must fail on the same layout with one clock buffer moved by a site.
+eco-check-test: $(ECO)/final.odb
+	@mkdir -p $(ECO)/check_test
+	@python3 tests/cases/eco_check/move_clock_buffer.py $(ECO)/final.def $(ECO)/check_test/moved_clock_buffer.def
+	@if $(ECO_CHECK) $(ECO)/check_test/moved_clock_buffer.def > $(ECO)/check_test/moved_clock_buffer.log 2>&1; then \
+	  echo "the disturbance check passed a moved clock buffer"; exit 1; \
+	fi
+	@grep "^MISS\|^DISTURBANCE" $(ECO)/check_test/moved_clock_buffer.log
+	@grep -q "^MISS clock-tree cells changed: clkbuf_" $(ECO)/check_test/moved_clock_buffer.log
+	@echo "the disturbance check refuses a moved clock buffer: as expected"

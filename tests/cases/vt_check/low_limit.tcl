@@ -1,0 +1,2 @@
+# An SLVT limit below any routed layout's share, which the check must refuse
+set slvt_limit 0.01
