@@ -7,6 +7,22 @@ load_stage scan_stitch
 # constraints hold by case analysis, already drive the roots of their trees.
 buffer_ports -inputs -outputs
 
+# Timing repair takes out a buffer whose port could drive the loads alone, which the sign-off refuses, so
+# every buffer on a port's net is held from here on.
+set block [ord::get_db_block]
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "Port buffers held: $held"
+
 estimate_parasitics -placement
 repair_design
 
@@ -38,6 +54,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_supply_pins
+check_port_buffers
 
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/detail_place_wns.txt

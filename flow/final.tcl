@@ -9,6 +9,7 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 check_supply_pins
+check_port_buffers
 
 # Design rules on the filled layout
 drt::check_drc -output_file $report_dir/final_drc.rpt

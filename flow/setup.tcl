@@ -110,6 +110,30 @@ proc check_supply_pins {} {
   puts "Supply pins: all connected"
 }
 
+# Every signal port that the logic reads or drives meets a buffer and nothing else.
+proc check_port_buffers {} {
+  set faults {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    # Clock ports meet their tree's root, or the registers themselves before the tree is built.
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} { set clock 1 }
+    }
+    if {$clock} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match TIE* [$master getName]] && ![$master isBlock]} {
+        lappend faults "[$bterm getName] meets [[$iterm getInst] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    fail "[llength $faults] ports without a buffer: [join [lrange $faults 0 9] {; }]"
+  }
+}
+
 proc check_constrained_endpoints {} {
   global report_dir
   set file $report_dir/unconstrained.txt
