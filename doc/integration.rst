@@ -80,13 +80,14 @@ procedure of the sign-off command, which an integrator does not have. The
 hand-off copies name instead the register clock pin that it picks on the
 routed tree, the one nearest the mean at both corners, for example::
 
-  set outside [list -clock core_clk -reference_pin [get_pins {u_back_end.g_lane[0].u_lane.table_a_captured[59]$_DFF_P_/CLK}]]
+  set outside [list -clock core_clk -reference_pin [get_pins {u_back_end.u_trap_merge.skid_data[1][55]$_DFFE_PP_/CLK}]]
 
 A comment in each file gives the chosen pins with their arrivals and the mean
 at each corner. A fixed number would not serve, because the mean arrival of
-``core_clk`` moves from 225.0 ps at SS to 148.4 ps at FF on r06. On that
+``core_clk`` moves from 233.6 ps at SS to 152.0 ps at FF on r08. On the r06
 layout, the copies and the originals gave the same worst setup and hold slack
-into and out of the ports, at both corners and in both modes.
+into and out of the ports, at both corners and in both modes. That comparison
+was not repeated on r08.
 
 ``scripts/check_handoff.py`` then compares the views with the netlist and with
 each other, and fails on any of these misses:
@@ -116,7 +117,7 @@ Using the views
 
 The timing models include the block's clock trees. Every arc counts from the
 clock port, and each clock's tree appears as its minimum and maximum clock
-tree path. On r06, at the smallest input slew, these are:
+tree path. On r08, at the smallest input slew, these are:
 
 .. list-table::
    :header-rows: 1
@@ -127,25 +128,24 @@ tree path. On r06, at the smallest input slew, these are:
      - Latest sink
    * - ``core_clk``
      - SS
-     - 96.1 ps
-     - 231.0 ps
+     - 214.4 ps
+     - 247.2 ps
    * - ``core_clk``
      - FF
-     - 68.1 ps
-     - 156.4 ps
+     - 139.9 ps
+     - 160.9 ps
    * - ``fabric_clk``
      - SS
-     - 121.7 ps
-     - 131.5 ps
+     - 141.4 ps
+     - 150.9 ps
    * - ``fabric_clk``
      - FF
-     - 84.4 ps
-     - 90.9 ps
+     - 99.0 ps
+     - 107.4 ps
 
-The latest sink is a register. The earliest sink of ``core_clk`` is the clock
-pin of a vertex staging SRAM, which is clocked about 110 ps before the
-registers and is an open item of the layout. The top's tree must balance the
-block at its registers, as described under Clocks, and not at that pin.
+The SRAMs' clock pins hang on register leaves of the tree, so they fall inside
+the registers' spread. The top's tree must balance the block at these
+latencies, as described under Clocks.
 
 The setup and hold values of the models include the block's derates (5% on
 cells and wires, 10% on the SRAMs). The clock-to-output arcs and the clock
@@ -153,7 +153,7 @@ tree paths do not, so the top's own cell derate must cover them. At
 ``shape_tvalid``, for example, the SS setup value is 118.1 ps with the
 derates and 93.2 ps without them. The top must not derate the models' checks
 a second time. Note also that the area in the models is that of the cells
-(37,645 um2 on r06), and the outline is given by the LEF.
+(37,795 um2 on r08), and the outline is given by the LEF.
 
 The models have no input driver, so the top counts its own driver and wire
 into each port. They keep the case analysis of ``func`` and the exceptions on
@@ -264,9 +264,13 @@ unless ``test_mode`` is high, and both must be low in functional operation.
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``, with pins on the block's M9 straps.
-M8 and M9 carry power only. The block is analysed with each rail's bumps on a
-50 um grid, the rails offset by 25 um, each bump a 16 um pad. The static drop
+The supply nets are ``VDD`` and ``VSS``, with pins on the block's M8 and M9
+mesh straps (1.6 um wide, a pair every 5.4 um). M8 and M9 carry power only.
+The block is analysed with each rail's bumps on a 50 um grid, the VSS bumps on
+the multiples of 50 um from the die's lower-left corner and the VDD bumps
+25 um off in x and y, each bump a 16 um pad fed on the M9 straps under it. The
+top must place its bumps on this grid, or analyse the block again with its
+own. The static drop
 limit is 2% per rail at SS, and this block takes the whole of it as one flat
 level. If the chip gives each level a share, the block's share must be agreed
 and the block checked against it.
@@ -274,4 +278,6 @@ and the block checked against it.
 Status
 ------
 
-The layout is in progress, and the views above are not built yet.
+The views are built by ``make handoff`` from the routed base revision, and
+the figures above are those of run r08. The ECO revision's views are not
+built yet.

@@ -82,6 +82,27 @@ clock tree is at FF without hold repair.
      - 108,296 placed
      - 
 
+   * - r07
+     - RTL freeze (compare parts kept); chain heads, scan_en pins and root buffers, SRAM clock hook-up, grid for bump feed
+     - GDS, sign-off stopped after the electrical check
+     - +92.6 (flow's extraction)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 109,387 placed
+     -
+   * - r08
+     - port buffers held against repair
+     - GDS and whole sign-off
+     - +115.3 (func SS)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 110,064 placed
+     -
+
 Records
 -------
 
@@ -91,3 +112,5 @@ Records
 - ``r04_recurrence_timing.rst``: the recurrences' slack after placement.
 - ``r05_first_route.rst``: the first routed layout and the first whole sign-off.
 - ``r06_second_route.rst``: port buffers, and the whole sign-off of the routed layout.
+- ``r07_bump_feed.rst``: the mended layout, the grid for the bump feed, and the RTL freeze.
+- ``r08_signoff.rst``: the held port buffers, and the whole sign-off of the frozen base.

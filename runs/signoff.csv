@@ -1,15 +1,15 @@
 name,figure,value
 ocarina_frc-base,bench_lane_scanline_cycles,265
-ocarina_frc-base,cell_area_um2,16662.1
+ocarina_frc-base,cell_area_um2,16811.8
 ocarina_frc-base,core_area_um2,71261.1
 ocarina_frc-base,die_area_um2,73633.3
 ocarina_frc-base,excepted_endpoints,778
 ocarina_frc-base,exceptions,18
-ocarina_frc-base,hold_slack_ns,0.007592
+ocarina_frc-base,hold_slack_ns,0.011956
 ocarina_frc-base,max_delays_ns,26.5
 ocarina_frc-base,period_ns,1.25
-ocarina_frc-base,power_mw,133.202
-ocarina_frc-base,setup_slack_ns,-0.080523
-ocarina_frc-base,synth_cells,92716
+ocarina_frc-base,power_mw,134.396
+ocarina_frc-base,setup_slack_ns,0.115296
+ocarina_frc-base,synth_cells,93054
 ocarina_frc-base,timed_endpoints,94688
-ocarina_frc-base,wire_length_um,922650
+ocarina_frc-base,wire_length_um,903635
