@@ -290,6 +290,9 @@ def moves():
     # an edge passing eight neighbours in one scanline
     thin = [m.rectangle(300 + 2 * i, 0, 301 + 2 * i, 30) for i in range(4)]
     stream.swath(32, shapes(*thin, [(320, 8), (330, 8), (330, 18), (200, 18)]))
+
+    # new sides tied with a held entry while another side passes two
+    stream.swath(36, held_ties())
     return stream.beats
 
 
@@ -316,6 +319,33 @@ def front_ties():
             y = 10 * k
             beats += shapes(*strips, [(x, y), (x, y + 8), (x + 6, y + 8), (x - 4, y)])
     return beats
+
+
+def held_ties():
+    """New right sides on the key x of the entry they wait behind, compared with its held key.
+
+    In each cluster a short rectangle starts on scanline y. Its left side goes
+    ahead of the entry on x, and its right side, also on x, is then compared
+    with that entry's held key in the next cycle. The right side belongs behind
+    a second side on x and behind a triangle side that moves from x + 7 to
+    x - 3 between scanlines y - 1 and y, passing two places. The window can
+    make that pass only while it carries nothing else, so a right side that
+    wrongly goes ahead of the entry costs an extra ordering pass. The RTL keys
+    hold key x + 1, which is 0xAAA or 0x555 above the strip's left edge, so
+    each of the twelve low bits of the held key is 0 in one of the two
+    clusters.
+    """
+    polygons = []
+    for lane in range(4):
+        for low_bits, y in ((0xAAA, 10), (0x555, 26)):
+            x = 4096 * lane + low_bits - 1
+            polygons += [
+                m.rectangle(x, y - 6, x + 40, y + 6),
+                m.rectangle(x, y - 5, x + 44, y + 6),
+                [(x + 12, y - 1), (x - 8, y + 1), (x + 20, y + 1)],
+                m.rectangle(x - 30, y, x, y + 4),
+            ]
+    return shapes(*polygons)
 
 
 def crossing_fan(count, left):
@@ -488,13 +518,15 @@ def check_basic(base, eco):
 
 def check_moves(base, eco):
     for result in (base, eco):
-        first, ties, second = result.swaths
+        first, ties, second, held = result.swaths
         assert max(s.max_displacement for s in first.lane_stats) == 2
         assert sum(s.extra_passes for s in first.lane_stats) == 0
         assert max(s.max_displacement for s in ties.lane_stats) == 1
         assert sum(s.extra_passes for s in ties.lane_stats) == 0
         assert max(s.max_displacement for s in second.lane_stats) >= 5
         assert sum(s.extra_passes for s in second.lane_stats) > 0
+        assert [s.max_displacement for s in held.lane_stats] == [2] * m.LANES
+        assert sum(s.extra_passes for s in held.lane_stats) == 0
 
 
 def check_errors(base, eco):

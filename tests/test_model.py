@@ -201,6 +201,23 @@ def test_edge_overflow():
     assert result.swaths[0].pieces == 256
 
 
+def test_tie_behind_crossing_moves_two_places():
+    x, y = 8192 + 0xAAA - 1, 10
+    cluster = [
+        m.rectangle(x, y - 6, x + 40, y + 6),
+        m.rectangle(x, y - 5, x + 44, y + 6),
+        [(x + 12, y - 1), (x - 8, y + 1), (x + 20, y + 1)],
+        m.rectangle(x - 30, y, x, y + 4),
+    ]
+    beats = swath(0, 36, *[m.polygon(vertices) for vertices in cluster])
+    # the triangle's left side passes both sides on x between scanlines 9 and 10
+    side = m.split_edge(x + 12, y - 1, x - 8, y + 1, 1, 36, m.LANES)[0]
+    assert [side.x_at(r) for r in (y - 1, y, y + 1)] == [x + 7, x - 3, x - 13]
+    for edge_order in (0, 1):
+        stats = m.run(beats, edge_order).swaths[0].lane_stats[2]
+        assert (stats.max_displacement, stats.extra_passes) == (2, 0)
+
+
 def test_crossing_overflow():
     shapes = []
     for i in range(9):
