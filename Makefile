@@ -137,7 +137,7 @@ eco-rtl:
 	python3 scripts/eco_design.py
 
 eco-bench: eco-rtl
-	python3 scripts/run_bench.py --design build/eco/design.json --build build/eco/bench --extra +rev=eco
+	python3 scripts/run_bench.py --design build/eco/design.json --build build/eco/bench
 
 # Clock tree, routing and GDS, each stage from the database of the one before
 .PHONY: cts route gds check-clock check-clock-test layout-picture

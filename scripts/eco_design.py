@@ -27,6 +27,8 @@ def main():
     design = json.loads((ROOT / "design.json").read_text())
     relative = OUT.relative_to(ROOT)
     design["files"] = [str(relative / name) for name in design["files"]]
+    # The testbench checks the ECO revision's behaviour only when told so.
+    design["bench"]["plusargs"] = [f"{args} +rev=eco" for args in design["bench"]["plusargs"]]
     (OUT / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"ECO RTL in {relative / 'rtl'}, description in {relative / 'design.json'}")
     return 0
