@@ -108,4 +108,4 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - medium
      - Flat synthesis turns each key compare into one block of gates, and the ECO's leaving bit goes between its x and arrival parts. Patching such a block needs a new equality of the 15 x bits at every compare site, about 20 cells each, or some 560 cells for the 28 sites that synthesis keeps, against the ECO's limit of 300.
      - The compare's three parts (x before, x equal, arrival before) stay as named nets in the netlist. The ECO builds a tie term from the arrival part, the two leaving bits and ``edge_order`` (about three cells a site) and moves the arrival part's loads to it.
-     - The ECO's disturbance count and its equivalence proof against the ECO RTL
+     - ``make eco-check`` (298 of 300 cells in run r10, most of them the leaving-bit registers that the base synthesis dropped) and ``make eco-equiv``

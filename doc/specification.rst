@@ -779,8 +779,7 @@ ECO adds ``tie_first`` in about three cells and moves the loads of
 ``arrival_first`` to it. The two carry compares of the insertion select share
 their operands' arrival and leaving bits, so synthesis keeps one
 ``arrival_first`` for both, and one tie term serves them. That gives 24 tie
-terms for the four lanes, about 75 cells, and some 100 cells with the register
-bit, its synchronizer and the fan-out of ``edge_order``.
+terms for the four lanes.
 
 In the fabric domain the change adds one flop, ``CONTROL[8]``, and its read
 path. It crosses to the core through a new two-flop synchronizer placed beside
@@ -796,3 +795,52 @@ scripts stay as they are and make can still rebuild the base database. The
 changed netlist is proved equivalent to the patched RTL. The revision has its
 own sign-off configuration with the same limits, a ``[frozen]`` table for the
 tree and the macros, and its own cell limit.
+
+What the ECO adds
+~~~~~~~~~~~~~~~~~
+
+``make eco-layout`` runs the ECO on the routed base (``flow/eco_*.tcl`` with
+``scripts/eco_patch.py``). Each tie term is one majority cell,
+``tie_first = MAJ(!(a[8] & edge_order), b[8] & edge_order, arrival_first)``,
+with a NOR2 or OR2 for the gated leaving bits, and every load of
+``arrival_first`` moves to it. The header copy of ``edge_order`` reaches each
+lane through one buffer.
+
+The base has no leaving bit in its lane key pipelines. No base logic reads
+bit 8 of a key register, so synthesis dropped those registers. The ECO puts
+them back, which is most of its cost: 64 key-bit registers in the four lanes
+(the stage, window, held, written, previous and new-piece keys and the sort
+heads), besides ``CONTROL[8]``, the two synchronizer stages and the header
+copy. Their data gates are copies of the gates that load the entry registers
+beside them. The rest of the logic is copied from the ECO revision's own
+synthesis, and a base net is reused only where it is fed by the same
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - Scan flops (key bit 8, control bit, synchronizer, header copy)
+     - 68
+   * - Majority cells and leaving-bit gates of the tie terms
+     - 64
+   * - Lane buffers of ``edge_order`` and one inverter
+     - 5
+   * - Data gates of the key-bit registers, with shared inverters
+     - 117
+   * - Gates from the ECO synthesis, and the port buffer of ``ahb_hwdata[8]``
+     - 40
+   * - Added in all
+     - 294
+   * - Removed (the old read-back of ``CONTROL[8]``)
+     - 4
+
+No base cell is moved or resized, because legalization locks every other cell.
+``scripts/eco_disturbance.py`` (``make eco-check``) counts added, removed,
+moved and resized cells from the two DEFs and checks the clock tree and the
+macros, 298 of 300 on the strict count. The margin is thin, so a change to
+the ECO that adds hold buffers must be counted again. Each new flop takes the
+clock leaf, scan enable and chain position of its nearest register of the
+same clock, ahead of it, so no chain gains a new end and no synchronizer's
+first stage ends one.
