@@ -279,5 +279,5 @@ Status
 ------
 
 The views are built by ``make handoff`` from the routed base revision, and
-the figures above are those of run r08. The ECO revision's views are not
-built yet.
+the figures above are those of run r08. Both revisions are signed off (runs
+r09 and r10), but the ECO revision's views are not built yet.

@@ -102,6 +102,26 @@ clock tree is at FF without hold repair.
      - 0
      - 110,064 placed
      -
+   * - r09
+     - a test case for the surviving compare mutant
+     - whole sign-off, SIGNOFF PASS
+     - +115.3 (func SS)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 110,064 placed
+     -
+   * - r10
+     - ECO revision on the r08 base
+     - whole sign-off of the ECO variant, SIGNOFF PASS
+     - +115.3 (func SS)
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 294 cells added, 4 removed
+     -
 
 Records
 -------
@@ -114,3 +134,5 @@ Records
 - ``r06_second_route.rst``: port buffers, and the whole sign-off of the routed layout.
 - ``r07_bump_feed.rst``: the mended layout, the grid for the bump feed, and the RTL freeze.
 - ``r08_signoff.rst``: the held port buffers, and the whole sign-off of the frozen base.
+- ``r09_base_signed_off.rst``: the test case for the surviving mutant, and the base revision signed off.
+- ``r10_eco.rst``: the ECO revision on the routed base and its sign-off.

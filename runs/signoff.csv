@@ -13,3 +13,17 @@ ocarina_frc-base,setup_slack_ns,0.115296
 ocarina_frc-base,synth_cells,93054
 ocarina_frc-base,timed_endpoints,94688
 ocarina_frc-base,wire_length_um,903635
+ocarina_frc-eco,bench_lane_scanline_cycles,265
+ocarina_frc-eco,cell_area_um2,16858.6
+ocarina_frc-eco,core_area_um2,71261.1
+ocarina_frc-eco,die_area_um2,73633.3
+ocarina_frc-eco,excepted_endpoints,782
+ocarina_frc-eco,exceptions,18
+ocarina_frc-eco,hold_slack_ns,0.011725
+ocarina_frc-eco,max_delays_ns,26.5
+ocarina_frc-eco,period_ns,1.25
+ocarina_frc-eco,power_mw,134.505
+ocarina_frc-eco,setup_slack_ns,0.115344
+ocarina_frc-eco,synth_cells,95821
+ocarina_frc-eco,timed_endpoints,94960
+ocarina_frc-eco,wire_length_um,913682
