@@ -1,7 +1,7 @@
 # Ocarina-FRC block limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000
+cells = 93000                   # planned size at four lanes, corrected from 50,000 by the first synthesis
 
 [limits]
 ir_drop_pct = 2                 # static drop, each rail
@@ -58,3 +58,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_lane_scanline_cycles"
 max = 270
+
+# Outline fixed at RTL freeze: a 3:2 core at 52% utilization, die 330.966 x 222.48 um
+[[goal]]
+figure = "die_area_um2"
+min = 73600
+max = 73700
