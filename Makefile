@@ -4,6 +4,9 @@ BUILD := build/flow
 DESIGN ?= design.json
 FIGURES := doc/figures
 
+# The kit's folder: the one place that names it. Every script and tool step reads it from the environment.
+export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+
 include tools/flow.mk
 
 design = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN)")); v=d.get("$(1)") or []; print(" ".join(v) if isinstance(v,list) else v)')
@@ -151,11 +154,11 @@ $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb))
 $(eval $(call layout_stage,final,$(BUILD)/detail_route.odb))
 
 # The routed DEF merged with the kit's cell layouts. The SRAMs have no layout in the kit and stay black boxes.
-GDS_LEFS := $(TECH_LEF) $(foreach flavor,L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(MACRO_LEFS)
-GDS_CELLS := $(foreach flavor,L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_LEFS := $(TECH_LEF) $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(MACRO_LEFS)
+GDS_CELLS := $(foreach flavor,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/def2gds.py
 	klayout -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd top=$(DESIGN_TOP) \
-	  -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" \
 	  -rd "allow_empty=fakeram.*" -r scripts/def2gds.py > $(BUILD)/logs/gds.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/gds.log; exit 1)
 
@@ -276,7 +279,7 @@ handoff-test: $(HANDOFF)/manifest.txt
 NETSIM := build/netsim
 NETSIM_NETLIST ?= $(BUILD)/final.v
 NETSIM_CHAINS ?= $(BUILD)/reports/scan_chains.txt
-NETLIST_CHECKS = python3 scripts/netlist_checks.py --cell-models $(ASAP7)/verilog/stdcell
+NETLIST_CHECKS = python3 scripts/netlist_checks.py --cell-models $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: check-scan check-scan-test check-reset check-reset-test
 check-scan: $(BUILD)/final.odb
@@ -368,7 +371,7 @@ $(eval $(call eco_stage,eco_final,$(ECO)/eco_route.odb,final))
 
 $(ECO)/final.gds: $(ECO)/final.odb scripts/def2gds.py
 	klayout -zz -rd def_file=$(ECO)/final.def -rd gds_file=$@ -rd top=$(DESIGN_TOP) \
-	  -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" \
 	  -rd "allow_empty=fakeram.*" -r scripts/def2gds.py > $(ECO)/logs/gds.log 2>&1 \
 	  || (tail -20 $(ECO)/logs/gds.log; exit 1)
 

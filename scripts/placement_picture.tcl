@@ -1,5 +1,5 @@
 # Picture of the placed block, from its DEF
-set platform /opt/orfs/flow/platforms/asap7/lef
+set platform $::env(PLATFORM_DIR)/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 read_lef $platform/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef
