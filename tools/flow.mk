@@ -1,15 +1,14 @@
 # Tool commands of the implementation flow, included by the top Makefile
 
 THREADS ?= 4
-ASAP7 := /opt/orfs/flow/platforms/asap7
 
 # Synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
-export ASAP7_LIB_DIR := $(ASAP7)/lib/NLDM
-export TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
-export CELL_LEF := $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-export MACRO_LIBS := $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(ASAP7)/lib/NLDM/$(m).lib)
-export MACRO_LEFS := $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(ASAP7)/lef/$(m).lef)
+export ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export MACRO_LIBS := $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export MACRO_LEFS := $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export THREADS
 
