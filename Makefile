@@ -22,13 +22,12 @@ export SYNTH_REPORTS := $(BUILD)/reports
 
 LAYOUT_COMMON := flow/config flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-test check-placement picture clean FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-test check-placement picture clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb
-ci-flow: check-floorplan check-floorplan-test
 
 # Each stage reruns only when the content of its inputs changes: its stamp file is rewritten only then.
 # A third argument adds settings that live in no file of their own.
@@ -75,29 +74,6 @@ check-floorplan-test: $(BUILD)/scan_stitch.odb
 	@grep -q "MISS routing layers" $(BUILD)/logs/check_floorplan_test.log
 	@echo "check_floorplan refuses signals on M8: as expected"
 
-# Equivalence of the stitched, globally placed netlist with the RTL
-# Both sides lose the scan outputs, and scan_en and test_mode are held low, so the proof covers functional mode.
-EQUIV_BUILD := build/equiv
-EQUIV_NETLIST := $(EQUIV_BUILD)/scan_stitch_functional.v
-export EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN)"))["clocks"]))')
-export EQUIV_HOLD := scan_en=0 test_mode=0
-export EQUIV_DROP_PORTS := scan_out
-
-.PHONY: ci-equiv ci-equiv-test
-$(EQUIV_NETLIST): $(BUILD)/scan_stitch.odb flow/write_netlist.tcl
-	@mkdir -p $(EQUIV_BUILD)
-	NETLIST_FILE=$(EQUIV_BUILD)/scan_stitch.v FUNCTIONAL_NETLIST_FILE=$@ $(LAYOUT) flow/write_netlist.tcl \
-	  > $(EQUIV_BUILD)/write_netlist.log 2>&1 || (grep -h "FLOW FAIL\|rror" $(EQUIV_BUILD)/write_netlist.log | tail -20; exit 1)
-
-ci-equiv: $(EQUIV_NETLIST)
-	@$(EQUIVALENCE) $(EQUIV_BUILD)/proof $(EQUIV_NETLIST)
-
-# The proof must not pass the netlist with one AND gate made an OR.
-ci-equiv-test: $(EQUIV_NETLIST)
-	@sed -f tests/cases/equiv/and_to_or.sed $(EQUIV_NETLIST) > $(EQUIV_BUILD)/and_to_or.v
-	@if cmp -s $(EQUIV_NETLIST) $(EQUIV_BUILD)/and_to_or.v; then echo "and_to_or.sed changed no gate"; exit 1; fi
-	@$(EQUIVALENCE_MUST_FAIL) $(EQUIV_BUILD)/and_to_or $(EQUIV_BUILD)/and_to_or.v
-
 # The same targets after legalization, with cells held clear of the macro halos too
 check-placement: $(BUILD)/detail_place.odb
 	CHECK_DEF=$(BUILD)/detail_place.def CHECK_LEGALIZED=1 $(CHECK_FLOORPLAN)
@@ -113,9 +89,8 @@ clean:
 
 # Verification
 SIGNOFF_CONFIG := signoff/ocarina_frc.toml
-CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci test-model sec bench signoff-bench signoff-early
+.PHONY: test-model sec bench
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
@@ -124,15 +99,6 @@ sec:
 
 bench:
 	python3 scripts/run_bench.py
-
-signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
-
-signoff-early: $(BUILD)/scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def --out build/signoff-early
-
-# The continuous-integration run, the README's test command
-ci: test-model sec signoff-bench ci-flow ci-equiv ci-equiv-test signoff-early
 
 # ECO revision: the patch applied to a copy of the RTL, and its testbench runs
 .PHONY: eco-rtl eco-bench
@@ -214,66 +180,6 @@ power-sources: $(BUILD)/final.odb
 .PHONY: signoff
 signoff: gds power-sources check-placement check-vt check-clock check-scan check-reset
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/ocarina_frc-base
-
-# Hand-off views of the routed block
-# HANDOFF_FROM may name another folder that holds final.odb, final.v and final.gds.
-HANDOFF ?= build/handoff
-HANDOFF_FROM ?= $(BUILD)
-HANDOFF_CORNERS := $(shell sed -n 's/^set corners {\(.*\)}$$/\1/p' flow/config)
-HANDOFF_MODES := $(basename $(notdir $(wildcard constraints/*.sdc)))
-HANDOFF_VIEWS := $(addprefix $(DESIGN_TOP),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-HANDOFF_RUN = FLOW_BUILD=$(HANDOFF)/work HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_FROM)/final.odb
-HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF) --top $(DESIGN_TOP) \
-  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --timer "$(LAYOUT)"
-
-.PHONY: handoff handoff-test
-handoff: $(HANDOFF)/manifest.txt
-	@mkdir -p $(HANDOFF)/logs
-	@$(HANDOFF_CHECK) > $(HANDOFF)/logs/check.log 2>&1; status=$$?; cat $(HANDOFF)/logs/check.log; exit $$status
-
-$(HANDOFF)/$(DESIGN_TOP).gds: $(HANDOFF_FROM)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF_FROM)/final.odb
-	@mkdir -p $(@D)
-	cp $(HANDOFF_FROM)/final.v $@
-
-$(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_FROM)/final.odb flow/handoff.tcl flow/config flow/setup.tcl
-	@mkdir -p $(HANDOFF)/logs
-	$(HANDOFF_RUN) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/logs/lef.log 2>&1 \
-	  || (grep -h "FLOW FAIL\|rror" $(HANDOFF)/logs/lef.log | tail -20; exit 1)
-
-# One session for each corner, which writes both its views
-$(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_%.spef: $(HANDOFF_FROM)/final.odb flow/handoff_corner.tcl $(LAYOUT_COMMON)
-	@mkdir -p $(HANDOFF)/logs
-	HANDOFF_CORNER=$* $(HANDOFF_RUN) $(LAYOUT) flow/handoff_corner.tcl > $(HANDOFF)/logs/corner_$*.log 2>&1 \
-	  || (grep -h "FLOW FAIL\|rror" $(HANDOFF)/logs/corner_$*.log | tail -20; exit 1)
-
-$(HANDOFF)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc flow/handoff_mode.tcl $(LAYOUT_COMMON) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).spef)
-	HANDOFF_MODE=$* $(HANDOFF_RUN) $(LAYOUT) flow/handoff_mode.tcl > $(HANDOFF)/logs/mode_$*.log 2>&1 \
-	  || (grep -h "FLOW FAIL\|rror" $(HANDOFF)/logs/mode_$*.log | tail -20; exit 1)
-
-# Each session takes THREADS threads, so they run one at a time even under make -j.
-.NOTPARALLEL: $(HANDOFF)/manifest.txt
-$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	@cd $(HANDOFF) && { echo "# file bytes sha256"; \
-	  for view in $(HANDOFF_VIEWS); do echo "$$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d' ' -f1)"; done; } > $(@F)
-
-# The check must refuse a LEF with one pin renamed.
-handoff-test: $(HANDOFF)/manifest.txt
-	@mkdir -p $(HANDOFF)/work
-	@sed -f tests/cases/handoff_check/rename_pin.sed $(HANDOFF)/$(DESIGN_TOP).lef > $(HANDOFF)/work/rename_pin.lef
-	@if cmp -s $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/work/rename_pin.lef; then echo "rename_pin.sed changed no pin"; exit 1; fi
-	@if $(HANDOFF_CHECK) --lef $(HANDOFF)/work/rename_pin.lef > $(HANDOFF)/logs/check_test.log 2>&1; then \
-	  echo "check_handoff passed a LEF with a renamed pin"; exit 1; \
-	fi
-	@grep "^MISS\|HANDOFF CHECK" $(HANDOFF)/logs/check_test.log
-	@grep -q "^MISS LEF pins against netlist ports: 1 missing (trap_ready); 1 not in the netlist (trap_ready_renamed)" \
-	  $(HANDOFF)/logs/check_test.log
-	@echo "check_handoff refuses a LEF with a renamed pin: as expected"
 
 # Gate-level checks of the final netlist: a shift through every scan chain and a four-state reset
 NETSIM := build/netsim
@@ -397,3 +303,5 @@ eco-check-test: $(ECO)/final.odb
 	@grep "^MISS\|^DISTURBANCE" $(ECO)/check_test/moved_clock_buffer.log
 	@grep -q "^MISS clock-tree cells changed: clkbuf_" $(ECO)/check_test/moved_clock_buffer.log
 	@echo "the disturbance check refuses a moved clock buffer: as expected"
+
+include mk/ci.mk mk/handoff.mk
