@@ -22,7 +22,7 @@ export SYNTH_REPORTS := $(BUILD)/reports
 
 LAYOUT_COMMON := flow/config flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-test check-placement picture clean FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-test picture clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -74,10 +74,6 @@ check-floorplan-test: $(BUILD)/scan_stitch.odb
 	@grep -q "MISS routing layers" $(BUILD)/logs/check_floorplan_test.log
 	@echo "check_floorplan refuses signals on M8: as expected"
 
-# The same targets after legalization, with cells held clear of the macro halos too
-check-placement: $(BUILD)/detail_place.odb
-	CHECK_DEF=$(BUILD)/detail_place.def CHECK_LEGALIZED=1 $(CHECK_FLOORPLAN)
-
 # Placement picture
 picture: $(BUILD)/detail_place.odb
 	@mkdir -p $(FIGURES)
@@ -109,7 +105,7 @@ eco-bench: eco-rtl
 	python3 scripts/run_bench.py --design build/eco/design.json --build build/eco/bench
 
 # Clock tree, routing and GDS, each stage from the database of the one before
-.PHONY: cts route gds check-clock check-clock-test layout-picture
+.PHONY: cts route gds check-clock-test layout-picture
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/detail_route.odb
 gds: $(BUILD)/final.gds
@@ -131,10 +127,6 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/def2gds.py
 # Clock insertion delay and skew at every register and macro clock pin, at both corners
 CHECK_CLOCK = openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_check.tcl
 CLOCK_SUMMARY = grep -E "^(PASS|MISS|CLOCK CHECK)|sinks, insertion"
-check-clock: $(BUILD)/final.odb
-	@CLOCK_DEF=$(BUILD)/final.def $(CHECK_CLOCK) > $(BUILD)/logs/check_clock.log 2>&1; status=$$?; \
-	  $(CLOCK_SUMMARY) $(BUILD)/logs/check_clock.log; exit $$status
-
 # The check must fail where the limits lie below what the tree measures.
 check-clock-test: $(BUILD)/cts.odb
 	@if CLOCK_DEF=$(BUILD)/cts.def CLOCK_LIMITS=tests/cases/clock_check/tight_limits.tcl \
@@ -154,11 +146,7 @@ layout-picture: $(BUILD)/final.odb
 
 # SLVT share of the routed block's cells
 CHECK_VT = openroad -no_init -no_splash -exit scripts/check_vt.tcl
-.PHONY: check-vt check-vt-test
-check-vt: $(BUILD)/final.odb
-	@CHECK_DEF=$(BUILD)/final.def $(CHECK_VT) > $(BUILD)/logs/check_vt.log 2>&1; status=$$?; \
-	  grep -E "^(PASS|MISS|VT CHECK)|^Cells" $(BUILD)/logs/check_vt.log; exit $$status
-
+.PHONY: check-vt-test
 # The check must fail under a limit below the layout's share.
 check-vt-test: $(BUILD)/final.odb
 	@if CHECK_DEF=$(BUILD)/final.def CHECK_SETTINGS=tests/cases/vt_check/low_limit.tcl \
@@ -168,29 +156,13 @@ check-vt-test: $(BUILD)/final.odb
 	@grep -q "^MISS SLVT share" $(BUILD)/logs/check_vt_test.log
 	@echo "check_vt refuses a share over its limit: as expected"
 
-# Bump feed points of the IR check, taken from the routed DEF. The sign-off reads the committed copy, which must
-# match what the layout gives.
-.PHONY: power-sources
-power-sources: $(BUILD)/final.odb
-	python3 scripts/bump_sources.py $(BUILD)/final.def $(BUILD)/power_sources.toml
-	@cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml \
-	  || (echo "signoff/power_sources.toml differs from $(BUILD)/power_sources.toml: copy it over"; exit 1)
-
-# Whole sign-off of the base revision, with the project's own layout and netlist checks
-.PHONY: signoff
-signoff: gds power-sources check-placement check-vt check-clock check-scan check-reset
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/ocarina_frc-base
-
 # Gate-level checks of the final netlist: a shift through every scan chain and a four-state reset
 NETSIM := build/netsim
 NETSIM_NETLIST ?= $(BUILD)/final.v
 NETSIM_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 NETLIST_CHECKS = python3 scripts/netlist_checks.py --cell-models $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: check-scan check-scan-test check-reset check-reset-test
-check-scan: $(BUILD)/final.odb
-	@$(NETLIST_CHECKS) scan --netlist $(NETSIM_NETLIST) --chains $(NETSIM_CHAINS) --build $(NETSIM)/scan
-
+.PHONY: check-scan-test check-reset-test
 # The check must fail on a chain with two registers in each other's place, and on a chain with a cut link.
 check-scan-test: $(BUILD)/final.odb
 	@mkdir -p $(NETSIM)/scan_test
@@ -209,9 +181,6 @@ check-scan-test: $(BUILD)/final.odb
 	@test $$(grep -c "MISS$$" $(NETSIM)/scan_test/reorder.log) -eq 1 -a $$(grep -c "MISS$$" $(NETSIM)/scan_test/cut.log) -eq 1
 	@echo "the scan check refuses a reordered chain and a cut chain: as expected"
 
-check-reset: $(BUILD)/final.odb
-	@$(NETLIST_CHECKS) reset --netlist $(NETSIM_NETLIST) --build $(NETSIM)/reset
-
 # The check must fail on a trap_valid register that ignores reset, and on a run without a fabric reset.
 check-reset-test: $(BUILD)/final.odb
 	@mkdir -p $(NETSIM)/reset_test
@@ -228,6 +197,50 @@ check-reset-test: $(BUILD)/final.odb
 	@grep -q "MISS trap_valid = x" $(NETSIM)/reset_test/hold_trap_valid.log
 	@grep -q "MISS ahb_irq = x" $(NETSIM)/reset_test/no_fabric_reset.log
 	@echo "the reset check refuses a register without reset and a missing fabric reset: as expected"
+
+# Own checks of each revision's layout
+# Every check writes its full log and a summary, ending in a RESULT line, to build/checks/REVISION/, and fails
+# as the check does. The base's floorplan check reads the legalized placement, the ECO's its final DEF.
+CHECKS := build/checks
+define own_check
+@mkdir -p $(CHECKS)/$(1)
+@$(3) > $(CHECKS)/$(1)/$(2).log 2>&1; status=$$?; \
+  { grep -E "$(4)" $(CHECKS)/$(1)/$(2).log; \
+    if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL (exit $$status)"; fi; } \
+    > $(CHECKS)/$(1)/$(2).txt; \
+  sed 's/^/$(filter-out .,$(1)) $(2): /' $(CHECKS)/$(1)/$(2).txt; exit $$status
+endef
+
+OWN_CHECKS := placement vt clock scan reset power_sources
+define revision_checks
+.PHONY: checks-$(1) $(addprefix check-,$(addsuffix -$(1),$(OWN_CHECKS)))
+checks-$(1): $(addprefix check-,$(addsuffix -$(1),$(OWN_CHECKS)))
+
+check-placement-$(1): $(2)/final.odb
+	$$(call own_check,$(1),placement,CHECK_DEF=$(3) CHECK_LEGALIZED=1 $(4) $$(CHECK_FLOORPLAN),^(PASS|MISS|SKIP|ECO|FLOORPLAN CHECK))
+
+check-vt-$(1): $(2)/final.odb
+	$$(call own_check,$(1),vt,CHECK_DEF=$(2)/final.def $$(CHECK_VT),^(PASS|MISS|VT CHECK)|^Cells)
+
+check-clock-$(1): $(2)/final.odb
+	$$(call own_check,$(1),clock,CLOCK_DEF=$(2)/final.def $$(CHECK_CLOCK),^(PASS|MISS|CLOCK CHECK)|sinks$$(comma) insertion)
+
+check-scan-$(1): $(2)/final.odb
+	$$(call own_check,$(1),scan,$$(NETLIST_CHECKS) scan --netlist $(2)/final.v --chains $(2)/reports/scan_chains.txt --build $$(NETSIM)/$(1)/scan,^(chain|SCAN|  MISS))
+
+check-reset-$(1): $(2)/final.odb
+	$$(call own_check,$(1),reset,$$(NETLIST_CHECKS) reset --netlist $(2)/final.v --build $$(NETSIM)/$(1)/reset,^(MISS|PASS|RESET))
+
+# The sign-off's IR check reads the committed feed points, which must match what this layout gives.
+check-power_sources-$(1): $(2)/final.odb
+	$$(call own_check,$(1),power_sources,{ python3 scripts/bump_sources.py $(2)/final.def $(2)/power_sources.toml && cmp $(2)/power_sources.toml signoff/power_sources.toml; },feed points|differ)
+endef
+comma := ,
+
+# The targets of earlier releases check the base
+check-placement check-vt check-clock check-scan check-reset: %: %-base
+power-sources: check-power_sources-base
+.PHONY: check-placement check-vt check-clock check-scan check-reset power-sources
 
 # ECO revision on the routed base
 # The patched RTL is synthesized with the same script, for the next-state cones of its new registers. The
@@ -305,3 +318,59 @@ eco-check-test: $(ECO)/final.odb
 	@echo "the disturbance check refuses a moved clock buffer: as expected"
 
 include mk/ci.mk mk/handoff.mk
+
+$(eval $(call revision_checks,base,$(BUILD),$(BUILD)/detail_place.def))
+$(eval $(call revision_checks,eco,$(ECO),$(ECO)/final.def,CHECK_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt))
+
+# The ECO's floorplan check must fail where a base chain lost its order.
+.PHONY: check-placement-eco-test
+check-placement-eco-test: $(ECO)/final.odb
+	@mkdir -p $(CHECKS)/eco_test
+	@python3 tests/cases/floorplan_check/reorder_base_chain.py $(BUILD)/reports/scan_chains.txt $(CHECKS)/eco_test/reordered_chains.txt
+	@if CHECK_DEF=$(ECO)/final.def CHECK_LEGALIZED=1 CHECK_BASE_CHAINS=$(CHECKS)/eco_test/reordered_chains.txt \
+	    $(CHECK_FLOORPLAN) > $(CHECKS)/eco_test/reordered_chains.log 2>&1; then \
+	  echo "check_floorplan passed an ECO whose base chain lost its order"; exit 1; \
+	fi
+	@grep "^MISS" $(CHECKS)/eco_test/reordered_chains.log
+	@grep -q "^MISS scan chains: chain 3 leaves its base order after 2 of 1486 registers" $(CHECKS)/eco_test/reordered_chains.log
+	@echo "check_floorplan refuses an ECO that reorders a base chain: as expected"
+
+# Proofs of the RTL: the loop restructurings and the placed netlist, and for the ECO its layout's netlist and
+# disturbance
+.PHONY: proof-sec proof-equiv checks-eco-proofs
+proof-sec:
+	$(call own_check,.,sec,$(MAKE) --no-print-directory sec,^SEC |passed$(comma))
+
+proof-equiv: $(BUILD)/scan_stitch.odb
+	$(call own_check,.,equiv,$(MAKE) --no-print-directory ci-equiv,^EQUIVALENCE)
+
+checks-eco-proofs: $(ECO)/final.odb
+	$(call own_check,eco,eco_equiv,$(MAKE) --no-print-directory eco-equiv,^EQUIVALENCE)
+	$(call own_check,eco,eco_check,$(MAKE) --no-print-directory eco-check,^(MISS|PASS|DISTURBANCE)|total)
+
+# Whole sign-off of both revisions
+# The base is built to GDS, checked and signed off; the ECO is laid out on that routed base while the base's
+# sign-off runs, then checked and signed off. One sign-off runs at a time. RELEASE=1 applies the release bars.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
+define signoff_run
+@mkdir -p $(CHECKS)/$(1)
+signoff run $(SIGNOFF_CONFIG) $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)-$(1) \
+  > $(CHECKS)/$(1)/signoff.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(error|fail|miss)" \
+  $(CHECKS)/$(1)/signoff.log; exit $$status
+endef
+
+.PHONY: signoff signoff-steps signoff-base signoff-eco
+signoff:
+	@rm -rf $(CHECKS) build/signoff/$(DESIGN_TOP)-base build/signoff/$(DESIGN_TOP)-eco
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps; status=$$?; \
+	  python3 scripts/signoff_summary.py --checks $(CHECKS) --top $(DESIGN_TOP); exit $$status
+
+signoff-steps: proof-sec proof-equiv signoff-eco
+
+signoff-base: gds checks-base
+	$(call signoff_run,base,)
+
+signoff-eco: signoff-base eco-layout checks-eco checks-eco-proofs
+	$(call signoff_run,eco,-D variant=eco)

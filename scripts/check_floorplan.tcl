@@ -30,19 +30,28 @@ set die [$block getDieArea]
 set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 lassign $core_box core_west core_south core_east core_north
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, filler left out
 set placed_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} { lappend macros $inst }
 }
 set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
 set utilization [expr {$placed_area / $core_area}]
-report [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" [expr {100 * $utilization}] $core_area \
-    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+# An ECO layout is judged against its base's chain record. Its utilization is a final-stage figure, and the
+# target belongs to the base's legalized placement, so it is printed and not judged here.
+set base_chains [expr {[info exists ::env(CHECK_BASE_CHAINS)] ? $::env(CHECK_BASE_CHAINS) : ""}]
+if {$base_chains ne ""} {
+  puts [format "SKIP utilization: %.1f%% of %.0f um2 at the final stage; the %.0f%% target is judged on the base's legalized placement" \
+    [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}]]
+} else {
+  report [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
+    [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" [expr {100 * $utilization}] $core_area \
+      [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 # Keep-outs: a placement blockage over each macro and its halo, no row in it, and once the cells are
 # legalized, no cell in it either
@@ -239,6 +248,7 @@ foreach inst [$block getInsts] {
 set faults {}
 set lengths {}
 set stitched 0
+set orders {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm scan_in\[$chain\]]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} { lappend faults "scan_in\[$chain\] missing"; continue }
@@ -246,9 +256,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set clocks {}
   set length 0
   set last ""
+  set order {}
   while {[llength $loads] == 1} {
     set inst [lindex $loads 0]
     incr length
+    lappend order [plain [$inst getName]]
     dict set clocks [clock_port [[$inst findITerm CLK] getNet]] 1
     set last $inst
     set net [[$inst findITerm QN] getNet]
@@ -270,11 +282,39 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend faults "chain $chain is clocked by [dict keys $clocks], not $wanted alone"
   }
   if {$chain != $fabric_chain} { lappend lengths $length }
+  if {$base_chains ne ""} { dict set orders $chain $order }
   incr stitched $length
 }
 if {$stitched != $scan_total} { lappend faults "$stitched of $scan_total scan registers are in chains" }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  lappend faults "core chains run from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] registers"
+
+# Chain balance: within one register after stitching. An ECO adds each new flop next to a register of its
+# base chain, so there every base chain must keep its registers, its order and both its ends.
+if {$base_chains eq ""} {
+  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    lappend faults "core chains run from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] registers"
+  }
+} else {
+  set record [open $base_chains]
+  set added 0
+  foreach line [split [string trim [read $record]] \n] {
+    set chain [lindex $line 1]
+    set base_order [lmap name [lrange $line 4 end] { plain $name }]
+    if {![dict exists $orders $chain]} { lappend faults "chain $chain of the base record not traced"; continue }
+    set order [dict get $orders $chain]
+    if {[lindex $order 0] ne [lindex $base_order 0] || [lindex $order end] ne [lindex $base_order end]} {
+      lappend faults "chain $chain changed an end"
+    }
+    set position 0
+    foreach name $order {
+      if {$position < [llength $base_order] && $name eq [lindex $base_order $position]} { incr position }
+    }
+    if {$position != [llength $base_order]} {
+      lappend faults "chain $chain leaves its base order after $position of [llength $base_order] registers"
+    }
+    incr added [expr {[llength $order] - [llength $base_order]}]
+  }
+  close $record
+  puts "ECO chains: $added registers added to the base chains"
 }
 report [expr {![llength $faults]}] "scan chains" \
   [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "$scan_chains chains hold all $scan_total registers, chain $fabric_chain on fabric_clk alone, core chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end]"}]

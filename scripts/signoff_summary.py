@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+"""Summary of make signoff: both sign-off verdicts and every own check's result."""
+import argparse
+import json
+import sys
+from pathlib import Path
+
+FIGURES = [
+    ("setup_slack_ns", "setup ns"),
+    ("hold_slack_ns", "hold ns"),
+    ("power_mw", "power mW"),
+    ("synth_cells", "cells"),
+    ("die_area_um2", "die um2"),
+    ("bench_lane_scanline_cycles", "scanline cycles"),
+]
+
+
+def check_result(path):
+    if not path.is_file():
+        return "NOT RUN", ""
+    lines = path.read_text().splitlines()
+    results = [line for line in lines if line.startswith("RESULT ")]
+    if not results:
+        return "UNREAD", "no RESULT line"
+    detail = next((line.strip() for line in reversed(lines[:-1]) if line.strip()), "")
+    return results[-1].split(None, 1)[1], detail
+
+
+def verdict(path):
+    if not path.is_file():
+        return "NOT RUN", {}, []
+    try:
+        report = json.loads(path.read_text())
+        failed = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a", "na")]
+        state = report["verdict"] + (" (release)" if report.get("release") else "")
+        return state, report.get("figures", {}), failed
+    except (ValueError, KeyError) as error:
+        return "UNREAD", {}, [f"report.json: {error}"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--checks", default="build/checks")
+    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--top", default="ocarina_frc")
+    parser.add_argument("--revisions", nargs="+", default=["base", "eco"])
+    parser.add_argument("--proofs", nargs="+", default=["sec", "equiv"])
+    parser.add_argument("--own", nargs="+",
+                        default=["placement", "vt", "clock", "scan", "reset", "power_sources"])
+    parser.add_argument("--eco-own", nargs="+", default=["eco_equiv", "eco_check"])
+    args = parser.parse_args()
+
+    checks = Path(args.checks)
+    failures = 0
+    print("Sign-off summary")
+    for proof in args.proofs:
+        state, detail = check_result(checks / f"{proof}.txt")
+        failures += state != "PASS"
+        print(f"  {state:8s} {proof:14s} {detail}")
+    for revision in args.revisions:
+        names = args.own + (args.eco_own if revision == "eco" else [])
+        print(f"{revision}:")
+        for name in names:
+            state, detail = check_result(checks / revision / f"{name}.txt")
+            failures += state != "PASS"
+            print(f"  {state:8s} {name:14s} {detail}")
+        state, figures, failed = verdict(Path(args.signoff) / f"{args.top}-{revision}" / "report.json")
+        failures += not state.startswith("PASS")
+        shown = ", ".join(f"{label} {figures[key]}" for key, label in FIGURES if key in figures)
+        print(f"  SIGNOFF {state} {args.top}-{revision}" + (f": failed {', '.join(failed)}" if failed else ""))
+        if shown:
+            print(f"    {shown}")
+    print("SIGNOFF SUMMARY " + ("PASS" if not failures else f"FAIL: {failures} items not passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
