@@ -301,42 +301,61 @@ lanes sweep in the middle and trapezoids leave on the east edge.
 Area
 ~~~~
 
+The planned size is about 93,000 cells at four lanes. The first synthesis
+(run r01) put a lane at about 15,300 cells, where the first plan had allowed
+7,000, and the block at 94,864 cells. The RTL frozen at commit 70e18ea
+synthesizes to 93,071 cells (run r07).
+
+The floorplan script derives the outline from the synthesized netlist. It
+measures the cells and the macros, and it counts every flop at the size of its
+scan twin, because the swap comes after the outline is fixed. The outline was
+derived this way at RTL freeze and is now fixed in ``flow/config``, so later
+runs no longer derive it.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Size
+     - Count and size
      - Area (um2)
-   * - 14 ``fakeram_256x128``
-     - 16.72 x 84 um
+   * - ``fakeram_256x128``
+     - 14, 16.72 x 84 um
      - 19,663
-   * - 2 ``fakeram_256x64``
-     - 16.72 x 42 um
+   * - ``fakeram_256x64``
+     - 2, 16.72 x 42 um
      - 1,404
-   * - 1 ``fakeram7_128x64``
-     - 16.72 x 21.6 um
+   * - ``fakeram7_128x64``
+     - 1, 16.72 x 21.6 um
      - 361
-   * - Standard cells, estimate
-     - about 52,000 cells
-     - 8,600
-   * - Taps
-     - about 8,760
-     - 255
+   * - Standard cells after synthesis
+     - 93,071
+     - 13,678
+   * - Scan growth, flops at their scan twins' size
+     -
+     - 1,642
+   * - Taps and end caps, estimated for the outline
+     - 10,504, 0.108 x 0.27 um
+     - 306
    * - Total
      -
-     - 30,283
+     - 37,054
 
-The macro sizes are those of the kit's LEF views. The cell area is an estimate
-(0.165 um2 a cell, before scan) until the first synthesis. From then on the
-floorplan script measures the synthesized netlist and derives the outline from
-it. It counts every flop at the size of its scan twin, because the swap comes
-after the outline is fixed.
+The macro sizes are those of the kit's LEF views. The tap term depends on the
+outline, so the script takes two passes. The first finds rows and width
+without taps, and the second adds 13 cells a row for that outline (a tap
+every 50 um along a row, two end caps and the row pieces beside the macros).
 
-At 52% the estimate needs a core of 30,283 / 0.52 = 58,240 um2. As a 3:2
-rectangle on whole rows of 0.27 um, that is 730 rows, 197.1 um high, and
-295.5 um wide. A margin of 2.16 um on each side gives a die of about 299.8 by
-201.4 um. The outline is fixed at RTL freeze from the measured area, and it
-joins the sign-off limits then.
+At 52% the core needs 37,054 / 0.52 = 71,256 um2. A 3:2 rectangle of that
+area is sqrt(71,256 / 1.5) = 217.95 um high. The script rounds the height up
+to an even number of 0.27 um rows, 808 rows or 218.16 um, and the width up to
+whole sites of 0.054 um, 71,256 / 218.16 = 326.62 um, so 6,049 sites or
+326.646 um. The core is then 71,261 um2, with sides in the ratio 1.497. A
+margin of 2.16 um on each side gives a die of 330.966 x 222.48 um, or
+73,633 um2, which the sign-off limits hold as the die-area goal.
+
+The placed layout of run r08, which r09 signed off, holds 110,064 cells once
+the clock tree, hold repair and port buffers are in, and its utilization
+reads 52.7%.
 
 Arrangement
 ~~~~~~~~~~~
