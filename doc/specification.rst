@@ -373,7 +373,7 @@ Arrangement
      - 90.16
      - macro columns 0 to 2 and the channels of lanes 0 and 1
    * - Gap
-     - 5.2
+     - 36.33
      - the backs of columns 2 and 3 with their halos
    * - Lanes 2 and 3
      - 90.16
@@ -383,10 +383,12 @@ Arrangement
      - output merge, output-buffer column, output registers
 
 A lane pair is three macro columns and two channels, 3 x 16.72 + 2 x 20 =
-90.16 um. The gap is what the core width leaves, 295.5 - 60 - 50 - 2 x 90.16
-= 5.2 um. If the measured core comes out narrower than planned, the script
-takes the difference from the front-end and output regions in proportion and
-keeps the lane pairs whole.
+90.16 um. The gap is what the core width leaves, 326.646 - 60 - 50 -
+2 x 90.16 = 36.33 um. The frozen core came out wider than the first estimate,
+so the front-end and output regions keep their planned widths and the gap
+takes the rest. On a core narrower than planned, the script would take the
+difference from the front-end and output regions in proportion and keep the
+lane pairs whole.
 
 The lane array is six columns of two stacked 256x128 macros, flush with the
 north and south core edges. Each lane's logic sits in a vertical channel of
@@ -429,22 +431,24 @@ and 3.
 A macro has its pins on the west edge in R0, so a south macro is placed R0 to
 face west and MY to face east. The north macros are flipped (MX and R180), so
 that their clock and address pins, at the top of the R0 view, face the
-corridor as those of the south macro below do. A lane of about 7,000 cells
-takes some 1,160 um2, or 30% of its 20 by 197 um channel, which leaves room for
-repair buffers and the lane's share of the corridor.
+corridor as those of the south macro below do. A lane of about 15,300 cells
+(run r01), at the frozen netlist's mean of 0.147 um2 a cell, takes about
+2,240 um2, or half of its 20 by 218.16 um channel. The corridor and the gap
+between the lane pairs give its logic more room.
 
 The corridor is the height that the stacked macros leave at mid height,
-197.1 - 2 x 84 = 29.1 um at the estimated outline. It carries the edge bus
+218.16 - 2 x 84 = 50.16 um at the frozen outline. It carries the edge bus
 from the edge builder to the buckets and the lane outputs to the output merge,
 each with a register stage, and the plan needs about 25 um for them.
 
 The front-end macros (vertex staging 0 and 1, then the placement stack) stand
 in one column from the south edge, 18 um in from the west edge, with their pins
-east. The column is 105.6 um tall. The 18 um strip to its west holds the shape
-input registers, and the 91.5 um above it holds the AHB slave and the
-registers. The two output-buffer macros (even addresses north, odd south) stand
-18 um in from the east edge with their pins east, towards the output registers
-and the trapezoid pins.
+east. One row (0.27 um) separates neighbours, so the column is 106.14 um tall.
+The 18 um strip to its west holds the shape input registers, and the
+112.02 um above it holds the AHB slave and the registers. The two
+output-buffer macros (even addresses north, odd south) stand 18 um in from the
+east edge with their pins east, towards the output registers and the
+trapezoid pins.
 
 Every macro has a 2 um halo, which is a hard blockage for placement and a gap
 in the rows. Taps are placed every 25 um, and row pieces shorter than 14 um
@@ -705,8 +709,9 @@ Budget
 
 Over its own footprint a 256x128 macro draws 4 mW / 1,404 um2 = 2.85 W/mm2, a
 256x64 5.7 W/mm2 and the 128x64 11.1 W/mm2. The 17 macros together draw
-68 mW / 21,428 um2 = 3.2 W/mm2 of macro area, or 1.17 W/mm2 spread over the
-core. The lane array is denser, 48 mW over 2 x 90.16 x 197.1 um = 1.35 W/mm2.
+68 mW / 21,428 um2 = 3.2 W/mm2 of macro area, or 68 mW / 71,261 um2 =
+0.95 W/mm2 spread over the core. The lane array is denser, 48 mW over
+2 x 90.16 x 218.16 um = 1.22 W/mm2.
 
 To first order the drop at a point grows with the current drawn around it, so
 we split the 12.6 mV between the macros and the logic. The grid must hold the
