@@ -682,8 +682,9 @@ Bumps
 ~~~~~
 
 The IR analysis is fed where the chip's bumps are. For this plan each rail's
-bumps stand on a 50 um grid, the two rails offset by 25 um, which gives about
-24 bumps per rail over the core. Each bump is a 16 um pad, and it is given to
+bumps stand on a 50 um grid, the two rails offset by 25 um. On the frozen die
+that gives 35 pads per rail, 24 whole and 11 that reach over the die's edge
+(``signoff/power_sources.toml``). Each bump is a 16 um pad, and it is given to
 the analysis as feed points along the M9 straps of its rail under the pad. We
 never feed every strap, which is the default and would hide the drop between
 bumps.
