@@ -11,10 +11,602 @@ with an AHB-Lite slave on the 200 MHz fabric clock. Its ports and registers are
 specified in *Ocarina-FRC interface*, and its floorplan, clocking and budgets
 in *Ocarina-FRC specification*.
 
+The block comes in two revisions with the same ports, outline and pins. The
+base revision orders edges on equal grid x by arrival. The ECO revision adds
+``CONTROL.edge_order``, which puts an entering edge ahead of a leaving one. It
+is a scripted patch on the routed base, with the clock tree and the macros
+unchanged. What differs at the ports and registers is given under Revisions.
+
+Each table names the run that gave its figures. The base revision's layout is
+that of run r08, which r09 signed off unchanged, so its layout figures are
+r08's. The ECO revision's are those of r10. A figure marked *estimate* rests on
+the SRAMs' timing model, which the kit gives for the typical corner only.
+
+Ports and pins
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Edge
+     - Layer
+     - Pins
+   * - Shape input
+     - ``shape_tdata[127:0]``, ``shape_tvalid``, ``shape_tlast`` in, ``shape_tready`` out
+     - ``core_clk``
+     - west
+     - M4
+     - 131
+   * - Trapezoid output
+     - ``trap_data[127:0]``, ``trap_valid``, ``trap_last`` out, ``trap_ready`` in
+     - ``core_clk``
+     - east
+     - M4
+     - 131
+   * - AHB-Lite
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready`` in, ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq`` out
+     - ``fabric_clk``
+     - north, over the west 60 um of the core
+     - M5
+     - 87
+   * - Fabric clock and reset
+     - ``fabric_clk``, ``fabric_rst_n``
+     - ``fabric_clk``
+     - north, with the AHB pins
+     - M5
+     - 2
+   * - Core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     -
+     - south
+     - M5
+     - 2
+   * - Scan
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
+     - both
+     - south
+     - M5
+     - 34
+   * - Supply
+     - ``VDD``, ``VSS``
+     -
+     - over the whole block
+     - M8, M9
+     - mesh straps
+
+The LEF (``ocarina_frc.lef``) gives the outline, every pin shape and a
+blockage over the whole outline on each layer that the block uses, M1 to M9,
+so the top routes nothing across the block. The supply pins are the block's
+own mesh straps on M8 and M9. The top connects to the M9 straps from above,
+where the IR analysis places the bumps (see Bumps and IR drop).
+
+.. list-table:: Outline and pin places
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 330.966 x 222.48 um, 73,633 um2
+     - ``flow/config``, r07
+   * - Core
+     - 326.646 x 218.16 um, 2.16 um inside the die on every side
+     - ``flow/config``
+   * - ``core_clk``
+     - 123.44 um from the west core edge, at the south mouth of lane channel 1
+     - ``flow/floorplan.tcl``
+   * - ``core_rst_n``
+     - 2 um east of ``core_clk``
+     - ``flow/floorplan.tcl``
+   * - Scan pins
+     - along the south edge, chain 15 westmost, then chains 0 to 14 from west to east, with ``scan_en`` and ``test_mode`` between chains 6 and 7
+     - ``flow/floorplan.tcl``
+   * - Mesh straps
+     - 1.6 um wide, one ``VDD`` and ``VSS`` pair every 5.4 um
+     - ``flow/config``
+
+The shape and trapezoid pins take the whole west and east edges, so the fetch
+unit's bus arrives from the west and the rasterizer abuts on the east. The
+ECO revision keeps the base's pins and outline, which its sign-off checks
+(r10).
+
+Clocks
+------
+
+``core_clk`` runs at 1.25 ns and ``fabric_clk`` at 5.0 ns, and the two are
+asynchronous. The block has its own tree for each. The core clock tree keeps
+insertion at 350 ps or less and skew within 80 ps at every register and macro
+clock pin, at both corners.
+
+Neighbouring slices and rasterizers exchange data flop to flop on a core
+clock that the top balances. The port budgets therefore count from the mean
+clock arrival at the block's registers, and the top tree must balance the
+blocks at their registers rather than at their clock pins. The figures below
+are what the top balances against.
+
+.. list-table:: Clock arrival, base revision
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - ``core_clk`` insertion, latest register or macro clock pin
+     - 256.0 ps
+     - 166.9 ps
+     - r08 (``make check-clock``), estimate
+   * - ``core_clk`` skew
+     - 24.6 ps
+     - 17.1 ps
+     - r08 (``make check-clock``), estimate
+   * - ``core_clk`` mean arrival at the registers
+     - 233.6 ps
+     - 152.0 ps
+     - r08 views, estimate
+   * - ``core_clk`` earliest and latest sink in the Liberty view
+     - 214.4 and 247.2 ps
+     - 139.9 and 160.9 ps
+     - r08 views, estimate
+   * - ``fabric_clk`` skew
+     - 6.5 ps
+     - 7.3 ps
+     - r08 (``make check-clock``)
+   * - ``fabric_clk`` earliest and latest sink in the Liberty view
+     - 141.4 and 150.9 ps
+     - 99.0 and 107.4 ps
+     - r08 views
+
+The Liberty figures are taken at the smallest input slew. The SRAMs' clock
+pins hang on register leaves of the tree, so they fall inside the registers'
+spread. The ECO revision keeps every clock-tree cell of the base and adds its
+68 new flops on existing leaves (r10). Its insertion and skew have not been
+measured by ``make check-clock``.
+
+Port timing
+-----------
+
+The budgets are the delay outside the block, counted from the mean clock
+arrival at the registers. The block meets them at both corners with the
+driver and load below. What is left inside is the period less the budget and
+the 40 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside, in and out
+     - Left inside
+   * - ``shape_*``
+     - ``core_clk``
+     - 625 ps
+     - 585 ps
+   * - ``trap_*``
+     - ``core_clk``
+     - 500 ps
+     - 710 ps
+   * - ``ahb_*``, ``fabric_rst_n``
+     - ``fabric_clk``
+     - 2.0 ns
+     - 2.96 ns
+   * - ``scan_in[14:0]`` in ``func``
+     - ``core_clk``
+     - 625 ps
+     -
+   * - ``scan_in[15]`` in ``func``
+     - ``fabric_clk``
+     - 625 ps
+     -
+   * - ``core_rst_n``
+     - asynchronous
+     - none, bounded to one ``core_clk`` period inside
+     -
+   * - Every input
+     -
+     - driven by ``BUFx4_ASAP7_75t_L``
+     -
+   * - Every output
+     -
+     - 4 fF of load
+     -
+
+The fetch unit sits far from the block, so the shape input gets half the
+period. Inputs are captured and outputs launched by registers next to their
+pins, except for ``trap_ready``, which drives the output register's enable
+through the skid buffer's select, and the AHB address-phase inputs, which
+feed the response registers directly. Both use the whole time left inside.
+
+The Liberty views hold the inside part of each budget. Every timed input has
+a setup and a hold arc against its clock pin, and every timed output a
+clock-to-output arc, and each arc counts from the clock port, with the block's
+tree inside it. The top adds its own driver, wires and outside logic to these
+arcs. The setup and hold values include the block's derates (5% on cells and
+wires, 10% on the SRAMs). The clock-to-output arcs and the clock tree paths do
+not, so the top's own cell derate must cover them, and the top must not derate
+the models' checks a second time.
+
+.. list-table:: Liberty views, base revision
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - ``shape_tvalid`` setup at SS, with the block's derates
+     - 118.1 ps
+     - r08 views, estimate
+   * - ``shape_tvalid`` setup at SS, without them
+     - 93.2 ps
+     - r08 views, estimate
+   * - Cell area in the models (the outline is given by the LEF)
+     - 37,795 um2
+     - r08 views
+
+The models have no input driver, so the top counts its own driver and wire
+into each port. They keep the case analysis of ``func`` and the exceptions on
+``core_rst_n``, but not the bounds and hold cuts between the two clocks.
+``fabric_rst_n`` therefore has arcs against ``core_clk`` and ``core_rst_n``
+against ``fabric_clk``, both ending at reset synchronizers in the block. The
+top must treat the two clocks as asynchronous, as the block does. Scan shift
+has no model, and is timed on the netlist and SPEF with
+``ocarina_frc_shift.sdc``.
+
+The untimed ports are the clocks, ``scan_en``, ``test_mode`` and
+``scan_out``, which case analysis holds in ``func``, the constant outputs
+``ahb_hreadyout`` and ``ahb_hresp``, and the unread inputs listed in the
+sign-off configuration. ``core_rst_n`` has no hold arc, because its hold check
+is cut. Note that ``ahb_hwdata[8]`` is unread in the base revision and has no
+arc in its views, while the ECO revision reads it. The top must time it like
+the other AHB inputs.
+
+.. list-table:: Worst slack inside the block
+   :header-rows: 1
+
+   * - Mode and corner
+     - Base setup
+     - Base hold
+     - ECO setup
+     - ECO hold
+     - Run
+   * - ``func``, SS
+     - +115.3 ps
+     - +34.0 ps
+     - +115.3 ps
+     - not recorded
+     - r08, r10, estimate
+   * - ``func``, FF
+     - +366.6 ps
+     - +12.0 ps
+     - not recorded
+     - +11.7 ps
+     - r08, r10, estimate
+   * - ``shift``, SS
+     - +7,261.6 ps
+     - +34.0 ps
+     - not recorded
+     - not recorded
+     - r08, estimate
+   * - ``shift``, FF
+     - +7,352.1 ps
+     - +12.0 ps
+     - not recorded
+     - not recorded
+     - r08, estimate
+
+Resets
+------
+
+Both resets are active low, and both must be asserted at power-up, because
+only ``fabric_rst_n`` resets the registers and ``ahb_irq``. The sequence below
+is the one that ``make check-reset`` runs on the final netlist from an unknown
+state. With it, every control output is known after reset (r08). Shorter
+resets have not been checked.
+
+.. list-table:: Power-up sequence
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - 1
+     - Run both clocks, with ``core_rst_n`` and ``fabric_rst_n`` low and ``scan_en`` and ``test_mode`` low.
+   * - 2
+     - Release ``fabric_rst_n`` just after a ``fabric_clk`` rising edge, after 4 or more ``fabric_clk`` cycles.
+   * - 3
+     - Release ``core_rst_n`` after 16 or more ``core_clk`` cycles, at any time relative to the clock.
+   * - 4
+     - Write ``CONTROL`` with the enable, the interrupt enables and, in the ECO revision, ``edge_order``, all in one write.
+   * - 5
+     - Offer the first swath header. It is taken once the core has seen the enable for 4 ``core_clk`` cycles.
+
+The status registers follow the core's values within 16 ``fabric_clk`` cycles
+of the later release.
+
+``core_rst_n`` may be asserted at any time. It passes a two-flop synchronizer,
+so the core is in reset from the second ``core_clk`` edge after the pin falls
+until the second edge after it rises, and ``core_clk`` must run while it is
+low. ``fabric_rst_n`` is the AHB ``HRESETn``. It must be released
+synchronously to ``fabric_clk``, and it is used directly, so a transfer in the
+first cycle after its release is served. Only its copy into the core is
+synchronized.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - Core
+     - Any swath in progress is dropped, and ``shape_tready`` and ``trap_valid`` stay low. The registers keep their values and stay accessible, ``STATUS.core_reset`` reads 1, and the counters read 0 afterwards. A header offered in the first cycle after the reset is taken within 12 core cycles while the enable stays set (``test=core_reset``).
+   * - Fabric
+     - The AHB slave and the registers are reset, and ``CONTROL.enable`` with them, so no further header is taken until software sets the enable again, with ``edge_order`` in the ECO revision. A running swath finishes with the settings it copied at its header. The status copies are refilled from the core within 16 fabric cycles.
+
+A core reset restarts both streams, so the chip must reset the fetch unit and
+the rasterizer together with the core. After it, the first beat that the
+block takes must be a swath header, and the rasterizer discards a swath that
+had no end record.
+
+Crossings
+---------
+
+Every crossing is inside the block. The enable and the ECO's edge-order bit go
+from the fabric to the core through two-flop synchronizers, the counters and
+status come back by a request and acknowledge handshake, and each reset is
+synchronized into the other domain. The constraints bound every crossing path
+to one core clock period and cut hold between the clocks. The top needs no
+constraint of its own for them.
+
+Power
+-----
+
+Power is measured by the sign-off on the final netlist, at SS in ``func``,
+with the activity of the testbench's workload run (``test=workload``), which
+keeps the input and the output at full rate. The sign-off adds a fixed 4 mW for
+each macro, the figure that the specification's limits set for IR analysis,
+so 68 mW of the total is a planning figure and not a measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+     - Run
+   * - Total on the workload
+     - 134.4 mW
+     - 134.5 mW
+     - r09, r10 (``runs/signoff.csv``)
+   * - Added for the 17 macros, 4 mW each
+     - 68 mW, 51%
+     - 68 mW, 51%
+     - ``signoff/ocarina_frc.limits.toml``
+   * - The rest (cells, clock tree and any power that the macros' Liberty views add)
+     - 66.4 mW
+     - 66.5 mW
+     - r09, r10
+   * - The macros' whole share
+     - not recorded
+     - not recorded
+     -
+   * - Mean density over the die
+     - 1.83 W/mm2
+     - 1.83 W/mm2
+     - r09, r10
+
+The macros' Liberty views carry some clock and leakage power of their own.
+Whether the sign-off counts it besides the 4 mW is not stated in any run
+record, and neither is the split of the rest into internal, switching,
+leakage and clock power.
+
+Bumps and IR drop
+-----------------
+
+The block was analysed with its supply fed at the chip's bumps, in the plan
+given below. Each bump is modelled as its 16 um pad, fed at points along the
+M9 straps of its rail under the pad. ``signoff/power_sources.toml`` holds
+those points, written from the routed layout by ``make power-sources``. The
+top must place its bumps on this grid, or analyse the block again with its
+own.
+
+.. list-table:: Bump plan
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Grid, each rail
+     - 50 um
+   * - ``VSS`` bumps
+     - on the multiples of 50 um from the die's lower-left corner
+   * - ``VDD`` bumps
+     - 25 um off the ``VSS`` grid in x and in y
+   * - Pad
+     - 16 um square
+   * - Pads over the die, each rail
+     - 35, of which 24 whole and 11 reaching over the die's edge
+   * - Feed points
+     - every 2 um along each M9 strap of the rail under a pad
+
+.. list-table:: Static IR drop at SS
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+     - Run
+   * - ``VDD``
+     - 1.43%, 9.04 mV
+     - 1.43%
+     - r09, r10
+   * - ``VSS``
+     - 1.49%, 9.37 mV
+     - 1.49%
+     - r09, r10
+   * - Worst place
+     - the placement stack macro (``u_front_end.u_expander.u_stack.u_macro``)
+     - not recorded
+     - r08
+   * - Limit, each rail
+     - 2%, 12.6 mV at 0.63 V
+     - 2%
+     - specification
+   * - Left for the levels above, if the chip's 2% covers both
+     - ``VDD`` 3.56 mV (0.57%), ``VSS`` 3.23 mV (0.51%)
+     - the same
+     - limit less the drop
+
+The drop rests on the 4 mW taken for each macro, and the worst place is a
+macro. The block takes the drop in the table from the bump pads down. The
+drop in the bumps, the package and any chip grid above the pads adds to it,
+because the levels' drops add. So if the chip's 2% is shared between the
+levels, the levels above may take only what the last row leaves, and a
+different share must be agreed and the block checked against it.
+
+Scan
+----
+
+The block has full scan with 16 chains. Chains 0 to 14 are on ``core_clk`` and
+chain 15, which holds every fabric register, on ``fabric_clk``, so no chain
+crosses a domain and there are no lockup latches. The stitcher cuts the core
+registers into 15 strips of equal count, so chains 0 to 14 differ by one
+register at most. Each chain starts at the register nearest its ``scan_in``
+pin, and no chain ends on the first stage of a synchronizer.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+     - Run
+   * - Chains
+     - 16
+     - 16
+     - r08, r10
+   * - Longest chain
+     - 1,486 registers
+     - 1,501 registers
+     - r08, r10 (half the shifts of ``make check-scan``)
+   * - Length of each chain
+     - not recorded
+     - not recorded
+     -
+
+The length of each chain stands in the stitcher's record of each build
+(``scan_chains.txt`` among the layout's reports), which no run record lists.
+The ECO revision's 68 new flops take the chain position of their nearest
+register of the same clock, so the chains of the two revisions differ, and
+test patterns must be made from each revision's own netlist.
+
+.. list-table:: Test-mode settings
+   :header-rows: 1
+
+   * - Signal
+     - Functional operation
+     - Scan shift
+   * - ``scan_en``
+     - 0
+     - 1, which selects every register's scan input and opens every clock gate
+   * - ``test_mode``
+     - 0
+     - 1, which lets ``scan_out`` follow the chains
+   * - ``core_clk``, ``fabric_clk``
+     - 1.25 ns and 5.0 ns
+     - 10 ns each, in phase
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - as the chip needs
+     - held high
+   * - ``scan_in``
+     - 625 ps budget, reaching only the first register of each chain
+     - 2.5 ns budget
+   * - ``scan_out``
+     - 0
+     - 2.5 ns budget
+
+In a shift, the tester changes ``scan_in`` a quarter period after a rising
+edge and samples ``scan_out`` a quarter period before the next one, which
+gives each side the 2.5 ns of its budget. ``make check-scan`` shifts that way
+through all 16 chains of the final netlist. Every link of a chain is a ``QN``
+output, so a register at an even position (0 is next to ``scan_in``) holds
+its bit inverted, and a chain of odd length gives its bits inverted at
+``scan_out``. For example, a bit shifted into a chain of 1,485 registers
+appears inverted at its ``scan_out`` after 1,485 clocks.
+
+``shift`` is the only test mode that the constraints time. The project makes
+no test patterns, and no capture mode is constrained.
+
+Revisions
+---------
+
+.. list-table:: What differs at the ports and registers
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO
+   * - Ports, pins and outline
+     - as listed above
+     - the same
+   * - ``ahb_hwdata[8]``
+     - unread
+     - written into ``CONTROL.edge_order``
+   * - ``CONTROL`` bit 8, ``edge_order``
+     - reads 0, writes are ignored
+     - read and write, 0 after a fabric reset
+   * - Order of pieces on equal key x
+     - by arrival
+     - with ``edge_order`` set, an entering piece (winding +1) ahead of a leaving one, then by arrival
+   * - Trapezoid records
+     - as specified
+     - with ``edge_order`` set, abutting polygons give one trapezoid where the base gives two, so ``TRAPEZOIDS`` can differ
+   * - ``ID``
+     - 0x46524301
+     - 0x46524301
+   * - Cells
+     - 110,064 placed (r08)
+     - 294 added and 4 removed, every base cell in place (r10)
+   * - Hand-off views
+     - built by ``make handoff``
+     - not built
+
+With ``edge_order`` at 0, the ECO revision gives the same records as the base.
+Both revisions are signed off, the base in r09 and the ECO in r10.
+
+Setting the edge order
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software sets ``edge_order`` in the same write as the enable. The core copies
+both when it accepts a swath header and holds them for the whole swath, and it
+accepts a header only after the synchronized enable has been high for 4 core
+cycles. The two bits cross in separate synchronizers and can land a cycle
+apart, and that wait lets a bit written with the enable settle before the
+header copies it.
+
+.. list-table:: ``CONTROL`` values with both interrupts enabled
+   :header-rows: 1
+
+   * - Order
+     - Value
+   * - By arrival
+     - 0x00000007
+   * - Entering before leaving (ECO revision)
+     - 0x00000107
+
+The 4-cycle wait restarts only when the enable falls. Writing bit 8 alone
+while the enable stays 1 can therefore reach the core after a waiting header
+has copied the old order. To change the order of an enabled block, we clear
+the enable in one write (0x00000006) and set it with the new order in a later
+write. A swath that was accepted before keeps the order that it copied, and a
+fabric reset mid-swath does not change it either.
+
+The same driver serves both revisions, because the base ignores bit 8. The
+``ID`` word is the same in both, but a read of ``CONTROL`` after a write with
+bit 8 set tells them apart, because bit 8 reads back 1 in the ECO revision
+only.
+
 Views
 -----
 
-``make handoff`` writes the hand-off views of the routed block to
+``make handoff`` writes the hand-off views of the routed base to
 ``build/handoff`` and checks them before it ends. It starts from the final
 database of the layout flow, which make builds first where it is missing or
 out of date, and takes about two and a half minutes on 4 threads once the
@@ -33,7 +625,7 @@ the layout is being rebuilt.
      - the routed layout merged with the kit's cell layouts, with the SRAMs left as abstracts because the kit ships no layout for them
    * - LEF
      - ``ocarina_frc.lef``
-     - outline, signal pins on M4 (west and east) and M5 (north and south), supply pins on the M8 and M9 straps, and a blockage over the whole outline on every layer that the block uses, M1 to M9
+     - outline, signal pins, supply pins on the M8 and M9 straps, and the blockage over the outline
    * - Liberty
      - ``ocarina_frc_SS.lib``, ``ocarina_frc_FF.lib``
      - one timing model per corner, of the routed block in ``func``
@@ -51,8 +643,10 @@ the layout is being rebuilt.
      - size in bytes and SHA-256 checksum of each file above
 
 The corners are SS and FF and the modes ``func`` and ``shift``, as for
-sign-off. Figures that rest on the SRAMs' timing are estimates, because the
-kit gives the SRAMs only a typical view.
+sign-off. The ECO revision's views are not built yet, because ``make
+handoff`` writes those of the base. Its pins and outline are the base's, so
+the base's LEF is expected to serve it too, which has not been checked. Its
+GDS, netlist, Liberty and SPEF differ from the base's.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -74,20 +668,19 @@ model, so both SPEF files contain the same values, apart from rounding in a
 few coupling capacitances, and the corners differ in their cell libraries
 only.
 
-The constraints count every port budget from the mean clock arrival at the
-block's registers. In ``constraints/`` they get it from ``at_mean_arrival``, a
-procedure of the sign-off command, which an integrator does not have. The
-hand-off copies name instead the register clock pin that it picks on the
-routed tree, the one nearest the mean at both corners, for example::
+In ``constraints/`` the port budgets take the mean clock arrival from
+``at_mean_arrival``, a procedure of the sign-off command, which an integrator
+does not have. The hand-off copies name instead the register clock pin that it
+picks on the routed tree, the one nearest the mean at both corners, for
+example::
 
   set outside [list -clock core_clk -reference_pin [get_pins {u_back_end.u_trap_merge.skid_data[1][55]$_DFFE_PP_/CLK}]]
 
 A comment in each file gives the chosen pins with their arrivals and the mean
-at each corner. A fixed number would not serve, because the mean arrival of
-``core_clk`` moves from 233.6 ps at SS to 152.0 ps at FF on r08. On the r06
-layout, the copies and the originals gave the same worst setup and hold slack
-into and out of the ports, at both corners and in both modes. That comparison
-was not repeated on r08.
+at each corner. A fixed number would not serve, because the mean arrival moves
+between the corners (see Clocks). On the r06 layout, the copies and the
+originals gave the same worst setup and hold slack into and out of the ports,
+at both corners and in both modes. That comparison was not repeated on r08.
 
 ``scripts/check_handoff.py`` then compares the views with the netlist and with
 each other, and fails on any of these misses:
@@ -105,179 +698,19 @@ each other, and fails on any of these misses:
   Liberty
 - a manifest that does not match the files
 
-The untimed ports are the clocks, the constant outputs and unread inputs
-listed in the sign-off configuration, and ``scan_en``, ``test_mode`` and
-``scan_out``, which case analysis holds in ``func``. ``core_rst_n`` has no
-hold arc, because its hold check is cut. ``make handoff-test`` runs the check
-on a copy of the LEF in which ``tests/cases/handoff_check/rename_pin.sed``
-has renamed ``trap_ready``, and passes only if the check refuses it.
+``make handoff-test`` runs the check on a copy of the LEF in which
+``tests/cases/handoff_check/rename_pin.sed`` has renamed ``trap_ready``, and
+passes only if the check refuses it.
 
-Using the views
-~~~~~~~~~~~~~~~
+Open items
+----------
 
-The timing models include the block's clock trees. Every arc counts from the
-clock port, and each clock's tree appears as its minimum and maximum clock
-tree path. On r08, at the smallest input slew, these are:
+The figures above are those of the latest runs, and the release run's will
+replace them. These items are still open:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Earliest sink
-     - Latest sink
-   * - ``core_clk``
-     - SS
-     - 214.4 ps
-     - 247.2 ps
-   * - ``core_clk``
-     - FF
-     - 139.9 ps
-     - 160.9 ps
-   * - ``fabric_clk``
-     - SS
-     - 141.4 ps
-     - 150.9 ps
-   * - ``fabric_clk``
-     - FF
-     - 99.0 ps
-     - 107.4 ps
-
-The SRAMs' clock pins hang on register leaves of the tree, so they fall inside
-the registers' spread. The top's tree must balance the block at these
-latencies, as described under Clocks.
-
-The setup and hold values of the models include the block's derates (5% on
-cells and wires, 10% on the SRAMs). The clock-to-output arcs and the clock
-tree paths do not, so the top's own cell derate must cover them. At
-``shape_tvalid``, for example, the SS setup value is 118.1 ps with the
-derates and 93.2 ps without them. The top must not derate the models' checks
-a second time. Note also that the area in the models is that of the cells
-(37,795 um2 on r08), and the outline is given by the LEF.
-
-The models have no input driver, so the top counts its own driver and wire
-into each port. They keep the case analysis of ``func`` and the exceptions on
-``core_rst_n``, but not the bounds and hold cuts between the two clocks.
-``fabric_rst_n`` therefore has arcs against ``core_clk`` and ``core_rst_n``
-against ``fabric_clk``, both ending at reset synchronizers in the block. The
-top must treat the two clocks as asynchronous, as the block does. Scan shift
-has no model, and is timed on the netlist and SPEF with
-``ocarina_frc_shift.sdc``.
-
-``VDD`` and ``VSS`` are pins on the block's mesh straps on M8 and M9. The top
-connects to the M9 straps from above, where the IR analysis places the bumps.
-
-Ports
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Ports
-     - Side
-     - Clock
-     - Budget in ``func``
-   * - Shape input
-     - ``shape_tdata[127:0]``, ``shape_tvalid``, ``shape_tlast`` in, ``shape_tready`` out
-     - west
-     - ``core_clk``
-     - 625 ps in and out
-   * - Trapezoid output
-     - ``trap_data[127:0]``, ``trap_valid``, ``trap_last`` out, ``trap_ready`` in
-     - east
-     - ``core_clk``
-     - 500 ps in and out
-   * - AHB-Lite
-     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready`` in, ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq`` out
-     - north, over the west 60 um
-     - ``fabric_clk``
-     - 2.0 ns in and out
-   * - Fabric clock and reset
-     - ``fabric_clk``, ``fabric_rst_n``
-     - north, over the west 60 um
-     - ``fabric_clk``
-     - ``fabric_rst_n`` as an AHB input
-   * - Core clock and reset
-     - ``core_clk``, ``core_rst_n``
-     - south, 123.4 um from the west core edge
-     -
-     - ``core_rst_n`` asynchronous
-   * - Scan
-     - ``scan_en``, ``test_mode``, ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
-     - south
-     - both, 10 ns
-     - ``shift`` only
-
-The budgets are the delay outside the block, and the block meets them at both
-corners. The fetch unit sits far from the block, so the shape input gets half
-the period, and the rasterizer abuts it on the east.
-
-Clocks
-------
-
-``core_clk`` runs at 1.25 ns and ``fabric_clk`` at 5.0 ns, and the two are
-asynchronous. The block's own core clock tree keeps insertion at 350 ps or
-less and skew within 80 ps at every register and macro clock pin. Port delays
-count from the mean clock arrival at the block's registers, because
-neighbouring slices and rasterizers exchange data flop to flop on a clock that
-the top balances. The top tree must therefore balance the blocks at their
-registers rather than at their clock pins, using the insertion delay that the
-Liberty views give.
-
-Resets
-------
-
-``core_rst_n`` is active low and may be asserted at any time. It is
-synchronized inside the block, and ``core_clk`` must run while it is asserted.
-``fabric_rst_n`` is the AHB ``HRESETn``. It must be released synchronously to
-``fabric_clk``, and it is used directly, so a transfer in the first cycle after
-its release is served.
-
-A core reset drops any swath in progress and holds ``shape_tready`` and
-``trap_valid`` low, while the registers keep their values. The chip must reset
-the fetch unit and the rasterizer together with the core, because a core reset
-restarts both streams. After it, the first beat that the block takes must be a
-swath header, and the rasterizer discards a swath that had no end record. A
-fabric reset alone resets the registers and the AHB slave and lets a running
-swath finish.
-
-Crossings
----------
-
-Every crossing is inside the block. The enable and the ECO's edge-order bit go
-from the fabric to the core through two-flop synchronizers, the counters and
-status come back by a request and acknowledge handshake, and each reset is
-synchronized into the other domain. The constraints bound every crossing path
-to one core clock period and cut hold between the clocks. The top needs no
-constraint of its own for them.
-
-Scan
-----
-
-The block has full scan with 16 chains. Chains 0 to 14 are on ``core_clk`` and
-chain 15 on ``fabric_clk``, with no lockup latches. In ``shift`` the tester
-drives both clocks at 10 ns with ``scan_en`` high. ``scan_out`` is held low
-unless ``test_mode`` is high, and both must be low in functional operation.
-``scan_en`` drives its own buffer tree and the test enables of the clock gates.
-
-Power
------
-
-The supply nets are ``VDD`` and ``VSS``, with pins on the block's M8 and M9
-mesh straps (1.6 um wide, a pair every 5.4 um). M8 and M9 carry power only.
-The block is analysed with each rail's bumps on a 50 um grid, the VSS bumps on
-the multiples of 50 um from the die's lower-left corner and the VDD bumps
-25 um off in x and y, each bump a 16 um pad fed on the M9 straps under it. The
-top must place its bumps on this grid, or analyse the block again with its
-own. The static drop
-limit is 2% per rail at SS, and this block takes the whole of it as one flat
-level. If the chip gives each level a share, the block's share must be agreed
-and the block checked against it.
-
-Status
-------
-
-The views are built by ``make handoff`` from the routed base revision, and
-the figures above are those of run r08. Both revisions are signed off (runs
-r09 and r10), but the ECO revision's views are not built yet.
+- the ECO revision's hand-off views, and its clock insertion and skew by
+  ``make check-clock``
+- the length of each scan chain
+- the macros' whole share of power, and the split of the rest
+- the ECO revision's worst IR place, its setup at FF, its hold at SS and its
+  slack in ``shift``, which the r10 record does not give
