@@ -333,19 +333,20 @@ runs no longer derive it.
    * - Scan growth, flops at their scan twins' size
      -
      - 1,642
-   * - Taps and end caps, estimated for the outline
-     - 10,504, 0.108 x 0.27 um
-     - 306
+   * - Taps and end caps, estimated
+     - 10,452, 0.108 x 0.27 um
+     - 305
    * - Total
      -
-     - 37,054
+     - 37,053
 
 The macro sizes are those of the kit's LEF views. The tap term depends on the
-outline, so the script takes two passes. The first finds rows and width
-without taps, and the second adds 13 cells a row for that outline (a tap
-every 50 um along a row, two end caps and the row pieces beside the macros).
+outline, so the script takes two passes. The first pass leaves the taps out
+and finds 804 rows of 325.566 um. The second adds 13 cells for each of those
+rows (a tap every 50 um along a row, two end caps and the row pieces beside
+the macros), which gives the tap term in the table.
 
-At 52% the core needs 37,054 / 0.52 = 71,256 um2. A 3:2 rectangle of that
+At 52% the core needs 37,053 / 0.52 = 71,256 um2. A 3:2 rectangle of that
 area is sqrt(71,256 / 1.5) = 217.95 um high. The script rounds the height up
 to an even number of 0.27 um rows, 808 rows or 218.16 um, and the width up to
 whole sites of 0.054 um, 71,256 / 218.16 = 326.62 um, so 6,049 sites or
