@@ -301,42 +301,62 @@ lanes sweep in the middle and trapezoids leave on the east edge.
 Area
 ~~~~
 
+The planned size is about 93,000 cells at four lanes. The first synthesis
+(run r01) put a lane at about 15,300 cells, where the first plan had allowed
+7,000, and the block at 94,864 cells. The RTL frozen at commit 70e18ea
+synthesizes to 93,071 cells (run r07).
+
+The floorplan script derives the outline from the synthesized netlist. It
+measures the cells and the macros, and it counts every flop at the size of its
+scan twin, because the swap comes after the outline is fixed. The outline was
+derived this way at RTL freeze and is now fixed in ``flow/config``, so later
+runs no longer derive it.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Size
+     - Count and size
      - Area (um2)
-   * - 14 ``fakeram_256x128``
-     - 16.72 x 84 um
+   * - ``fakeram_256x128``
+     - 14, 16.72 x 84 um
      - 19,663
-   * - 2 ``fakeram_256x64``
-     - 16.72 x 42 um
+   * - ``fakeram_256x64``
+     - 2, 16.72 x 42 um
      - 1,404
-   * - 1 ``fakeram7_128x64``
-     - 16.72 x 21.6 um
+   * - ``fakeram7_128x64``
+     - 1, 16.72 x 21.6 um
      - 361
-   * - Standard cells, estimate
-     - about 52,000 cells
-     - 8,600
-   * - Taps
-     - about 8,760
-     - 255
+   * - Standard cells after synthesis
+     - 93,071
+     - 13,678
+   * - Scan growth, flops at their scan twins' size
+     -
+     - 1,642
+   * - Taps and end caps, estimated
+     - 10,452, 0.108 x 0.27 um
+     - 305
    * - Total
      -
-     - 30,283
+     - 37,053
 
-The macro sizes are those of the kit's LEF views. The cell area is an estimate
-(0.165 um2 a cell, before scan) until the first synthesis. From then on the
-floorplan script measures the synthesized netlist and derives the outline from
-it. It counts every flop at the size of its scan twin, because the swap comes
-after the outline is fixed.
+The macro sizes are those of the kit's LEF views. The tap term depends on the
+outline, so the script takes two passes. The first pass leaves the taps out
+and finds 804 rows of 325.566 um. The second adds 13 cells for each of those
+rows (a tap every 50 um along a row, two end caps and the row pieces beside
+the macros), which gives the tap term in the table.
 
-At 52% the estimate needs a core of 30,283 / 0.52 = 58,240 um2. As a 3:2
-rectangle on whole rows of 0.27 um, that is 730 rows, 197.1 um high, and
-295.5 um wide. A margin of 2.16 um on each side gives a die of about 299.8 by
-201.4 um. The outline is fixed at RTL freeze from the measured area, and it
-joins the sign-off limits then.
+At 52% the core needs 37,053 / 0.52 = 71,256 um2. A 3:2 rectangle of that
+area is sqrt(71,256 / 1.5) = 217.95 um high. The script rounds the height up
+to an even number of 0.27 um rows, 808 rows or 218.16 um, and the width up to
+whole sites of 0.054 um, 71,256 / 218.16 = 326.62 um, so 6,049 sites or
+326.646 um. The core is then 71,261 um2, with sides in the ratio 1.497. A
+margin of 2.16 um on each side gives a die of 330.966 x 222.48 um, or
+73,633 um2, which the sign-off limits hold as the die-area goal.
+
+The placed layout of run r08, which r09 signed off, holds 110,064 cells once
+the clock tree, hold repair and port buffers are in, and its utilization
+reads 52.7%.
 
 Arrangement
 ~~~~~~~~~~~
@@ -354,7 +374,7 @@ Arrangement
      - 90.16
      - macro columns 0 to 2 and the channels of lanes 0 and 1
    * - Gap
-     - 5.2
+     - 36.33
      - the backs of columns 2 and 3 with their halos
    * - Lanes 2 and 3
      - 90.16
@@ -364,10 +384,12 @@ Arrangement
      - output merge, output-buffer column, output registers
 
 A lane pair is three macro columns and two channels, 3 x 16.72 + 2 x 20 =
-90.16 um. The gap is what the core width leaves, 295.5 - 60 - 50 - 2 x 90.16
-= 5.2 um. If the measured core comes out narrower than planned, the script
-takes the difference from the front-end and output regions in proportion and
-keeps the lane pairs whole.
+90.16 um. The gap is what the core width leaves, 326.646 - 60 - 50 -
+2 x 90.16 = 36.33 um. The frozen core came out wider than the first estimate,
+so the front-end and output regions keep their planned widths and the gap
+takes the rest. On a core narrower than planned, the script would take the
+difference from the front-end and output regions in proportion and keep the
+lane pairs whole.
 
 The lane array is six columns of two stacked 256x128 macros, flush with the
 north and south core edges. Each lane's logic sits in a vertical channel of
@@ -410,22 +432,24 @@ and 3.
 A macro has its pins on the west edge in R0, so a south macro is placed R0 to
 face west and MY to face east. The north macros are flipped (MX and R180), so
 that their clock and address pins, at the top of the R0 view, face the
-corridor as those of the south macro below do. A lane of about 7,000 cells
-takes some 1,160 um2, or 30% of its 20 by 197 um channel, which leaves room for
-repair buffers and the lane's share of the corridor.
+corridor as those of the south macro below do. A lane of about 15,300 cells
+(run r01), at the frozen netlist's mean of 0.147 um2 a cell, takes about
+2,240 um2, or half of its 20 by 218.16 um channel. The corridor and the gap
+between the lane pairs give its logic more room.
 
 The corridor is the height that the stacked macros leave at mid height,
-197.1 - 2 x 84 = 29.1 um at the estimated outline. It carries the edge bus
+218.16 - 2 x 84 = 50.16 um at the frozen outline. It carries the edge bus
 from the edge builder to the buckets and the lane outputs to the output merge,
 each with a register stage, and the plan needs about 25 um for them.
 
 The front-end macros (vertex staging 0 and 1, then the placement stack) stand
 in one column from the south edge, 18 um in from the west edge, with their pins
-east. The column is 105.6 um tall. The 18 um strip to its west holds the shape
-input registers, and the 91.5 um above it holds the AHB slave and the
-registers. The two output-buffer macros (even addresses north, odd south) stand
-18 um in from the east edge with their pins east, towards the output registers
-and the trapezoid pins.
+east. One row (0.27 um) separates neighbours, so the column is 106.14 um tall.
+The 18 um strip to its west holds the shape input registers, and the
+112.02 um above it holds the AHB slave and the registers. The two
+output-buffer macros (even addresses north, odd south) stand 18 um in from the
+east edge with their pins east, towards the output registers and the
+trapezoid pins.
 
 Every macro has a 2 um halo, which is a hard blockage for placement and a gap
 in the rows. Taps are placed every 25 um, and row pieces shorter than 14 um
@@ -659,8 +683,9 @@ Bumps
 ~~~~~
 
 The IR analysis is fed where the chip's bumps are. For this plan each rail's
-bumps stand on a 50 um grid, the two rails offset by 25 um, which gives about
-24 bumps per rail over the core. Each bump is a 16 um pad, and it is given to
+bumps stand on a 50 um grid, the two rails offset by 25 um. On the frozen die
+that gives 35 pads per rail, 24 whole and 11 that reach over the die's edge
+(``signoff/power_sources.toml``). Each bump is a 16 um pad, and it is given to
 the analysis as feed points along the M9 straps of its rail under the pad. We
 never feed every strap, which is the default and would hide the drop between
 bumps.
@@ -686,8 +711,9 @@ Budget
 
 Over its own footprint a 256x128 macro draws 4 mW / 1,404 um2 = 2.85 W/mm2, a
 256x64 5.7 W/mm2 and the 128x64 11.1 W/mm2. The 17 macros together draw
-68 mW / 21,428 um2 = 3.2 W/mm2 of macro area, or 1.17 W/mm2 spread over the
-core. The lane array is denser, 48 mW over 2 x 90.16 x 197.1 um = 1.35 W/mm2.
+68 mW / 21,428 um2 = 3.2 W/mm2 of macro area, or 68 mW / 71,261 um2 =
+0.95 W/mm2 spread over the core. The lane array is denser, 48 mW over
+2 x 90.16 x 218.16 um = 1.22 W/mm2.
 
 To first order the drop at a point grows with the current drawn around it, so
 we split the 12.6 mV between the macros and the logic. The grid must hold the
