@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of a netlist with the RTL, or (expect-fail) a check that a broken netlist is not passed
+# Equivalence of a netlist with the RTL, or a check that a broken netlist is refuted (refute) or not passed (no-pass)
 set -euo pipefail
 
 mode=${1:?mode}
@@ -13,7 +13,7 @@ read -r -a held <<< "${EQUIV_HOLD:-}"
 read -r -a clocks <<< "${EQUIV_CLOCKS:?}"
 
 case $mode in
-  prove|expect-fail) ;;
+  prove|refute|no-pass) ;;
   *) echo "EQUIVALENCE FAIL: unknown mode $mode"; exit 1 ;;
 esac
 
@@ -89,24 +89,34 @@ for pair in "${held[@]}"; do constants+="${constants:+, }${pair%%=*}: ${pair#*=}
 } > "$work/job.yaml"
 
 # Proof
+# The outer limit catches a run that overstays its own wall budget.
 start=$(date +%s)
 status=0
-(cd "$work" && eqcheck --config job.yaml > eqcheck.out 2>&1) || status=$?
+(cd "$work" && timeout $(( budget + 300 )) eqcheck --config job.yaml > eqcheck.out 2>&1) || status=$?
 seconds=$(( $(date +%s) - start ))
 
-summary=$(python3 - "$work/report.json" <<'EOF'
+# A refutation needs a difference with a trace, at the expected point where one is given.
+summary=$(python3 - "$work/report.json" "${EQUIV_EXPECT_POINT:-}" <<'EOF'
 import json, sys
 try:
     report = json.load(open(sys.argv[1]))
 except (OSError, ValueError):
-    print("no report")
+    print("not refuted: no report")
     sys.exit()
 comparison = report.get("comparison", {})
+differences = comparison.get("differences") or []
+points = [d.get("golden") for d in differences if d.get("frames")]
+refuted = report.get("verdict") == "NOT-EQUIVALENT" and comparison.get("difference_kind") == "refuted" and points
+if refuted and sys.argv[2]:
+    refuted = sys.argv[2] in points
 why = report.get("why") or report.get("claim") or ""
-print(f"{report.get('verdict', '?')}, {comparison.get('compare_points_compared', 0)} of "
-      f"{comparison.get('compare_points_comparable', 0)} points compared: {why}")
+print(f"{'refuted' if refuted else 'not refuted'}: {report.get('verdict', '?')}, "
+      f"{comparison.get('compare_points_compared', 0)} of {comparison.get('compare_points_comparable', 0)} "
+      f"points compared: {why}")
 EOF
 )
+refuted=${summary%%:*}
+summary=${summary#*: }
 
 case $mode:$status in
   prove:0)
@@ -115,15 +125,26 @@ case $mode:$status in
   prove:*)
     echo "EQUIVALENCE FAIL (exit $status) in ${seconds} s: $summary; see $work/eqcheck.out"
     exit 1 ;;
-  # A real difference often ends without an answer, because with free registers the search finds no trace
-  # within a minute. The unchanged netlist proves well inside the same budget.
-  expect-fail:1|expect-fail:2)
-    echo "EQUIVALENCE FAIL, as expected (exit $status) in ${seconds} s: $summary"
+  refute:1)
+    if [ "$refuted" = refuted ]; then
+      echo "EQUIVALENCE REFUTED, as expected (exit 1) in ${seconds} s: $summary"
+      exit 0
+    fi
+    echo "EQUIVALENCE FAIL without a trace${EQUIV_EXPECT_POINT:+ at $EQUIV_EXPECT_POINT} (exit 1) in ${seconds} s:" \
+      "$summary; see $work/report.json"
+    exit 1 ;;
+  refute:*)
+    echo "EQUIVALENCE NOT REFUTED (exit $status) in ${seconds} s, so the test fails: $summary; see $work/eqcheck.out"
+    exit 1 ;;
+  # A change deep in a datapath often ends without an answer, because with free registers the search finds no
+  # trace within a minute. Either end shows that the netlist is not passed.
+  no-pass:1|no-pass:2)
+    echo "EQUIVALENCE NOT PASSED, as expected (exit $status) in ${seconds} s: $summary"
     exit 0 ;;
-  expect-fail:0)
+  no-pass:0)
     echo "EQUIVALENCE PASS on a netlist that should fail: $netlist"
     exit 1 ;;
-  expect-fail:*)
-    echo "EQUIVALENCE REFUSED (exit $status), so the test shows nothing: $summary; see $work/eqcheck.out"
+  no-pass:*)
+    echo "EQUIVALENCE ENDED WITHOUT A VERDICT (exit $status), so the test shows nothing: $summary; see $work/eqcheck.out"
     exit 1 ;;
 esac

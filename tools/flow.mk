@@ -18,9 +18,12 @@ export LAYOUT_HOOKS := tools/hooks
 
 # Equivalence
 # The placed block proves in about 40 s at 4 threads, so a run past ten minutes counts as a failure. A netlist
-# that must fail gets one minute.
+# that must be refuted gets the same budget, because eqcheck took 160 to 180 s to find a trace on this block
+# even for a gate next to a register or a port, and had none after 150 s. A netlist that must only not pass gets
+# one minute.
 EQUIVALENCE = EQUIV_BUDGET=600 tools/equiv.sh prove
-EQUIVALENCE_MUST_FAIL = EQUIV_BUDGET=60 tools/equiv.sh expect-fail
+EQUIVALENCE_MUST_REFUTE = EQUIV_BUDGET=600 tools/equiv.sh refute
+EQUIVALENCE_MUST_NOT_PASS = EQUIV_BUDGET=60 tools/equiv.sh no-pass
 
 # Gate-level simulation of the final netlist
 # The command is followed by the top module, a file list and plusargs.
