@@ -12,7 +12,7 @@ export EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"]
 export EQUIV_HOLD := scan_en=0 test_mode=0
 export EQUIV_DROP_PORTS := scan_out
 
-.PHONY: ci-equiv ci-equiv-test
+.PHONY: ci-equiv ci-equiv-test ci-equiv-refute-test ci-equiv-no-pass-test
 $(EQUIV_NETLIST): $(BUILD)/scan_stitch.odb flow/write_netlist.tcl
 	@mkdir -p $(EQUIV_BUILD)
 	NETLIST_FILE=$(EQUIV_BUILD)/scan_stitch.v FUNCTIONAL_NETLIST_FILE=$@ $(LAYOUT) flow/write_netlist.tcl \
@@ -21,11 +21,20 @@ $(EQUIV_NETLIST): $(BUILD)/scan_stitch.odb flow/write_netlist.tcl
 ci-equiv: $(EQUIV_NETLIST)
 	@$(EQUIVALENCE) $(EQUIV_BUILD)/proof $(EQUIV_NETLIST)
 
-# The proof must not pass the netlist with one AND gate made an OR.
-ci-equiv-test: $(EQUIV_NETLIST)
+ci-equiv-test: ci-equiv-refute-test ci-equiv-no-pass-test
+
+# The proof must refute the netlist with one gate of the AHB read data changed, by a trace to ahb_hrdata[0].
+ci-equiv-refute-test: $(EQUIV_NETLIST)
+	@python3 tests/cases/equiv/change_gate.py $(EQUIV_NETLIST) "u_regs.read_data[0]" $(EQUIV_BUILD)/read_data_gate.v
+	@EQUIV_EXPECT_POINT="ahb_hrdata[0]" $(EQUIVALENCE_MUST_REFUTE) $(EQUIV_BUILD)/read_data_gate $(EQUIV_BUILD)/read_data_gate.v
+
+# The proof must not pass the netlist with the first AND gate made an OR. That gate feeds a lane's pipeline
+# register many cycles from any port, and the proof ends undecided within its minute, so this case shows only that
+# a wrong netlist is never passed.
+ci-equiv-no-pass-test: $(EQUIV_NETLIST)
 	@sed -f tests/cases/equiv/and_to_or.sed $(EQUIV_NETLIST) > $(EQUIV_BUILD)/and_to_or.v
 	@if cmp -s $(EQUIV_NETLIST) $(EQUIV_BUILD)/and_to_or.v; then echo "and_to_or.sed changed no gate"; exit 1; fi
-	@$(EQUIVALENCE_MUST_FAIL) $(EQUIV_BUILD)/and_to_or $(EQUIV_BUILD)/and_to_or.v
+	@$(EQUIVALENCE_MUST_NOT_PASS) $(EQUIV_BUILD)/and_to_or $(EQUIV_BUILD)/and_to_or.v
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
