@@ -37,11 +37,38 @@ ci-equiv-no-pass-test: $(EQUIV_NETLIST)
 	@$(EQUIVALENCE_MUST_NOT_PASS) $(EQUIV_BUILD)/and_to_or $(EQUIV_BUILD)/and_to_or.v
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff-ci
 
 signoff-early: $(BUILD)/scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def -j $(THREADS) --out build/signoff-early
+
+# Parts of the run, side by side
+# Their threads add up to 15: sec runs its three proofs at once with one thread each, the sign-off checks take
+# eight and the layout four. The model tests take one thread for a second, before sec starts.
+CI_LOGS := build/ci
+ci_steps_proofs := test-model sec
+ci_steps_signoff := signoff-bench
+ci_steps_layout := ci-flow ci-equiv ci-equiv-test signoff-early
+ci_threads_proofs := 3
+ci_threads_signoff := 8
+ci_threads_layout := 4
+
+# Each part runs in a make of its own with MAKEFLAGS cleared, so that it leaves the job server of the parts and
+# runs its steps one at a time. It goes on past a failed step, and its log is printed whole when it ends.
+.PHONY: ci-proofs ci-signoff ci-layout
+ci-proofs ci-signoff ci-layout: ci-%:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	  MAKEFLAGS= $(MAKE) --no-print-directory --keep-going THREADS=$(ci_threads_$*) $(ci_steps_$*) \
+	    > $(CI_LOGS)/$*.log 2>&1; \
+	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "CI $* $$verdict in $$(( seconds / 60 )) min $$(( seconds % 60 )) s ($(ci_steps_$*))" > $(CI_LOGS)/$*.status
+	@echo "==== $*: $(ci_steps_$*)"; cat $(CI_LOGS)/$*.log $(CI_LOGS)/$*.status; grep -q " PASS in " $(CI_LOGS)/$*.status
 
 # The continuous-integration run, the README's test command
-ci: test-model sec signoff-bench ci-flow ci-equiv ci-equiv-test signoff-early
-
+# Every part runs to its end when another fails, and the run fails when any part does.
+ci:
+	@rm -rf $(CI_LOGS)
+	@$(MAKE) --no-print-directory --keep-going --jobs=3 --output-sync=target ci-proofs ci-signoff ci-layout; \
+	  status=$$?; echo "==== summary"; cat $(CI_LOGS)/*.status; exit $$status
