@@ -43,15 +43,15 @@ signoff-early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def -j $(THREADS) --out build/signoff-early
 
 # Parts of the run, side by side
-# Their threads add up to 15: sec runs its three proofs at once with one thread each, the sign-off checks take
-# eight and the layout four. The model tests take one thread for a second, before sec starts.
+# Their threads add up to 15: sec runs its three proofs at once with one thread each, the sign-off checks and the
+# layout take six each. The model tests take one thread for a second, before sec starts.
 CI_LOGS := build/ci
 ci_steps_proofs := test-model sec
 ci_steps_signoff := signoff-bench
 ci_steps_layout := ci-flow ci-equiv ci-equiv-test signoff-early
 ci_threads_proofs := 3
-ci_threads_signoff := 8
-ci_threads_layout := 4
+ci_threads_signoff := 6
+ci_threads_layout := 6
 
 # Each part runs in a make of its own with MAKEFLAGS cleared, so that it leaves the job server of the parts and
 # runs its steps one at a time. It goes on past a failed step, and its log is printed whole when it ends.
