@@ -293,6 +293,12 @@ def moves():
 
     # new sides tied with a held entry while another side passes two
     stream.swath(36, held_ties())
+
+    # the same ties where the held key has bit 12 or 13 clear
+    stream.swath(64, edge_ties())
+
+    # one new piece between a crossing pair, in every lane
+    stream.swath(64, single_new())
     return stream.beats
 
 
@@ -321,6 +327,16 @@ def front_ties():
     return beats
 
 
+def tie_cluster(x, y, small_height=4):
+    """Two table sides on x, a triangle side passing both, and a new rectangle whose right side ties on x."""
+    return [
+        m.rectangle(x, y - 6, x + 40, y + 6),
+        m.rectangle(x, y - 5, x + 44, y + 6),
+        [(x + 12, y - 1), (x - 8, y + 1), (x + 20, y + 1)],
+        m.rectangle(x - 30, y, x, y + small_height),
+    ]
+
+
 def held_ties():
     """New right sides on the key x of the entry they wait behind, compared with its held key.
 
@@ -338,13 +354,51 @@ def held_ties():
     polygons = []
     for lane in range(4):
         for low_bits, y in ((0xAAA, 10), (0x555, 26)):
-            x = 4096 * lane + low_bits - 1
-            polygons += [
-                m.rectangle(x, y - 6, x + 40, y + 6),
-                m.rectangle(x, y - 5, x + 44, y + 6),
-                [(x + 12, y - 1), (x - 8, y + 1), (x + 20, y + 1)],
-                m.rectangle(x - 30, y, x, y + 4),
-            ]
+            polygons += tie_cluster(4096 * lane + low_bits - 1, y)
+    return shapes(*polygons)
+
+
+def sheared(vertices, slope, y0):
+    return [(x + slope * (y - y0), y) for x, y in vertices]
+
+
+def edge_ties():
+    """The held-tie clusters placed where bits 12 and 13 of the held key are 0.
+
+    Inside strips 1 to 3 the key x + 1 has those bits set, apart from the last
+    grid unit of strips 1 and 3. We place one cluster on x = 8191 for lane 1,
+    one on x = 16383 for lane 3 (key 0x4000), and one on x = 8190, just west
+    of strip 2 (key 0x1FFF), for lane 2. The last two are sheared by an even
+    number of grid units a scanline, which moves every piece of a scanline by
+    the same amount, so their order and moves stay as in held_ties. The shear
+    takes every piece of the lane 2 cluster into strip 2 at some scanline,
+    and keeps the lane 3 triangle inside the swath.
+    """
+    polygons = []
+    for x, y, slope, small_height in ((8191, 10, 0, 4), (8190, 30, 4, 12), (16383, 50, 8, 4)):
+        base = x - slope // 2
+        polygons += [sheared(vertices, slope, y) for vertices in tie_cluster(base, y, small_height)]
+    return shapes(*polygons)
+
+
+def single_new():
+    """A crossing pair with one new piece between them on the scanline where they cross.
+
+    The pair swaps on scanline 50, from x - 1 and x + 1 to x + 1 and x - 1,
+    and the left side of a wide rectangle starts on x there. The rectangle's
+    right side lies far off in the next lane, or past the east edge for lane
+    3, so the left side is the only new piece near the pair. It goes ahead of
+    the pair's first entry, and the second entry passes both, a move of two
+    places.
+    """
+    polygons = []
+    for lane in range(4):
+        x = 4096 * lane + 1000
+        polygons += [
+            [(x - 200, 0), (x - 100, 0), (x + 100, 100), (x, 100)],
+            [(x + 100, 0), (x + 200, 0), (x, 100), (x - 100, 100)],
+            m.rectangle(x, 50, x + 6000, 56),
+        ]
     return shapes(*polygons)
 
 
@@ -518,7 +572,7 @@ def check_basic(base, eco):
 
 def check_moves(base, eco):
     for result in (base, eco):
-        first, ties, second, held = result.swaths
+        first, ties, second, held, edges, single = result.swaths
         assert max(s.max_displacement for s in first.lane_stats) == 2
         assert sum(s.extra_passes for s in first.lane_stats) == 0
         assert max(s.max_displacement for s in ties.lane_stats) == 1
@@ -527,6 +581,10 @@ def check_moves(base, eco):
         assert sum(s.extra_passes for s in second.lane_stats) > 0
         assert [s.max_displacement for s in held.lane_stats] == [2] * m.LANES
         assert sum(s.extra_passes for s in held.lane_stats) == 0
+        assert [s.max_displacement for s in edges.lane_stats] == [0, 2, 2, 2]
+        assert sum(s.extra_passes for s in edges.lane_stats) == 0
+        assert [s.max_displacement for s in single.lane_stats] == [2] * m.LANES
+        assert sum(s.extra_passes for s in single.lane_stats) == 0
 
 
 def check_errors(base, eco):
