@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Sequential equivalence of each restructured ordering loop against its first form."""
+"""Sequential equivalence of each restructured ordering loop against its first form, and proofs for
+the mutants that no testbench input reaches."""
 import json
 import shutil
 import subprocess
@@ -17,6 +18,29 @@ PAIRS = [
 ]
 
 
+# Mutants that no input of the block reaches, each against the RTL of its unit. The assumptions
+# state what the rest of the block guarantees at the unit's inputs, and every proof is run a second
+# time without them, which must fail. The testbench README gives the argument from the unit to the
+# block's ports.
+XLIM_BIT = 15
+MUTANTS = [
+    {
+        # clamp branch of the bucket key, never taken by a new piece
+        "name": "bucket_key_clamp",
+        "unit": "frc_lane_bucket_queue",
+        "source": "rtl/frc_lane_bucket_queue.sv",
+        "change": ("key[i] <= entry_key(captured);",
+                   "key[i] <= {captured[XLIM_BIT] ? ~(captured[Q_LSB + 15] ? KEY_X_WEST : KEY_X_EAST) "
+                   ": captured[14:0] + 15'd1, captured[W_BIT], captured[ARRIVAL_LSB +: 8]};"),
+        "assume": [
+            "logic [1:0] read_history = 2'b00;",
+            "always_ff @(posedge clk) read_history <= {read_history[0], first_read_enable};",
+            f"always_comb if (read_history[1]) assume (!captured[{XLIM_BIT}]);",
+        ],
+    },
+]
+
+
 def module_ports(files, top):
     scratch = ROOT / "build" / "sec" / "ports"
     scratch.mkdir(parents=True, exist_ok=True)
@@ -29,7 +53,7 @@ def module_ports(files, top):
     return {name: (info["direction"], len(info["bits"])) for name, info in ports.items()}
 
 
-def write_miter(path, first, restructured, ports):
+def write_miter(path, first, restructured, ports, assume=()):
     inputs = [(n, w) for n, (d, w) in ports.items() if d == "input"]
     outputs = [(n, w) for n, (d, w) in ports.items() if d == "output"]
     lines = ["module sec_miter ("]
@@ -44,6 +68,7 @@ def write_miter(path, first, restructured, ports):
     connect_new = ", ".join([f".{n}({n})" for n, _ in inputs] + [f".{n}(restructured_{n})" for n, _ in outputs])
     lines.append(f"  {first} u_first ({connect_first});")
     lines.append(f"  {restructured} u_restructured ({connect_new});")
+    lines += ["  " + line for line in assume]
     lines.append("  always_comb begin")
     lines.append("    if (in_reset_cycle) assume (rst);")
     for name, _ in outputs:
@@ -53,7 +78,7 @@ def write_miter(path, first, restructured, ports):
     path.write_text("\n".join(lines) + "\n")
 
 
-def prove(first, restructured, files, workdir):
+def prove(first, restructured, files, workdir, assume=(), label=None, prepare=()):
     if workdir.exists():
         shutil.rmtree(workdir)
     workdir.mkdir(parents=True)
@@ -65,9 +90,10 @@ def prove(first, restructured, files, workdir):
     if "clk" not in ports or "rst" not in ports:
         print(f"SEC FAIL {restructured}: needs clk and rst ports")
         return False
-    write_miter(workdir / "sec_miter.sv", first, restructured, ports)
+    write_miter(workdir / "sec_miter.sv", first, restructured, ports, assume)
 
     # Datapath registers without reset start at zero in both forms, then reset is applied in the first cycle.
+    # The mutant proofs map arrays to registers first, so that these start at zero too.
     sources = [str(f) for f in files] + [str(workdir / "sec_miter.sv")]
     sby = [
         "[options]", "mode prove", "",
@@ -76,6 +102,7 @@ def prove(first, restructured, files, workdir):
         "read_slang " + " ".join(Path(s).name for s in sources) + " --top sec_miter",
         "prep -top sec_miter",
         "async2sync",
+    ] + list(prepare) + [
         "setundef -undriven -init -zero",
         "",
         "[files]",
@@ -90,22 +117,55 @@ def prove(first, restructured, files, workdir):
         if "DONE (" in line:
             status = line.split("DONE (")[1].split(",")[0]
     passed = result.returncode == 0 and status == "PASS"
-    print(f"SEC {'PASS' if passed else 'FAIL'} {restructured} against {first}: {status}")
+    print(f"SEC {'PASS' if passed else 'FAIL'} {label or restructured} against {first}: {status}")
     return passed
+
+
+def mutant_source(mutant, workdir):
+    """The unit's RTL with the mutant in place, under the module name UNIT_mutant."""
+    text = (ROOT / mutant["source"]).read_text()
+    old, new = mutant["change"]
+    if text.count(old) != 1:
+        raise SystemExit(f"SEC FAIL {mutant['name']}: the changed text occurs {text.count(old)} times")
+    text = text.replace(old, new).replace(f"module {mutant['unit']}", f"module {mutant['unit']}_mutant", 1)
+    workdir.mkdir(parents=True, exist_ok=True)
+    path = workdir / f"{mutant['unit']}_mutant.sv"
+    path.write_text(text)
+    return path
+
+
+def prove_mutant(mutant, files, assumed):
+    """The mutant against its unit: with the assumptions it must pass, without them it must fail."""
+    suffix = "" if assumed else "_unassumed"
+    workdir = ROOT / "build" / "sec" / (mutant["name"] + suffix)
+    source = mutant_source(mutant, ROOT / "build" / "sec" / "mutants" / (mutant["name"] + suffix))
+    passed = prove(mutant["unit"], mutant["unit"] + "_mutant", files + [source], workdir,
+                   mutant["assume"] if assumed else (), label=mutant["name"] + suffix,
+                   prepare=["memory_map", "opt_clean"])
+    if assumed:
+        return passed
+    print(f"SEC {'FAIL' if passed else 'PASS'} {mutant['name']}: refused without its assumptions")
+    return not passed
 
 
 def main():
     pairs = PAIRS
+    mutants = MUTANTS
     rtl = ROOT / "rtl"
-    if len(sys.argv) > 1:
+    if sys.argv[1:] == ["--mutants"]:
+        pairs = []
+        files = sorted(rtl.glob("frc_*.sv"))
+    elif len(sys.argv) > 1:
         # explicit pair and file list, for the checker's own tests
         pairs = [(sys.argv[1], sys.argv[2])]
+        mutants = []
         files = [Path(f).resolve() for f in sys.argv[3:]]
     else:
         files = sorted(rtl.glob("frc_*.sv"))
-    with ThreadPoolExecutor(max_workers=len(pairs)) as pool:
+    with ThreadPoolExecutor(max_workers=4) as pool:
         jobs = [pool.submit(prove, first, restructured, files, ROOT / "build" / "sec" / restructured)
                 for first, restructured in pairs]
+        jobs += [pool.submit(prove_mutant, mutant, files, assumed) for mutant in mutants for assumed in (True, False)]
         results = [job.result() for job in jobs]
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
