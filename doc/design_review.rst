@@ -43,7 +43,7 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - medium
      - Merging new edges ahead of the ordering loop turns an ordinary crossing into a descent.
      - Superseded by S3, which moved insertion to the read side. A new piece is placed by the crossing edge's advanced key, so one new piece between a crossing pair still sorts in one pass, but the two pieces of a new polygon's apex count as two places and take one extra pass. All three loops keep a first form and are proved equivalent.
-     - ``test=basic``: crossing pair plus a new apex between them (exact output, extra pass counted); ``make sec``; placed timing of each loop. The single-piece case has no run of its own yet.
+     - ``test=basic``: crossing pair plus a new apex between them (exact output, extra pass counted); ``test=moves``: one new piece between a crossing pair in every lane (``single_new``, largest move 2, no extra pass in either revision); ``make sec``; placed timing of each loop
    * - R6
      - medium
      - With ``fabric_rst_n`` synchronized, an AHB write in the first cycles after its release is answered OKAY and dropped.

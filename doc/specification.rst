@@ -733,7 +733,9 @@ listed beside it, and the workload run prints the throughput figure
 and the registers are in ``tests/``.
 
 ``make sec`` proves each restructured ordering loop sequentially equivalent to
-its first form from reset in ``func``.
+its first form from reset in ``func``. It also proves that inverting the clamp
+branch of the bucket queue's key changes no output of that unit, a mutant that
+no testbench input reaches (see the testbench README).
 
 The sign-off command checks the testbench on the RTL and the netlists, with
 coverage and mutants, equivalence, the clock-domain crossings, setup and hold
