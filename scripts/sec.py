@@ -78,7 +78,7 @@ def write_miter(path, first, restructured, ports, assume=()):
     path.write_text("\n".join(lines) + "\n")
 
 
-def prove(first, restructured, files, workdir, assume=(), label=None, prepare=()):
+def prove(first, restructured, files, workdir, assume=(), label=None, prepare=(), must_fail=False):
     if workdir.exists():
         shutil.rmtree(workdir)
     workdir.mkdir(parents=True)
@@ -117,6 +117,10 @@ def prove(first, restructured, files, workdir, assume=(), label=None, prepare=()
         if "DONE (" in line:
             status = line.split("DONE (")[1].split(",")[0]
     passed = result.returncode == 0 and status == "PASS"
+    if must_fail:
+        refused = result.returncode != 0 and status == "FAIL"
+        print(f"SEC {'PASS' if refused else 'FAIL'} {label} refused: {status}")
+        return refused
     print(f"SEC {'PASS' if passed else 'FAIL'} {label or restructured} against {first}: {status}")
     return passed
 
@@ -139,13 +143,10 @@ def prove_mutant(mutant, files, assumed):
     suffix = "" if assumed else "_unassumed"
     workdir = ROOT / "build" / "sec" / (mutant["name"] + suffix)
     source = mutant_source(mutant, ROOT / "build" / "sec" / "mutants" / (mutant["name"] + suffix))
-    passed = prove(mutant["unit"], mutant["unit"] + "_mutant", files + [source], workdir,
-                   mutant["assume"] if assumed else (), label=mutant["name"] + suffix,
-                   prepare=["memory_map", "opt_clean"])
-    if assumed:
-        return passed
-    print(f"SEC {'FAIL' if passed else 'PASS'} {mutant['name']}: refused without its assumptions")
-    return not passed
+    label = mutant["name"] if assumed else f"{mutant['name']} without its assumptions"
+    return prove(mutant["unit"], mutant["unit"] + "_mutant", files + [source], workdir,
+                 mutant["assume"] if assumed else (), label=label, prepare=["memory_map", "opt_clean"],
+                 must_fail=not assumed)
 
 
 def main():
