@@ -71,7 +71,8 @@ Survivors
        before it is read again, so the mutant's extra writes are never seen.
        We set it up on the original lane with the RAMs cut, one watched
        address and the lane's sweep logic cut free. PDR had no answer after
-       15 minutes (frame 18).
+       15 minutes (frame 18), nor after 25 minutes with the merge compare
+       also cut (frame 27).
      - survivor, proof undecided
    * - sort's merging flag without reset, lane 0
      - The sort with the flag's reset removed against the RTL, outputs
