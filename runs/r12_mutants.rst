@@ -1,4 +1,4 @@
-r11: surviving mutants and review case R5
+r12: surviving mutants and review case R5
 =========================================
 
 Run r09 passed the mutant check with 26 of 30 caught, and the same four
@@ -108,8 +108,8 @@ Results
 
    * - Figure
      - r09
-     - r11 base
-     - r11 ECO
+     - r12 base
+     - r12 ECO
    * - mutants caught, all
      - 26 of 30 (86.7%)
      - 26 of 30 (86.7%)
