@@ -2,6 +2,7 @@
 """Sequential equivalence of each restructured ordering loop against its first form, and proofs for
 the mutants that no testbench input reaches."""
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -163,7 +164,7 @@ def main():
         files = [Path(f).resolve() for f in sys.argv[3:]]
     else:
         files = sorted(rtl.glob("frc_*.sv"))
-    with ThreadPoolExecutor(max_workers=4) as pool:
+    with ThreadPoolExecutor(max_workers=int(os.environ.get("THREADS", "4"))) as pool:
         jobs = [pool.submit(prove, first, restructured, files, ROOT / "build" / "sec" / restructured)
                 for first, restructured in pairs]
         jobs += [pool.submit(prove_mutant, mutant, files, assumed) for mutant in mutants for assumed in (True, False)]
