@@ -122,6 +122,16 @@ clock tree is at FF without hold repair.
      - 0
      - 294 cells added, 4 removed
      -
+   * - r11
+     - frozen RTL, both revisions
+     - one make signoff from a fresh clone, both SIGNOFF PASS
+     - +115.3 (func SS, both)
+     - 0
+     - +12.0 base, +11.7 ECO (FF)
+     - 0
+     - 0
+     - 110,064 base, 110,354 ECO placed
+     - 16,812 base, 16,859 ECO
 
 Records
 -------
@@ -136,3 +146,5 @@ Records
 - ``r08_signoff.rst``: the held port buffers, and the whole sign-off of the frozen base.
 - ``r09_base_signed_off.rst``: the test case for the surviving mutant, and the base revision signed off.
 - ``r10_eco.rst``: the ECO revision on the routed base and its sign-off.
+- ``r11_make_signoff.rst``: one ``make signoff`` that rebuilds and signs off both revisions.
+- ``r12_mutants.rst``: the held-key and R5 swaths, the clamp-branch proof and the surviving mutants.
