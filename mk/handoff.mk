@@ -1,59 +1,89 @@
-# Hand-off views of the routed block
-# HANDOFF_FROM may name another folder that holds final.odb, final.v and final.gds.
+# Hand-off views of both revisions of the routed block
+# Each revision's views go to a folder of its own under HANDOFF. HANDOFF_FROM_base and HANDOFF_FROM_eco may name
+# other folders that hold final.odb, final.v and final.gds, for example copies kept while the layout is rebuilt.
 HANDOFF ?= build/handoff
-HANDOFF_FROM ?= $(BUILD)
+HANDOFF_REVISIONS := base eco
+HANDOFF_FROM_base ?= $(BUILD)
+HANDOFF_FROM_eco ?= $(ECO)
 HANDOFF_CORNERS := $(shell sed -n 's/^set corners {\(.*\)}$$/\1/p' flow/config)
 HANDOFF_MODES := $(basename $(notdir $(wildcard constraints/*.sdc)))
-HANDOFF_VIEWS := $(addprefix $(DESIGN_TOP),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+HANDOFF_VIEWS := $(addprefix $(DESIGN_TOP),.gds .lef .v _pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-HANDOFF_RUN = FLOW_BUILD=$(HANDOFF)/work HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_FROM)/final.odb
-HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF) --top $(DESIGN_TOP) \
-  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --timer "$(LAYOUT)"
+HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+  --timer "$(LAYOUT)"
+handoff_run = FLOW_BUILD=$(HANDOFF)/$(1)/work HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_DATABASE=$(HANDOFF_FROM_$(1))/final.odb
+handoff_failed = (grep -h "FLOW FAIL\|rror" $(1) | tail -20; exit 1)
 
-.PHONY: handoff handoff-test
-handoff: $(HANDOFF)/manifest.txt
-	@mkdir -p $(HANDOFF)/logs
-	@$(HANDOFF_CHECK) > $(HANDOFF)/logs/check.log 2>&1; status=$$?; cat $(HANDOFF)/logs/check.log; exit $$status
+# One revision's views, every session on that revision's final database
+define handoff_revision
+$(HANDOFF)/$(1)/$(DESIGN_TOP).gds: $(HANDOFF_FROM_$(1))/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/$(DESIGN_TOP).gds: $(HANDOFF_FROM)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# The netlist that sign-off and the equivalence proof read, without taps, decaps and fillers
+$(HANDOFF)/$(1)/$(DESIGN_TOP).v: $(HANDOFF_FROM_$(1))/final.odb
+	@mkdir -p $$(@D)
+	cp $(HANDOFF_FROM_$(1))/final.v $$@
 
-$(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF_FROM)/final.odb
-	@mkdir -p $(@D)
-	cp $(HANDOFF_FROM)/final.v $@
-
-$(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_FROM)/final.odb flow/handoff.tcl flow/config flow/setup.tcl
-	@mkdir -p $(HANDOFF)/logs
-	$(HANDOFF_RUN) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/logs/lef.log 2>&1 \
-	  || (grep -h "FLOW FAIL\|rror" $(HANDOFF)/logs/lef.log | tail -20; exit 1)
+$(HANDOFF)/$(1)/$(DESIGN_TOP).lef $(HANDOFF)/$(1)/$(DESIGN_TOP)_pg.v &: $(HANDOFF_FROM_$(1))/final.odb flow/handoff.tcl \
+    flow/config flow/setup.tcl
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$(call handoff_run,$(1)) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/lef.log 2>&1 \
+	  || $(call handoff_failed,$(HANDOFF)/$(1)/logs/lef.log)
 
 # One session for each corner, which writes both its views
-$(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_%.spef: $(HANDOFF_FROM)/final.odb flow/handoff_corner.tcl $(LAYOUT_COMMON)
-	@mkdir -p $(HANDOFF)/logs
-	HANDOFF_CORNER=$* $(HANDOFF_RUN) $(LAYOUT) flow/handoff_corner.tcl > $(HANDOFF)/logs/corner_$*.log 2>&1 \
-	  || (grep -h "FLOW FAIL\|rror" $(HANDOFF)/logs/corner_$*.log | tail -20; exit 1)
+$(HANDOFF)/$(1)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(1)/$(DESIGN_TOP)_%.spef: $(HANDOFF_FROM_$(1))/final.odb \
+    flow/handoff_corner.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	HANDOFF_CORNER=$$* $(call handoff_run,$(1)) $(LAYOUT) flow/handoff_corner.tcl > $(HANDOFF)/$(1)/logs/corner_$$*.log 2>&1 \
+	  || $(call handoff_failed,$(HANDOFF)/$(1)/logs/corner_$$*.log)
 
-$(HANDOFF)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc flow/handoff_mode.tcl $(LAYOUT_COMMON) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).spef)
-	HANDOFF_MODE=$* $(HANDOFF_RUN) $(LAYOUT) flow/handoff_mode.tcl > $(HANDOFF)/logs/mode_$*.log 2>&1 \
-	  || (grep -h "FLOW FAIL\|rror" $(HANDOFF)/logs/mode_$*.log | tail -20; exit 1)
+$(HANDOFF)/$(1)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc flow/handoff_mode.tcl $(LAYOUT_COMMON) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(DESIGN_TOP)_$(corner).spef)
+	HANDOFF_MODE=$$* $(call handoff_run,$(1)) $(LAYOUT) flow/handoff_mode.tcl > $(HANDOFF)/$(1)/logs/mode_$$*.log 2>&1 \
+	  || $(call handoff_failed,$(HANDOFF)/$(1)/logs/mode_$$*.log)
 
 # Each session takes THREADS threads, so they run one at a time even under make -j.
-.NOTPARALLEL: $(HANDOFF)/manifest.txt
-$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	@cd $(HANDOFF) && { echo "# file bytes sha256"; \
-	  for view in $(HANDOFF_VIEWS); do echo "$$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d' ' -f1)"; done; } > $(@F)
+.NOTPARALLEL: $(HANDOFF)/$(1)/manifest.txt
+$(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_VIEWS))
+	@cd $(HANDOFF)/$(1) && { echo "# file bytes sha256"; \
+	  for view in $(HANDOFF_VIEWS); do echo "$$$$view $$$$(stat -c %s $$$$view) $$$$(sha256sum $$$$view | cut -d' ' -f1)"; done; } \
+	  > $$(@F)
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
-# The check must refuse a LEF with one pin renamed.
-handoff-test: $(HANDOFF)/manifest.txt
-	@mkdir -p $(HANDOFF)/work
-	@sed -f tests/cases/handoff_check/rename_pin.sed $(HANDOFF)/$(DESIGN_TOP).lef > $(HANDOFF)/work/rename_pin.lef
-	@if cmp -s $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/work/rename_pin.lef; then echo "rename_pin.sed changed no pin"; exit 1; fi
-	@if $(HANDOFF_CHECK) --lef $(HANDOFF)/work/rename_pin.lef > $(HANDOFF)/logs/check_test.log 2>&1; then \
+# Both revisions are checked, and the target fails if either check does.
+.PHONY: handoff handoff-test
+.NOTPARALLEL: handoff
+handoff_check = $(HANDOFF_CHECK) --dir $(HANDOFF)/$(1) --revision $(1) > $(HANDOFF)/$(1)/check.txt 2>&1 || status=1
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
+	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_check,$(revision)); \
+	  echo "== $(revision)"; cat $(HANDOFF)/$(revision)/check.txt;) exit $$status
+
+# The check must refuse a LEF with one pin renamed, and a supply-pin netlist in which one cell has lost its
+# ground pin.
+HANDOFF_TEST_REVISION ?= base
+handoff_test_dir := $(HANDOFF)/$(HANDOFF_TEST_REVISION)
+handoff_test_check = $(HANDOFF_CHECK) --dir $(handoff_test_dir) --revision $(HANDOFF_TEST_REVISION)
+handoff-test: $(handoff_test_dir)/manifest.txt
+	@mkdir -p $(handoff_test_dir)/work $(handoff_test_dir)/logs
+	@sed -f tests/cases/handoff_check/rename_pin.sed $(handoff_test_dir)/$(DESIGN_TOP).lef > $(handoff_test_dir)/work/rename_pin.lef
+	@if cmp -s $(handoff_test_dir)/$(DESIGN_TOP).lef $(handoff_test_dir)/work/rename_pin.lef; then \
+	  echo "rename_pin.sed changed no pin"; exit 1; \
+	fi
+	@if $(handoff_test_check) --lef $(handoff_test_dir)/work/rename_pin.lef > $(handoff_test_dir)/logs/check_rename_pin.log 2>&1; then \
 	  echo "check_handoff passed a LEF with a renamed pin"; exit 1; \
 	fi
-	@grep "^MISS\|HANDOFF CHECK" $(HANDOFF)/logs/check_test.log
+	@grep "^MISS\|^HANDOFF CHECK" $(handoff_test_dir)/logs/check_rename_pin.log
 	@grep -q "^MISS LEF pins against netlist ports: 1 missing (trap_ready); 1 not in the netlist (trap_ready_renamed)" \
-	  $(HANDOFF)/logs/check_test.log
-	@echo "check_handoff refuses a LEF with a renamed pin: as expected"
+	  $(handoff_test_dir)/logs/check_rename_pin.log
+	@python3 tests/cases/handoff_check/cut_ground.py $(handoff_test_dir)/$(DESIGN_TOP)_pg.v $(handoff_test_dir)/work/cut_ground_pg.v \
+	  > $(handoff_test_dir)/work/cut_ground.txt
+	@if $(handoff_test_check) --pg-netlist $(handoff_test_dir)/work/cut_ground_pg.v \
+	    > $(handoff_test_dir)/logs/check_cut_ground.log 2>&1; then \
+	  echo "check_handoff passed a supply-pin netlist with a cell off ground"; exit 1; \
+	fi
+	@grep "^MISS\|^HANDOFF CHECK" $(handoff_test_dir)/logs/check_cut_ground.log
+	@grep -qF "MISS supply-pin netlist supplies: 1 cells lack a supply ($$(cat $(handoff_test_dir)/work/cut_ground.txt) VSS)" \
+	  $(handoff_test_dir)/logs/check_cut_ground.log
+	@echo "check_handoff refuses a LEF with a renamed pin and a cell off ground: as expected"

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import glob
 import hashlib
 import json
 import os
@@ -67,7 +68,122 @@ def netlist_ports(path, top):
     return ports
 
 
+TOKEN = re.compile(r"\\\S+|[^\s(){},;.]+|[(){},;.]")
+
+
+def netlist_cells(path, top):
+    """Returns {instance: (master, {pin: connection})} and the assign statements of module top."""
+    with open(path) as file:
+        text = file.read()
+    start = re.search(rf"^module\s+{re.escape(top)}\b", text, re.M)
+    if not start:
+        raise SystemExit(f"{path}: no module {top}")
+    end = text.find("\nendmodule", start.end())
+    cells = {}
+    assigns = set()
+    for statement in text[start.end():end].split(";"):
+        tokens = TOKEN.findall(statement)
+        if not tokens or tokens[0] in ("input", "output", "inout", "wire") or tokens[0] == "(":
+            continue
+        if tokens[0] == "assign":
+            assigns.add(" ".join(tokens[1:]))
+            continue
+        master, name = tokens[0], tokens[1].lstrip("\\")
+        pins = {}
+        at = 3
+        while at < len(tokens) and tokens[at] == ".":
+            pin = tokens[at + 1]
+            depth = 0
+            close = at + 2
+            while True:
+                depth += {"(": 1, ")": -1}.get(tokens[close], 0)
+                if depth == 0:
+                    break
+                close += 1
+            pins[pin] = " ".join(tokens[at + 3:close])
+            at = close + 1
+            if at < len(tokens) and tokens[at] == ",":
+                at += 1
+        if tokens[2] != "(" or at != len(tokens) - 1 or tokens[at] != ")":
+            raise SystemExit(f"{path}: cannot read the statement of {name}")
+        cells[name] = (master, pins)
+    return cells, assigns
+
+
+def compare_netlists(plain, supplied, library):
+    """Reports how the supply-pin netlist differs from the plain one, beyond its supply pins and decaps."""
+    plain_cells, plain_assigns = plain
+    cells, assigns = supplied
+    missing = set(plain_cells) - set(cells)
+    extra = set(cells) - set(plain_cells)
+    # Cells without a signal pin (decaps) appear in the supply-pin netlist only.
+    with_signals = {name for name in extra if library.get(cells[name][0], {}).get("signals", True)}
+    other_master = {name for name in set(plain_cells) & set(cells) if plain_cells[name][0] != cells[name][0]}
+    other_pins = set()
+    for name in set(plain_cells) & set(cells) - other_master:
+        supplies = library.get(cells[name][0], {}).get("supplies", {})
+        signal_pins = {pin: net for pin, net in cells[name][1].items() if pin not in supplies}
+        if signal_pins != plain_cells[name][1]:
+            other_pins.add(name)
+    problems = []
+    if missing:
+        problems.append(f"{len(missing)} cells missing ({listed(missing)})")
+    if with_signals:
+        problems.append(f"{len(with_signals)} cells with signal pins added ({listed(with_signals)})")
+    if other_master:
+        problems.append(f"{len(other_master)} cells of another master ({listed(other_master)})")
+    if other_pins:
+        problems.append(f"{len(other_pins)} cells connected otherwise ({listed(other_pins)})")
+    if assigns != plain_assigns:
+        problems.append(f"{len(assigns ^ plain_assigns)} assignments differ")
+    added = {}
+    for name in extra - with_signals:
+        added[cells[name][0]] = added.get(cells[name][0], 0) + 1
+    masters = listed(f"{master} {count}" for master, count in added.items())
+    detail = (f"{len(plain_cells)} cells and {len(assigns)} assignments the same, and "
+              f"{len(extra)} cells without signal pins added ({masters})")
+    report(not problems, "supply-pin netlist against netlist", "; ".join(problems) if problems else detail)
+
+    lacking = []
+    rails = {"POWER": "VDD", "GROUND": "VSS"}
+    for name, (master, pins) in cells.items():
+        if master not in library:
+            lacking.append(f"{name} of unknown master {master}")
+            continue
+        for pin, use in library[master]["supplies"].items():
+            if pins.get(pin) != rails[use]:
+                lacking.append(f"{name} {pin}")
+    report(not lacking, "supply-pin netlist supplies",
+           f"{len(cells)} cells, every supply pin on VDD or VSS" if not lacking
+           else f"{len(lacking)} cells lack a supply ({listed(lacking)})")
+
+
 # LEF
+
+def lef_library(paths):
+    """Supply pins and whether any signal pin exists, for every macro of the LEF files."""
+    library = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as file:
+            for line in file:
+                words = line.split("#")[0].split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = library.setdefault(words[1], {"supplies": {}, "signals": False})
+                elif macro is None:
+                    continue
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+                    macro["supplies"][pin] = words[1]
+                elif words[:2] == ["END", pin]:
+                    macro["signals"] |= pin not in macro["supplies"]
+                    pin = None
+    return library
+
 
 def lef_macro(path, top):
     with open(path) as file:
@@ -269,7 +385,10 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
+    parser.add_argument("--revision", required=True,
+                        help="base or eco, whose sign-off configuration adds to the allowed lists")
     parser.add_argument("--lef", help="LEF to check in place of the folder's own")
+    parser.add_argument("--pg-netlist", help="supply-pin netlist to check in place of the folder's own")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--settings", default="flow/config")
     parser.add_argument("--signoff", default="signoff/ocarina_frc.toml")
@@ -284,6 +403,8 @@ def main():
         clocks = [clock["port"] for clock in json.load(file)["clocks"]]
     with open(arguments.signoff, "rb") as file:
         signoff = tomllib.load(file)
+    with open(os.path.join(os.path.dirname(arguments.signoff), f"{arguments.revision}.toml"), "rb") as file:
+        signoff["allow"] = signoff.get("allow", []) + tomllib.load(file).get("allow", [])
 
     # Netlist
     ports = netlist_ports(view(".v"), top)
@@ -309,6 +430,22 @@ def main():
                f"{use} on {listed(pin['layers'])}" if pin else "missing")
     report(macro["size"] is not None and bool(macro["obstructions"]), "LEF outline and obstructions",
            f"{macro['size']}, obstructions on {listed(macro['obstructions'], 20)}")
+
+    # Supply-pin netlist
+    pg_path = arguments.pg_netlist or view("_pg.v")
+    pg_ports = netlist_ports(pg_path, top)
+    compare("LEF pins against supply-pin netlist ports",
+            {name: pin["direction"] for name, pin in macro["pins"].items()},
+            {name: directions[direction] for name, direction in pg_ports.items()})
+    platform = os.environ.get("PLATFORM_DIR")
+    if not platform:
+        raise SystemExit("PLATFORM_DIR is not set: run the check from make")
+    lef_files = []
+    for flavor in tcl_setting(arguments.settings, "threshold_flavors"):
+        lef_files += sorted(glob.glob(os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_*.lef")))
+    lef_files += [os.path.join(platform, "lef", f"{master}.lef")
+                  for master in tcl_setting("flow/setup.tcl", "macro_masters")]
+    compare_netlists(netlist_cells(view(".v"), top), netlist_cells(pg_path, top), lef_library(lef_files))
 
     # GDS
     layout = klayout.db.Layout()
@@ -430,7 +567,7 @@ def main():
         with open(path, "rb") as file:
             if hashlib.file_digest(file, "sha256").hexdigest() != digest:
                 wrong.append(name)
-    views = ([f"{top}{suffix}" for suffix in (".gds", ".lef", ".v")]
+    views = ([f"{top}{suffix}" for suffix in (".gds", ".lef", ".v", "_pg.v")]
              + [f"{top}_{corner}{suffix}" for corner in arguments.corners for suffix in (".lib", ".spef")]
              + [f"{top}_{mode}.sdc" for mode in arguments.modes])
     unlisted = set(views) - {row[0] for row in rows}
