@@ -43,9 +43,11 @@ $(HANDOFF)/$(1)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc flow/handoff_mode.tcl $(L
 	HANDOFF_MODE=$$* $(call handoff_run,$(1)) $(LAYOUT) flow/handoff_mode.tcl > $(HANDOFF)/$(1)/logs/mode_$$*.log 2>&1 \
 	  || $(call handoff_failed,$(HANDOFF)/$(1)/logs/mode_$$*.log)
 
-# Each session takes THREADS threads, so they run one at a time even under make -j.
+# Each session takes THREADS threads, so they run one at a time even under make -j. New views make the old
+# records stale, so they go with the old manifest.
 .NOTPARALLEL: $(HANDOFF)/$(1)/manifest.txt
 $(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_VIEWS))
+	@rm -rf $(HANDOFF)/$(1)/records
 	@cd $(HANDOFF)/$(1) && { echo "# file bytes sha256"; \
 	  for view in $(HANDOFF_VIEWS); do echo "$$$$view $$$$(stat -c %s $$$$view) $$$$(sha256sum $$$$view | cut -d' ' -f1)"; done; } \
 	  > $$(@F)
@@ -53,12 +55,28 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 # Both revisions are checked, and the target fails if either check does.
-.PHONY: handoff handoff-test
+.PHONY: handoff handoff-records handoff-test handoff-records-test
 .NOTPARALLEL: handoff
 handoff_check = $(HANDOFF_CHECK) --dir $(HANDOFF)/$(1) --revision $(1) > $(HANDOFF)/$(1)/check.txt 2>&1 || status=1
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
 	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_check,$(revision)); \
 	  echo "== $(revision)"; cat $(HANDOFF)/$(revision)/check.txt;) exit $$status
+
+# Proofs and run records, added after both sign-offs and listed in each revision's manifest
+HANDOFF_RECORDS_FROM ?= build
+HANDOFF_OWN_CHECKS_base := placement vt clock scan reset power_sources
+HANDOFF_OWN_CHECKS_eco := $(HANDOFF_OWN_CHECKS_base) eco_equiv eco_check
+handoff_records = python3 scripts/handoff_records.py --dir $(HANDOFF)/$(1) \
+  --signoff $(HANDOFF_RECORDS_FROM)/signoff/$(DESIGN_TOP)-$(1)/report.json \
+  --record sec.txt=$(HANDOFF_RECORDS_FROM)/checks/sec.txt --record equiv.txt=$(HANDOFF_RECORDS_FROM)/checks/equiv.txt \
+  $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(HANDOFF_RECORDS_FROM)/checks/$(1)/$(check).txt) \
+  $(if $(filter eco,$(1)),--record eco_equiv_proof.json=$(HANDOFF_FROM_eco)/proof/report.json \
+    --record disturbance.txt=$(HANDOFF_FROM_eco)/reports/disturbance.txt)
+
+handoff-records: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
+	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),echo "== $(revision)"; \
+	  $(call handoff_records,$(revision)) || status=1; $(call handoff_check,$(revision)); \
+	  grep "^MISS\|^PASS manifest\|^HANDOFF CHECK" $(HANDOFF)/$(revision)/check.txt;) exit $$status
 
 # The check must refuse a LEF with one pin renamed, and a supply-pin netlist in which one cell has lost its
 # ground pin.
@@ -87,3 +105,18 @@ handoff-test: $(handoff_test_dir)/manifest.txt
 	@grep -qF "MISS supply-pin netlist supplies: 1 cells lack a supply ($$(cat $(handoff_test_dir)/work/cut_ground.txt) VSS)" \
 	  $(handoff_test_dir)/logs/check_cut_ground.log
 	@echo "check_handoff refuses a LEF with a renamed pin and a cell off ground: as expected"
+
+# The records step must stop and name the file when a sign-off output is missing, and leave the folder as it was.
+handoff-records-test: HANDOFF_RECORDS_FROM = $(HANDOFF)/no_records
+handoff-records-test: $(handoff_test_dir)/manifest.txt
+	@mkdir -p $(handoff_test_dir)/logs $(handoff_test_dir)/work $(HANDOFF_RECORDS_FROM)
+	@cp $(handoff_test_dir)/manifest.txt $(handoff_test_dir)/work/manifest_before.txt
+	@if $(call handoff_records,$(HANDOFF_TEST_REVISION)) > $(handoff_test_dir)/logs/records_missing.log 2>&1; then \
+	  echo "handoff_records passed without any sign-off output"; exit 1; \
+	fi
+	@grep "^MISS\|^RECORDS" $(handoff_test_dir)/logs/records_missing.log
+	@grep -q "^MISS sign-off report: $(HANDOFF_RECORDS_FROM)/signoff/$(DESIGN_TOP)-$(HANDOFF_TEST_REVISION)/report.json is missing" \
+	  $(handoff_test_dir)/logs/records_missing.log
+	@cmp -s $(handoff_test_dir)/manifest.txt $(handoff_test_dir)/work/manifest_before.txt \
+	  || (echo "handoff_records changed the manifest although it failed"; exit 1)
+	@echo "handoff_records stops on missing sign-off outputs and leaves the manifest alone: as expected"

@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Adds a revision's sign-off verdict, proofs and check results to its hand-off folder and manifest."""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import sys
+
+# A verdict line opens with an upper-case label ending in PASS, FAIL or MISS, as every check of the project
+# prints them (VT CHECK PASS, SCAN FAIL: ..., EQUIVALENCE PASS: ..., MISS item: ...).
+VERDICT = re.compile(r"^\s*(?:[A-Z][A-Z ]*\s)?(PASS|FAIL|MISS)\b")
+
+
+def digest(path):
+    with open(path, "rb") as file:
+        return hashlib.file_digest(file, "sha256").hexdigest()
+
+
+def text_verdict(path):
+    """Returns (passed, detail) from the verdict lines of a check's output."""
+    with open(path, errors="replace") as file:
+        lines = [line.rstrip() for line in file]
+    verdicts = [(match.group(1), line.strip()) for line in lines if (match := VERDICT.match(line))]
+    failed = [line for word, line in verdicts if word != "PASS"]
+    if not verdicts:
+        return False, "no verdict line"
+    if failed:
+        return False, f"{len(failed)} failing lines, such as '{failed[0]}'"
+    return True, verdicts[-1][1]
+
+
+def signoff_summary(report):
+    """The verdict line and a table of checks and figures, from the sign-off's report.json."""
+    statuses = {}
+    for name, check in sorted(report["checks"].items()):
+        statuses.setdefault(check["status"], []).append(name)
+    counts = "; ".join(f"{len(names)} {status}" for status, names in sorted(statuses.items()))
+    lines = [f"SIGNOFF {report['verdict']} {report['name']}: {counts}"]
+    if report.get("not_run"):
+        lines.append(f"Not run: {', '.join(report['not_run'])}")
+    lines += ["", f"{'check':<14} status"]
+    lines += [f"{name:<14} {check['status']}" for name, check in sorted(report["checks"].items())]
+    lines += ["", f"{'figure':<40} value"]
+    lines += [f"{name:<40} {value}" for name, value in sorted(report.get("figures", {}).items())]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", required=True, help="the revision's hand-off folder, with its manifest")
+    parser.add_argument("--signoff", required=True, help="report.json of the revision's sign-off run")
+    parser.add_argument("--record", action="append", default=[], metavar="NAME=SOURCE",
+                        help="a file to copy into records/ under NAME")
+    arguments = parser.parse_args()
+    folder = arguments.dir
+    manifest = os.path.join(folder, "manifest.txt")
+    records = [tuple(item.split("=", 1)) for item in arguments.record]
+
+    # Every input first, so that a missing one leaves the folder as it was
+    missing = []
+    for label, path in [("views' manifest", manifest), ("sign-off report", arguments.signoff)] + records:
+        if not os.path.isfile(path):
+            missing.append(path)
+            print(f"MISS {label}: {path} is missing")
+    if missing:
+        print(f"RECORDS FAIL: {len(missing)} files missing, nothing written to {folder}")
+        return 1
+    with open(arguments.signoff) as file:
+        report = json.load(file)
+
+    target = os.path.join(folder, "records")
+    shutil.rmtree(target, ignore_errors=True)
+    results = []
+
+    # Sign-off verdict and figures
+    os.makedirs(target)
+    shutil.copyfile(arguments.signoff, os.path.join(target, "signoff_report.json"))
+    summary = signoff_summary(report)
+    with open(os.path.join(target, "signoff.txt"), "w") as file:
+        file.write(summary)
+    results.append((report["verdict"] == "PASS", "sign-off verdict", summary.splitlines()[0]))
+
+    # The GDS that sign-off read must be the one handed off, where its report names it.
+    gds = os.path.join(folder, f"{report['top']}.gds")
+    named = {path: value for path, value in report.get("inputs", {}).items() if path.endswith(".gds")}
+    if named:
+        same = all(value == digest(gds) for value in named.values())
+        results.append((same, "sign-off GDS", f"{', '.join(named)} {'matches' if same else 'differs from'} "
+                                              f"{os.path.basename(gds)} by checksum"))
+    else:
+        print(f"NOTE sign-off GDS: the report lists no GDS among its inputs, so no checksum ties it to "
+              f"{os.path.basename(gds)}")
+
+    # Proofs and check results
+    for name, source in records:
+        copy = os.path.join(target, name)
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        shutil.copyfile(source, copy)
+        if name.endswith(".json"):
+            try:
+                with open(copy) as file:
+                    json.load(file)
+                print(f"NOTE {name}: copied from {source}, and judged by the check result that names it")
+            except ValueError as error:
+                results.append((False, name, f"not JSON: {error}"))
+            continue
+        passed, detail = text_verdict(copy)
+        results.append((passed, name, detail))
+
+    lines = [f"{'PASS' if passed else 'MISS'} {item}: {detail}" for passed, item, detail in results]
+    misses = sum(1 for passed, _, _ in results if not passed)
+    lines.append(f"RECORDS FAIL: {misses} misses" if misses else f"RECORDS PASS: {len(results)} records")
+    with open(os.path.join(target, "summary.txt"), "w") as file:
+        file.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+    # Manifest: the views' rows, then one for every record
+    with open(manifest) as file:
+        rows = [line for line in file if not line.startswith("records/")]
+    for root, _, files in sorted(os.walk(target)):
+        for name in sorted(files):
+            path = os.path.join(root, name)
+            relative = os.path.relpath(path, folder)
+            rows.append(f"{relative} {os.path.getsize(path)} {digest(path)}\n")
+    with open(manifest, "w") as file:
+        file.writelines(rows)
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
