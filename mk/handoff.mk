@@ -63,20 +63,21 @@ handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest
 	  echo "== $(revision)"; cat $(HANDOFF)/$(revision)/check.txt;) exit $$status
 
 # Proofs and run records, added after both sign-offs and listed in each revision's manifest
+# handoff_records takes the revision, its hand-off folder and the build folder that holds the sign-off outputs.
 HANDOFF_RECORDS_FROM ?= build
 HANDOFF_OWN_CHECKS_base := placement vt clock scan reset power_sources
 HANDOFF_OWN_CHECKS_eco := $(HANDOFF_OWN_CHECKS_base) eco_equiv eco_check
-handoff_records = python3 scripts/handoff_records.py --dir $(HANDOFF)/$(1) \
-  --signoff $(HANDOFF_RECORDS_FROM)/signoff/$(DESIGN_TOP)-$(1)/report.json \
-  --record sec.txt=$(HANDOFF_RECORDS_FROM)/checks/sec.txt --record equiv.txt=$(HANDOFF_RECORDS_FROM)/checks/equiv.txt \
-  $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(HANDOFF_RECORDS_FROM)/checks/$(1)/$(check).txt) \
+handoff_records = python3 scripts/handoff_records.py --dir $(2) --signoff $(3)/signoff/$(DESIGN_TOP)-$(1)/report.json \
+  --record sec.txt=$(3)/checks/sec.txt --record equiv.txt=$(3)/checks/equiv.txt \
+  $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(3)/checks/$(1)/$(check).txt) \
   $(if $(filter eco,$(1)),--record eco_equiv_proof.json=$(HANDOFF_FROM_eco)/proof/report.json \
     --record disturbance.txt=$(HANDOFF_FROM_eco)/reports/disturbance.txt)
 
 handoff-records: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
 	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),echo "== $(revision)"; \
-	  $(call handoff_records,$(revision)) || status=1; $(call handoff_check,$(revision)); \
-	  grep "^MISS\|^PASS manifest\|^HANDOFF CHECK" $(HANDOFF)/$(revision)/check.txt;) exit $$status
+	  $(call handoff_records,$(revision),$(HANDOFF)/$(revision),$(HANDOFF_RECORDS_FROM)) || status=1; \
+	  $(call handoff_check,$(revision)); grep "^MISS\|^PASS manifest\|^HANDOFF CHECK" $(HANDOFF)/$(revision)/check.txt;) \
+	  exit $$status
 
 # The check must refuse a LEF with one pin renamed, and a supply-pin netlist in which one cell has lost its
 # ground pin.
@@ -107,16 +108,26 @@ handoff-test: $(handoff_test_dir)/manifest.txt
 	@echo "check_handoff refuses a LEF with a renamed pin and a cell off ground: as expected"
 
 # The records step must stop and name the file when a sign-off output is missing, and leave the folder as it was.
-handoff-records-test: HANDOFF_RECORDS_FROM = $(HANDOFF)/no_records
+# It must also refuse a check whose result is a failure, here the power sources of tests/cases/handoff_check/records.
 handoff-records-test: $(handoff_test_dir)/manifest.txt
-	@mkdir -p $(handoff_test_dir)/logs $(handoff_test_dir)/work $(HANDOFF_RECORDS_FROM)
+	@mkdir -p $(handoff_test_dir)/logs $(handoff_test_dir)/work $(HANDOFF)/no_records
 	@cp $(handoff_test_dir)/manifest.txt $(handoff_test_dir)/work/manifest_before.txt
-	@if $(call handoff_records,$(HANDOFF_TEST_REVISION)) > $(handoff_test_dir)/logs/records_missing.log 2>&1; then \
+	@if $(call handoff_records,$(HANDOFF_TEST_REVISION),$(handoff_test_dir),$(HANDOFF)/no_records) \
+	    > $(handoff_test_dir)/logs/records_missing.log 2>&1; then \
 	  echo "handoff_records passed without any sign-off output"; exit 1; \
 	fi
 	@grep "^MISS\|^RECORDS" $(handoff_test_dir)/logs/records_missing.log
-	@grep -q "^MISS sign-off report: $(HANDOFF_RECORDS_FROM)/signoff/$(DESIGN_TOP)-$(HANDOFF_TEST_REVISION)/report.json is missing" \
+	@grep -q "^MISS sign-off report: $(HANDOFF)/no_records/signoff/$(DESIGN_TOP)-$(HANDOFF_TEST_REVISION)/report.json is missing" \
 	  $(handoff_test_dir)/logs/records_missing.log
 	@cmp -s $(handoff_test_dir)/manifest.txt $(handoff_test_dir)/work/manifest_before.txt \
 	  || (echo "handoff_records changed the manifest although it failed"; exit 1)
-	@echo "handoff_records stops on missing sign-off outputs and leaves the manifest alone: as expected"
+	@rm -rf $(HANDOFF)/records_test && mkdir -p $(HANDOFF)/records_test
+	@cp $(handoff_test_dir)/manifest.txt $(HANDOFF)/records_test/
+	@if $(call handoff_records,base,$(HANDOFF)/records_test,tests/cases/handoff_check/records) \
+	    > $(handoff_test_dir)/logs/records_failed_check.log 2>&1; then \
+	  echo "handoff_records passed a failed check"; exit 1; \
+	fi
+	@grep "^MISS\|^RECORDS" $(handoff_test_dir)/logs/records_failed_check.log
+	@grep -q "^MISS checks/power_sources.txt: 1 failing lines, such as 'RESULT FAIL'" \
+	  $(handoff_test_dir)/logs/records_failed_check.log
+	@echo "handoff_records stops on a missing sign-off output and refuses a failed check: as expected"

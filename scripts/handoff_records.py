@@ -29,7 +29,9 @@ def text_verdict(path):
         return False, "no verdict line"
     if failed:
         return False, f"{len(failed)} failing lines, such as '{failed[0]}'"
-    return True, verdicts[-1][1]
+    # The last line that says more than its verdict, such as "SCAN PASS: 16 chains, 2972 shifts"
+    detailed = [line for word, line in verdicts if line.split(word, 1)[1].strip(" :")]
+    return True, detailed[-1] if detailed else verdicts[-1][1]
 
 
 def signoff_summary(report):
@@ -74,6 +76,7 @@ def main():
     target = os.path.join(folder, "records")
     shutil.rmtree(target, ignore_errors=True)
     results = []
+    notes = []
 
     # Sign-off verdict and figures
     os.makedirs(target)
@@ -91,8 +94,8 @@ def main():
         results.append((same, "sign-off GDS", f"{', '.join(named)} {'matches' if same else 'differs from'} "
                                               f"{os.path.basename(gds)} by checksum"))
     else:
-        print(f"NOTE sign-off GDS: the report lists no GDS among its inputs, so no checksum ties it to "
-              f"{os.path.basename(gds)}")
+        notes.append(f"NOTE sign-off GDS: the report lists no GDS among its inputs, so no checksum ties it to "
+                     f"{os.path.basename(gds)}")
 
     # Proofs and check results
     for name, source in records:
@@ -103,14 +106,14 @@ def main():
             try:
                 with open(copy) as file:
                     json.load(file)
-                print(f"NOTE {name}: copied from {source}, and judged by the check result that names it")
+                notes.append(f"NOTE {name}: copied from {source}, and judged by the check result that names it")
             except ValueError as error:
                 results.append((False, name, f"not JSON: {error}"))
             continue
         passed, detail = text_verdict(copy)
         results.append((passed, name, detail))
 
-    lines = [f"{'PASS' if passed else 'MISS'} {item}: {detail}" for passed, item, detail in results]
+    lines = [f"{'PASS' if passed else 'MISS'} {item}: {detail}" for passed, item, detail in results] + notes
     misses = sum(1 for passed, _, _ in results if not passed)
     lines.append(f"RECORDS FAIL: {misses} misses" if misses else f"RECORDS PASS: {len(results)} records")
     with open(os.path.join(target, "summary.txt"), "w") as file:
