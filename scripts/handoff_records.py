@@ -36,17 +36,20 @@ def text_verdict(path):
 
 def signoff_summary(report):
     """The verdict line and a table of checks and figures, from the sign-off's report.json."""
-    statuses = {}
-    for name, check in sorted(report["checks"].items()):
-        statuses.setdefault(check["status"], []).append(name)
-    counts = "; ".join(f"{len(names)} {status}" for status, names in sorted(statuses.items()))
-    lines = [f"SIGNOFF {report['verdict']} {report['name']}: {counts}"]
+    by_status = {}
+    for name, check in report["checks"].items():
+        by_status.setdefault(check["status"], []).append(name)
+    parts = [f"{len(by_status.pop('pass', []))} passed"]
+    if "n/a" in by_status:
+        parts.append(f"not applicable: {', '.join(by_status.pop('n/a'))}")
+    parts += [f"{status}: {', '.join(names)}" for status, names in by_status.items()]
+    lines = [f"SIGNOFF {report['verdict']} {report['name']}: {'; '.join(parts)}"]
     if report.get("not_run"):
         lines.append(f"Not run: {', '.join(report['not_run'])}")
     lines += ["", f"{'check':<14} status"]
-    lines += [f"{name:<14} {check['status']}" for name, check in sorted(report["checks"].items())]
+    lines += [f"{name:<14} {check['status']}" for name, check in report["checks"].items()]
     lines += ["", f"{'figure':<40} value"]
-    lines += [f"{name:<40} {value}" for name, value in sorted(report.get("figures", {}).items())]
+    lines += [f"{name:<40} {value}" for name, value in report.get("figures", {}).items()]
     return "\n".join(lines) + "\n"
 
 
