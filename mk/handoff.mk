@@ -68,6 +68,7 @@ HANDOFF_RECORDS_FROM ?= build
 HANDOFF_OWN_CHECKS_base := placement vt clock scan reset power_sources
 HANDOFF_OWN_CHECKS_eco := $(HANDOFF_OWN_CHECKS_base) eco_equiv eco_check
 handoff_records = python3 scripts/handoff_records.py --dir $(2) --signoff $(3)/signoff/$(DESIGN_TOP)-$(1)/report.json \
+  --tie $(HANDOFF_FROM_$(1))/final.def \
   --record sec.txt=$(3)/checks/sec.txt --record equiv.txt=$(3)/checks/equiv.txt \
   $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(3)/checks/$(1)/$(check).txt) \
   $(if $(filter eco,$(1)),--record eco_equiv_proof.json=$(HANDOFF_FROM_eco)/proof/report.json \

@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="report.json of the revision's sign-off run")
     parser.add_argument("--record", action="append", default=[], metavar="NAME=SOURCE",
                         help="a file to copy into records/ under NAME")
+    parser.add_argument("--tie", action="append", default=[], metavar="FILE",
+                        help="a file of the layout that the sign-off report must list with the same checksum")
     arguments = parser.parse_args()
     folder = arguments.dir
     manifest = os.path.join(folder, "manifest.txt")
@@ -66,7 +68,8 @@ def main():
 
     # Every input first, so that a missing one leaves the folder as it was
     missing = []
-    for label, path in [("views' manifest", manifest), ("sign-off report", arguments.signoff)] + records:
+    for label, path in [("views' manifest", manifest), ("sign-off report", arguments.signoff)] + records \
+            + [("layout", path) for path in arguments.tie]:
         if not os.path.isfile(path):
             missing.append(path)
             print(f"MISS {label}: {path} is missing")
@@ -89,16 +92,21 @@ def main():
         file.write(summary)
     results.append((report["verdict"] == "PASS", "sign-off verdict", summary.splitlines()[0]))
 
-    # The GDS that sign-off read must be the one handed off, where its report names it.
+    # The sign-off must have read the GDS that is handed off, under whatever name, and the layout files that the
+    # views come from.
+    inputs = report.get("inputs", {})
     gds = os.path.join(folder, f"{report['top']}.gds")
-    named = {path: value for path, value in report.get("inputs", {}).items() if path.endswith(".gds")}
-    if named:
-        same = all(value == digest(gds) for value in named.values())
-        results.append((same, "sign-off GDS", f"{', '.join(named)} {'matches' if same else 'differs from'} "
-                                              f"{os.path.basename(gds)} by checksum"))
-    else:
-        notes.append(f"NOTE sign-off GDS: the report lists no GDS among its inputs, so no checksum ties it to "
-                     f"{os.path.basename(gds)}")
+    ties = [(gds, {key: value for key, value in inputs.items() if key.endswith(".gds")})]
+    for path in arguments.tie:
+        ties.append((path, {key: value for key, value in inputs.items()
+                            if os.path.basename(key) == os.path.basename(path)}))
+    for path, named in ties:
+        item = f"sign-off input {os.path.basename(path)}"
+        if not named:
+            results.append((False, item, "the report lists no such input"))
+            continue
+        same = all(value == digest(path) for value in named.values())
+        results.append((same, item, f"{', '.join(named)} {'matches' if same else 'differs from'} {path} by checksum"))
 
     # Proofs and check results
     for name, source in records:
