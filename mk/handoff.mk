@@ -68,7 +68,7 @@ HANDOFF_RECORDS_FROM ?= build
 HANDOFF_OWN_CHECKS_base := placement vt clock scan reset power_sources
 HANDOFF_OWN_CHECKS_eco := $(HANDOFF_OWN_CHECKS_base) eco_equiv eco_check
 handoff_records = python3 scripts/handoff_records.py --dir $(2) --signoff $(3)/signoff/$(DESIGN_TOP)-$(1)/report.json \
-  --tie $(HANDOFF_FROM_$(1))/final.def \
+  --tie $(2)/$(DESIGN_TOP).gds=$(HANDOFF_FROM_$(1))/final.gds --tie $(HANDOFF_FROM_$(1))/final.def \
   --record sec.txt=$(3)/checks/sec.txt --record equiv.txt=$(3)/checks/equiv.txt \
   $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(3)/checks/$(1)/$(check).txt) \
   $(if $(filter eco,$(1)),--record eco_equiv_proof.json=$(HANDOFF_FROM_eco)/proof/report.json \
@@ -124,6 +124,7 @@ handoff-records-test: $(handoff_test_dir)/manifest.txt
 	  || (echo "handoff_records changed the manifest although it failed"; exit 1)
 	@rm -rf $(HANDOFF)/records_test && mkdir -p $(HANDOFF)/records_test
 	@cp $(handoff_test_dir)/manifest.txt $(HANDOFF)/records_test/
+	@ln -s $(abspath $(handoff_test_dir)/$(DESIGN_TOP).gds) $(HANDOFF)/records_test/
 	@if $(call handoff_records,base,$(HANDOFF)/records_test,tests/cases/handoff_check/records) \
 	    > $(handoff_test_dir)/logs/records_failed_check.log 2>&1; then \
 	  echo "handoff_records passed a failed check"; exit 1; \

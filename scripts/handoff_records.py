@@ -19,6 +19,16 @@ def digest(path):
         return hashlib.file_digest(file, "sha256").hexdigest()
 
 
+def common_tail(first, second):
+    """The number of trailing path components that two paths share."""
+    count = 0
+    for a, b in zip(reversed(os.path.normpath(first).split(os.sep)), reversed(os.path.normpath(second).split(os.sep))):
+        if a != b:
+            break
+        count += 1
+    return count
+
+
 def text_verdict(path):
     """Returns (passed, detail) from the verdict lines of a check's output."""
     with open(path, errors="replace") as file:
@@ -59,8 +69,9 @@ def main():
     parser.add_argument("--signoff", required=True, help="report.json of the revision's sign-off run")
     parser.add_argument("--record", action="append", default=[], metavar="NAME=SOURCE",
                         help="a file to copy into records/ under NAME")
-    parser.add_argument("--tie", action="append", default=[], metavar="FILE",
-                        help="a file of the layout that the sign-off report must list with the same checksum")
+    parser.add_argument("--tie", action="append", default=[], metavar="FILE[=SOURCE]",
+                        help="a file that the sign-off report must list with the same checksum, found there by "
+                             "the name of its source if it is a copy")
     arguments = parser.parse_args()
     folder = arguments.dir
     manifest = os.path.join(folder, "manifest.txt")
@@ -69,7 +80,7 @@ def main():
     # Every input first, so that a missing one leaves the folder as it was
     missing = []
     for label, path in [("views' manifest", manifest), ("sign-off report", arguments.signoff)] + records \
-            + [("layout", path) for path in arguments.tie]:
+            + [("layout", tie.partition("=")[0]) for tie in arguments.tie]:
         if not os.path.isfile(path):
             missing.append(path)
             print(f"MISS {label}: {path} is missing")
@@ -92,15 +103,15 @@ def main():
         file.write(summary)
     results.append((report["verdict"] == "PASS", "sign-off verdict", summary.splitlines()[0]))
 
-    # The sign-off must have read the GDS that is handed off, under whatever name, and the layout files that the
-    # views come from.
+    # The sign-off must have read the files that the views come from, and the GDS that is handed off. A report
+    # can list several files of one name (the ECO's own final.def and the base's, for example), so a file is
+    # matched with the inputs that share the most trailing path components with it, or with its source.
     inputs = report.get("inputs", {})
-    gds = os.path.join(folder, f"{report['top']}.gds")
-    ties = [(gds, {key: value for key, value in inputs.items() if key.endswith(".gds")})]
-    for path in arguments.tie:
-        ties.append((path, {key: value for key, value in inputs.items()
-                            if os.path.basename(key) == os.path.basename(path)}))
-    for path, named in ties:
+    for tie in arguments.tie:
+        path, _, source = tie.partition("=")
+        shared = {key: common_tail(key, source or path) for key in inputs}
+        most = max(shared.values(), default=0)
+        named = {key: inputs[key] for key in inputs if most and shared[key] == most}
         item = f"sign-off input {os.path.basename(path)}"
         if not named:
             results.append((False, item, "the report lists no such input"))
