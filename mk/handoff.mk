@@ -111,21 +111,21 @@ handoff-test: $(handoff_test_dir)/manifest.txt
 # The records step must stop and name the file when a sign-off output is missing, and leave the folder as it was.
 # It must also refuse a check whose result is a failure, here the power sources of tests/cases/handoff_check/records.
 handoff-records-test: $(handoff_test_dir)/manifest.txt
-	@mkdir -p $(handoff_test_dir)/logs $(handoff_test_dir)/work $(HANDOFF)/no_records
+	@mkdir -p $(handoff_test_dir)/logs $(handoff_test_dir)/work/no_records
 	@cp $(handoff_test_dir)/manifest.txt $(handoff_test_dir)/work/manifest_before.txt
-	@if $(call handoff_records,$(HANDOFF_TEST_REVISION),$(handoff_test_dir),$(HANDOFF)/no_records) \
+	@if $(call handoff_records,$(HANDOFF_TEST_REVISION),$(handoff_test_dir),$(handoff_test_dir)/work/no_records) \
 	    > $(handoff_test_dir)/logs/records_missing.log 2>&1; then \
 	  echo "handoff_records passed without any sign-off output"; exit 1; \
 	fi
 	@grep "^MISS\|^RECORDS" $(handoff_test_dir)/logs/records_missing.log
-	@grep -q "^MISS sign-off report: $(HANDOFF)/no_records/signoff/$(DESIGN_TOP)-$(HANDOFF_TEST_REVISION)/report.json is missing" \
+	@grep -q "^MISS sign-off report: $(handoff_test_dir)/work/no_records/signoff/$(DESIGN_TOP)-$(HANDOFF_TEST_REVISION)/report.json is missing" \
 	  $(handoff_test_dir)/logs/records_missing.log
 	@cmp -s $(handoff_test_dir)/manifest.txt $(handoff_test_dir)/work/manifest_before.txt \
 	  || (echo "handoff_records changed the manifest although it failed"; exit 1)
-	@rm -rf $(HANDOFF)/records_test && mkdir -p $(HANDOFF)/records_test
-	@cp $(handoff_test_dir)/manifest.txt $(HANDOFF)/records_test/
-	@ln -s $(abspath $(handoff_test_dir)/$(DESIGN_TOP).gds) $(HANDOFF)/records_test/
-	@if $(call handoff_records,base,$(HANDOFF)/records_test,tests/cases/handoff_check/records) \
+	@rm -rf $(handoff_test_dir)/work/records_test && mkdir -p $(handoff_test_dir)/work/records_test
+	@cp $(handoff_test_dir)/manifest.txt $(handoff_test_dir)/work/records_test/
+	@ln -s $(abspath $(handoff_test_dir)/$(DESIGN_TOP).gds) $(handoff_test_dir)/work/records_test/
+	@if $(call handoff_records,base,$(handoff_test_dir)/work/records_test,tests/cases/handoff_check/records) \
 	    > $(handoff_test_dir)/logs/records_failed_check.log 2>&1; then \
 	  echo "handoff_records passed a failed check"; exit 1; \
 	fi
