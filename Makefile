@@ -350,10 +350,12 @@ checks-eco-proofs: $(ECO)/final.odb
 
 # Whole sign-off of both revisions
 # The base is built to GDS, checked and signed off; the ECO is laid out on that routed base while the base's
-# sign-off runs, then checked and signed off. One sign-off runs at a time. RELEASE=1 applies the release bars.
+# sign-off runs, then checked and signed off. One sign-off runs at a time. With no open row in signoff/pending,
+# both run with the release bars.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_OPEN := $(or $(shell grep -cv '^[[:space:]]*\(\#.*\)\?$$' signoff/pending 2>/dev/null),0)
+SIGNOFF_FLAGS := $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
 define signoff_run
 @mkdir -p $(CHECKS)/$(1)
 signoff run $(SIGNOFF_CONFIG) $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)-$(1) \
@@ -367,7 +369,15 @@ signoff:
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps; status=$$?; \
 	  python3 scripts/signoff_summary.py --checks $(CHECKS) --top $(DESIGN_TOP); exit $$status
 
-signoff-steps: proof-sec proof-equiv signoff-eco
+signoff-steps: signoff-handoff
+
+# Hand-off views of both revisions, built beside the sign-offs, then their proofs and run records
+.PHONY: signoff-views signoff-handoff
+signoff-views: gds eco-layout
+	$(call own_check,.,handoff,$(MAKE) --no-print-directory handoff,CHECK|^MISS)
+
+signoff-handoff: proof-sec proof-equiv signoff-eco signoff-views
+	$(call own_check,.,handoff_records,$(MAKE) --no-print-directory handoff-records,RECORDS|^MISS)
 
 signoff-base: gds checks-base
 	$(call signoff_run,base,)

@@ -57,6 +57,9 @@ for cell in out.each_cell():
         print(f"ERROR: {cell.name} is placed nowhere")
         errors += 1
 
-out.write(gds_file)
+# Without timestamps, so that a rebuild gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+out.write(gds_file, save)
 print(f"Wrote {gds_file} with {out.cells()} cells")
 sys.exit(1 if errors else 0)
