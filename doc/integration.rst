@@ -17,10 +17,11 @@ base revision orders edges on equal grid x by arrival. The ECO revision adds
 is a scripted patch on the routed base, with the clock tree and the macros
 unchanged. What differs at the ports and registers is given under Revisions.
 
-Each table names the run that gave its figures. The base revision's layout is
-that of run r08, which r09 signed off unchanged, so its layout figures are
-r08's. The ECO revision's are those of r10. A figure marked *estimate* rests on
-the SRAMs' timing model, which the kit gives for the typical corner only.
+The figures are those of the release run (r13), one ``make signoff`` from a
+fresh clone that rebuilt both revisions. Its base layout is the one first
+routed in r08, rebuilt byte for byte, so earlier records of that layout still
+apply to it. A figure marked *estimate* rests on the SRAMs' timing model,
+which the kit gives for the typical corner only.
 
 Ports and pins
 --------------
@@ -110,8 +111,8 @@ where the IR analysis places the bumps (see Bumps and IR drop).
 
 The shape and trapezoid pins take the whole west and east edges, so the fetch
 unit's bus arrives from the west and the rasterizer abuts on the east. The
-ECO revision keeps the base's pins and outline, which its sign-off checks
-(r10).
+ECO revision keeps the base's pins and outline, which its sign-off checks,
+and the two revisions' LEF views are the same file.
 
 Clocks
 ------
@@ -127,43 +128,50 @@ clock arrival at the block's registers, and the top tree must balance the
 blocks at their registers rather than at their clock pins. The figures below
 are what the top balances against.
 
-.. list-table:: Clock arrival, base revision
+.. list-table:: Clock arrival
    :header-rows: 1
 
    * - Figure
-     - SS
-     - FF
-     - Run
-   * - ``core_clk`` insertion, latest register or macro clock pin
+     - Base, SS
+     - Base, FF
+     - ECO, SS
+     - ECO, FF
+   * - ``core_clk`` insertion, latest register or macro clock pin (``make check-clock``)
      - 256.0 ps
      - 166.9 ps
-     - r08 (``make check-clock``), estimate
-   * - ``core_clk`` skew
+     - 255.9 ps
+     - 166.9 ps
+   * - ``core_clk`` skew (``make check-clock``)
      - 24.6 ps
      - 17.1 ps
-     - r08 (``make check-clock``), estimate
-   * - ``core_clk`` mean arrival at the registers
+     - 24.3 ps
+     - 16.6 ps
+   * - ``core_clk`` mean arrival at the registers (hand-off SDC)
      - 233.6 ps
      - 152.0 ps
-     - r08 views, estimate
+     - 233.9 ps
+     - 152.1 ps
    * - ``core_clk`` earliest and latest sink in the Liberty view
      - 214.4 and 247.2 ps
      - 139.9 and 160.9 ps
-     - r08 views, estimate
-   * - ``fabric_clk`` skew
+     - 214.4 and 247.1 ps
+     - 139.9 and 160.8 ps
+   * - ``fabric_clk`` skew (``make check-clock``)
      - 6.5 ps
      - 7.3 ps
-     - r08 (``make check-clock``)
+     - 6.5 ps
+     - 7.3 ps
    * - ``fabric_clk`` earliest and latest sink in the Liberty view
      - 141.4 and 150.9 ps
      - 99.0 and 107.4 ps
-     - r08 views
+     - 141.6 and 151.5 ps
+     - 99.1 and 108.1 ps
 
+All of them are estimates, since the SRAMs' clock pins count among the sinks.
 The Liberty figures are taken at the smallest input slew. The SRAMs' clock
 pins hang on register leaves of the tree, so they fall inside the registers'
 spread. The ECO revision keeps every clock-tree cell of the base and adds its
-68 new flops on existing leaves (r10). Its insertion and skew have not been
-measured by ``make check-clock``.
+68 new flops on existing leaves, which moves the mean arrival by 0.3 ps at SS.
 
 Port timing
 -----------
@@ -244,6 +252,9 @@ the models' checks a second time.
      - 37,795 um2
      - r08 views
 
+These three figures were read from the views of r08's layout, which the
+release run rebuilt unchanged, and were not read again from its views.
+
 The models have no input driver, so the top counts its own driver and wire
 into each port. They keep the case analysis of ``func`` and the exceptions on
 ``core_rst_n``, but not the bounds and hold cuts between the two clocks.
@@ -261,7 +272,7 @@ is cut. Note that ``ahb_hwdata[8]`` is unread in the base revision and has no
 arc in its views, while the ECO revision reads it. The top must time it like
 the other AHB inputs.
 
-.. list-table:: Worst slack inside the block
+.. list-table:: Worst slack inside the block, release run r13 (estimates)
    :header-rows: 1
 
    * - Mode and corner
@@ -269,31 +280,31 @@ the other AHB inputs.
      - Base hold
      - ECO setup
      - ECO hold
-     - Run
    * - ``func``, SS
      - +115.3 ps
      - +34.0 ps
      - +115.3 ps
-     - not recorded
-     - r08, r10, estimate
+     - +34.1 ps
+   * - ``func``, TT
+     - +298.8 ps
+     - +20.8 ps
+     - +277.6 ps
+     - +20.6 ps
    * - ``func``, FF
-     - +366.6 ps
+     - +353.3 ps
      - +12.0 ps
-     - not recorded
+     - +336.9 ps
      - +11.7 ps
-     - r08, r10, estimate
    * - ``shift``, SS
-     - +7,261.6 ps
+     - +7,062.7 ps
      - +34.0 ps
-     - not recorded
-     - not recorded
-     - r08, estimate
+     - +7,062.3 ps
+     - +34.1 ps
    * - ``shift``, FF
-     - +7,352.1 ps
+     - +7,225.7 ps
      - +12.0 ps
-     - not recorded
-     - not recorded
-     - r08, estimate
+     - +7,225.1 ps
+     - +11.7 ps
 
 Resets
 ------
@@ -301,7 +312,8 @@ Resets
 Both resets are active low, and both must be asserted at power-up, because
 only ``fabric_rst_n`` resets the registers and ``ahb_irq``. The sequence below
 is the one that ``make check-reset`` runs on the final netlist from an unknown
-state. With it, every control output is known after reset (r08). Shorter
+state. With it, every control output is known after reset, in both revisions
+(r13). Shorter
 resets have not been checked.
 
 .. list-table:: Power-up sequence
@@ -362,41 +374,41 @@ Power
 Power is measured by the sign-off on the final netlist, at SS in ``func``,
 with the activity of the testbench's workload run (``test=workload``), which
 keeps the input and the output at full rate. The sign-off adds a fixed 4 mW for
-each macro, the figure that the specification's limits set for IR analysis,
-so 68 mW of the total is a planning figure and not a measurement.
+each macro, the figure that the specification's limits set for IR analysis, on
+top of the power that the macros' own Liberty views give. Both macro figures
+rest on the typical-only SRAM model and are estimates.
 
-.. list-table::
+.. list-table:: Power on the workload, release run r13
    :header-rows: 1
 
    * - Figure
      - Base
      - ECO
-     - Run
-   * - Total on the workload
+   * - Total
      - 134.4 mW
      - 134.5 mW
-     - r09, r10 (``runs/signoff.csv``)
-   * - Added for the 17 macros, 4 mW each
-     - 68 mW, 51%
-     - 68 mW, 51%
-     - ``signoff/ocarina_frc.limits.toml``
-   * - The rest (cells, clock tree and any power that the macros' Liberty views add)
-     - 66.4 mW
-     - 66.5 mW
-     - r09, r10
-   * - The macros' whole share
-     - not recorded
-     - not recorded
-     -
+   * - In the 17 macros
+     - 107.0 mW, 80%
+     - 107.0 mW, 80%
+   * - Of that, added at 4 mW a macro
+     - 68 mW
+     - 68 mW
+   * - Cells, clock tree and wires
+     - 27.4 mW
+     - 27.5 mW
+   * - Clock power
+     - 8.2 mW
+     - 8.2 mW
+   * - Leakage
+     - 3.8 mW
+     - 3.8 mW
    * - Mean density over the die
      - 1.83 W/mm2
      - 1.83 W/mm2
-     - r09, r10
 
-The macros' Liberty views carry some clock and leakage power of their own.
-Whether the sign-off counts it besides the 4 mW is not stated in any run
-record, and neither is the split of the rest into internal, switching,
-leakage and clock power.
+The cells' share is the total less the macros' figure of the sign-off's
+report. The total is the sum of internal (56.4 mW), switching (6.2 mW) and
+leakage (3.8 mW) power and the 68 mW added for the macros.
 
 Bumps and IR drop
 -----------------
@@ -426,33 +438,27 @@ own.
    * - Feed points
      - every 2 um along each M9 strap of the rail under a pad
 
-.. list-table:: Static IR drop at SS
+.. list-table:: Static IR drop at SS, release run r13
    :header-rows: 1
 
    * - Figure
      - Base
      - ECO
-     - Run
    * - ``VDD``
      - 1.43%, 9.04 mV
-     - 1.43%
-     - r09, r10
+     - 1.43%, 9.04 mV
    * - ``VSS``
      - 1.49%, 9.37 mV
-     - 1.49%
-     - r09, r10
-   * - Worst place
+     - 1.49%, 9.37 mV
+   * - Worst place, both rails
      - the placement stack macro (``u_front_end.u_expander.u_stack.u_macro``)
-     - not recorded
-     - r08
+     - the same
    * - Limit, each rail
      - 2%, 12.6 mV at 0.63 V
      - 2%
-     - specification
    * - Left for the levels above, if the chip's 2% covers both
      - ``VDD`` 3.56 mV (0.57%), ``VSS`` 3.23 mV (0.51%)
      - the same
-     - limit less the drop
 
 The drop rests on the 4 mW taken for each macro, and the worst place is a
 macro. The block takes the drop in the table from the bump pads down. The
@@ -471,29 +477,54 @@ registers into 15 strips of equal count, so chains 0 to 14 differ by one
 register at most. Each chain starts at the register nearest its ``scan_in``
 pin, and no chain ends on the first stage of a synchronizer.
 
-.. list-table:: Chains
+.. list-table:: Chain lengths in registers, release run r13
    :header-rows: 1
 
-   * - Figure
+   * - Chain
+     - Clock
      - Base
      - ECO
-     - Run
-   * - Chains
-     - 16
-     - 16
-     - r08, r10
-   * - Longest chain
-     - 1,486 registers
-     - 1,501 registers
-     - r08, r10 (half the shifts of ``make check-scan``)
-   * - Length of each chain
-     - not recorded
-     - not recorded
-     -
+   * - 0, 1, 2
+     - ``core_clk``
+     - 1,485 each
+     - 1,485, 1,485, 1,489
+   * - 3
+     - ``core_clk``
+     - 1,486
+     - 1,488
+   * - 4, 5, 6
+     - ``core_clk``
+     - 1,485 each
+     - 1,486, 1,491, 1,488
+   * - 7
+     - ``core_clk``
+     - 1,486
+     - 1,486
+   * - 8, 9, 10
+     - ``core_clk``
+     - 1,485 each
+     - 1,495, 1,501, 1,486
+   * - 11
+     - ``core_clk``
+     - 1,486
+     - 1,486
+   * - 12, 13
+     - ``core_clk``
+     - 1,485 each
+     - 1,493, 1,486
+   * - 14
+     - ``core_clk``
+     - 1,486
+     - 1,501
+   * - 15
+     - ``fabric_clk``
+     - 239
+     - 240
 
-The length of each chain stands in the stitcher's record of each build
-(``scan_chains.txt`` among the layout's reports), which no run record lists.
-The ECO revision's 68 new flops take the chain position of their nearest
+The lengths come from the stitcher's record of each build
+(``scan_chains.txt`` among the layout's reports), and ``make check-scan``
+shifts through every chain with them (2,972 shifts in the base, 3,002 in the
+ECO). The ECO revision's 68 new flops take the chain position of their nearest
 register of the same clock, so the chains of the two revisions differ, and
 test patterns must be made from each revision's own netlist.
 
@@ -562,14 +593,14 @@ Revisions
      - 0x46524301
      - 0x46524301
    * - Cells
-     - 110,064 placed (r08)
-     - 294 added and 4 removed, every base cell in place (r10)
+     - 110,064 placed
+     - 110,354 placed: 294 added and 4 removed, every base cell in place
    * - Hand-off views
-     - built by ``make handoff``
-     - not built
+     - ``build/handoff/base``
+     - ``build/handoff/eco``
 
 With ``edge_order`` at 0, the ECO revision gives the same records as the base.
-Both revisions are signed off, the base in r09 and the ECO in r10.
+Both revisions are signed off with the release bars in the release run (r13).
 
 Setting the edge order
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -606,13 +637,22 @@ only.
 Views
 -----
 
-``make handoff`` writes the hand-off views of the routed base to
-``build/handoff`` and checks them before it ends. It starts from the final
-database of the layout flow, which make builds first where it is missing or
-out of date, and takes about two and a half minutes on 4 threads once the
-layout exists. ``HANDOFF_FROM`` can name another folder that holds
-``final.odb``, ``final.v`` and ``final.gds``, for example a copy kept while
-the layout is being rebuilt.
+``make handoff`` writes the hand-off views of both revisions, those of the
+base to ``build/handoff/base`` and those of the ECO to ``build/handoff/eco``,
+and checks each set before it ends. It starts from the final databases of the
+layout flow and of the ECO, which make builds first where they are missing or
+out of date, and takes about three minutes on 4 threads once the layouts
+exist. ``HANDOFF_FROM_base`` and ``HANDOFF_FROM_eco`` can name other folders
+that hold ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``, for
+example copies kept while a layout is being rebuilt.
+
+``make signoff`` builds the views and, once both sign-offs have passed, runs
+``make handoff-records``, which adds to each revision's folder a ``records/``
+folder, listed in its manifest: the sign-off's verdict line and figures, the
+loop proofs of ``make sec``, the proof of the placed netlist against the RTL,
+the own checks' results and, for the ECO, its proof against the patched RTL
+and its disturbance report. It checks that the sign-off judged the same GDS
+and final DEF as the views were made from, by checksum.
 
 .. list-table::
    :header-rows: 1
@@ -632,6 +672,9 @@ the layout is being rebuilt.
    * - Netlist
      - ``ocarina_frc.v``
      - final netlist, scan stitched, without taps, decaps and fillers
+   * - Netlist with supply pins
+     - ``ocarina_frc_pg.v``
+     - the same with every cell's ``VDD`` and ``VSS`` pins and the decaps, for LVS and power-aware simulation
    * - SPEF
      - ``ocarina_frc_SS.spef``, ``ocarina_frc_FF.spef``
      - parasitics of every routed net, one file per corner
@@ -643,10 +686,15 @@ the layout is being rebuilt.
      - size in bytes and SHA-256 checksum of each file above
 
 The corners are SS and FF and the modes ``func`` and ``shift``, as for
-sign-off. The ECO revision's views are not built yet, because ``make
-handoff`` writes those of the base. Its pins and outline are the base's, so
-the base's LEF is expected to serve it too, which has not been checked. Its
-GDS, netlist, Liberty and SPEF differ from the base's.
+sign-off. The LEF is the same file in both revisions, and the GDS, netlists,
+Liberty, SPEF and SDC differ.
+
+Every view repeats byte for byte when it is built again at any thread count,
+the GDS included, which is written without timestamps. The SS and FF SPEF
+files of one revision differ slightly although the kit's rules hold one
+model, because the extraction follows the Liberty of its session: 15 nets of
+the base and 16 of the ECO differ in some resistances and node capacitances,
+by at most 0.75% of a value.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -664,9 +712,8 @@ A model writer that counts the driver into every arc, on the clock ports too,
 makes hold at the top look better than it is. On r06 the models came out the
 same with and without the driver, apart from rounding, and the copy guards
 against a writer that does count it. The kit's extraction rules hold a single
-model, so both SPEF files contain the same values, apart from rounding in a
-few coupling capacitances, and the corners differ in their cell libraries
-only.
+model, so the two SPEF files differ only in the few values noted above, and
+the corners differ in their cell libraries.
 
 In ``constraints/`` the port budgets take the mean clock arrival from
 ``at_mean_arrival``, a procedure of the sign-off command, which an integrator
@@ -702,15 +749,10 @@ each other, and fails on any of these misses:
 ``tests/cases/handoff_check/rename_pin.sed`` has renamed ``trap_ready``, and
 passes only if the check refuses it.
 
-Open items
-----------
+Not covered
+-----------
 
-The figures above are those of the latest runs, and the release run's will
-replace them. These items are still open:
-
-- the ECO revision's hand-off views, and its clock insertion and skew by
-  ``make check-clock``
-- the length of each scan chain
-- the macros' whole share of power, and the split of the rest
-- the ECO revision's worst IR place, its setup at FF, its hold at SS and its
-  slack in ``shift``, which the r10 record does not give
+The supply-pin netlist has not been through LVS or simulation. The comparison
+of the hand-off SDC copies with the originals was made on the r06 layout only,
+and the Liberty figures of ``shape_tvalid`` and the models' cell area come
+from r08's views.

@@ -132,6 +132,16 @@ clock tree is at FF without hold repair.
      - 0
      - 110,064 base, 110,354 ECO placed
      - 16,812 base, 16,859 ECO
+   * - r13
+     - frozen RTL, both revisions, release 1.0
+     - release run from a fresh clone, both SIGNOFF PASS with the release bars
+     - +115.3 (func SS, both)
+     - 0
+     - +12.0 base, +11.7 ECO (FF)
+     - 0
+     - 0
+     - 110,064 base, 110,354 ECO placed
+     - 16,812 base, 16,859 ECO
 
 Records
 -------
@@ -148,3 +158,4 @@ Records
 - ``r10_eco.rst``: the ECO revision on the routed base and its sign-off.
 - ``r11_make_signoff.rst``: one ``make signoff`` that rebuilds and signs off both revisions.
 - ``r12_mutants.rst``: the held-key and R5 swaths, the clamp-branch proof and the surviving mutants.
+- ``r13_release.rst``: the release run of release 1.0, both revisions with the release bars and the hand-off.
