@@ -371,6 +371,17 @@ signoff:
 
 signoff-steps: signoff-handoff
 
+# The summary must fail where one own check failed.
+.PHONY: signoff-summary-test
+signoff-summary-test:
+	@if python3 scripts/signoff_summary.py --checks tests/cases/signoff_summary/checks \
+	    --signoff tests/cases/signoff_summary/signoff > build/signoff_summary_test.log 2>&1; then \
+	  echo "the summary passed a run whose ECO scan check failed"; exit 1; \
+	fi
+	@grep -q "^  FAIL (exit 1) scan .*SCAN FAIL" build/signoff_summary_test.log
+	@grep -q "^SIGNOFF SUMMARY FAIL: 1 items not passed" build/signoff_summary_test.log
+	@echo "the summary refuses a failed own check: as expected"
+
 # Hand-off views of both revisions, built beside the sign-offs, then their proofs and run records
 .PHONY: signoff-views signoff-handoff
 signoff-views: gds eco-layout
