@@ -374,6 +374,7 @@ signoff-steps: signoff-handoff
 # The summary must fail where one own check failed.
 .PHONY: signoff-summary-test
 signoff-summary-test:
+	@mkdir -p build
 	@if python3 scripts/signoff_summary.py --checks tests/cases/signoff_summary/checks \
 	    --signoff tests/cases/signoff_summary/signoff > build/signoff_summary_test.log 2>&1; then \
 	  echo "the summary passed a run whose ECO scan check failed"; exit 1; \

@@ -46,7 +46,7 @@ signoff-early: $(BUILD)/scan_stitch.odb
 # Their threads add up to 15: sec runs its three proofs at once with one thread each, the sign-off checks and the
 # layout take six each. The model tests take one thread for a second, before sec starts.
 CI_LOGS := build/ci
-ci_steps_proofs := test-model sec
+ci_steps_proofs := test-model signoff-summary-test sec
 ci_steps_signoff := signoff-bench
 ci_steps_layout := ci-flow ci-equiv ci-equiv-test signoff-early
 ci_threads_proofs := 3
