@@ -40,25 +40,29 @@ read_sdc -read_dir [setting SIGNOFF_SDC_DIR] [setting SDC]
 
 # Ordering recurrences
 # The ECO puts a tie-break level into every ordering compare, and the three recurrences of each lane must then
-# still meet the clock, so they are built with a quarter of the period as extra margin. Without it their
+# still meet the clock, so they are built with a share of the period as extra margin (RECURRENCE_SHARE: a
+# quarter at 800 MHz, none for the 1 GHz grade, which takes no ECO). Without it their
 # compares and increments come out as ripple chains, because the paths meet the clock as they are. The
 # insertion select also ends at the read address and enable of the lane's tables, and the ordering window runs
 # from the lane's stage registers to the write port.
-set recurrence_margin [expr {[get_property [get_clocks core_clk] period] / 4.0}]
-set recurrences {}
-foreach module {u_insert u_window u_sort.u_merge} {
-  lappend recurrences {*}[get_cells u_back_end.g_lane*.u_lane.$module.*]
+set recurrence_share [setting RECURRENCE_SHARE]
+if {$recurrence_share > 0} {
+  set recurrence_margin [expr {[get_property [get_clocks core_clk] period] * $recurrence_share}]
+  set recurrences {}
+  foreach module {u_insert u_window u_sort.u_merge} {
+    lappend recurrences {*}[get_cells u_back_end.g_lane*.u_lane.$module.*]
+  }
+  set stages [get_cells u_back_end.g_lane*.u_lane.stage_*]
+  set table_reads [get_pins {u_back_end.g_lane*.u_lane.u_table_*.u_macro/addr_in* u_back_end.g_lane*.u_lane.u_table_*.u_macro/ce_in}]
+  set table_writes [get_pins {u_back_end.g_lane*.u_lane.u_table_*.u_macro/wd_in* u_back_end.g_lane*.u_lane.u_table_*.u_macro/we_in}]
+  if {![llength $recurrences] || ![llength $stages] || ![llength $table_reads] || ![llength $table_writes]} {
+    error "no recurrence registers or table pins found for the path margin"
+  }
+  set_path_margin -setup $recurrence_margin -from $recurrences
+  set_path_margin -setup $recurrence_margin -to $recurrences
+  set_path_margin -setup $recurrence_margin -to $table_reads
+  set_path_margin -setup $recurrence_margin -from $stages -to $table_writes
 }
-set stages [get_cells u_back_end.g_lane*.u_lane.stage_*]
-set table_reads [get_pins {u_back_end.g_lane*.u_lane.u_table_*.u_macro/addr_in* u_back_end.g_lane*.u_lane.u_table_*.u_macro/ce_in}]
-set table_writes [get_pins {u_back_end.g_lane*.u_lane.u_table_*.u_macro/wd_in* u_back_end.g_lane*.u_lane.u_table_*.u_macro/we_in}]
-if {![llength $recurrences] || ![llength $stages] || ![llength $table_reads] || ![llength $table_writes]} {
-  error "no recurrence registers or table pins found for the path margin"
-}
-set_path_margin -setup $recurrence_margin -from $recurrences
-set_path_margin -setup $recurrence_margin -to $recurrences
-set_path_margin -setup $recurrence_margin -to $table_reads
-set_path_margin -setup $recurrence_margin -from $stages -to $table_writes
 
 synthesize -effort high -stages $out_dir/stages
 
