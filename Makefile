@@ -1,7 +1,23 @@
 # Ocarina-FRC build
 
+# Grade: the 800 MHz revisions by default, or the 1 GHz grade (make GRADE=fast), which lays out the base RTL
+# again in a build folder of its own with its own constraints and settings
+GRADE ?= base
+ifeq ($(GRADE),fast)
+BUILD := build/fast
+DESIGN := design_fast.json
+FUNC_SDC := constraints/fast/func.sdc
+export FLOW_SETTINGS := flow/config_fast
+export RECURRENCE_SHARE := 0
+SIGNOFF_CONFIG := signoff/ocarina_frc_fast.toml
+else
 BUILD := build/flow
 DESIGN ?= design.json
+FUNC_SDC := constraints/func.sdc
+export FLOW_SETTINGS :=
+export RECURRENCE_SHARE := 0.25
+SIGNOFF_CONFIG := signoff/ocarina_frc.toml
+endif
 FIGURES := doc/figures
 
 # The kit's folder: the one place that names it. Every script and tool step reads it from the environment.
@@ -16,11 +32,11 @@ export DESIGN_TOP DESIGN_FILES
 export DESIGN_INC := $(call design,inc)
 export DESIGN_DEFINES := $(call design,defines)
 export FLOW_BUILD := $(BUILD)
-export SDC := constraints/func.sdc
+export SDC := $(FUNC_SDC)
 export SYNTH_OUT := $(BUILD)
 export SYNTH_REPORTS := $(BUILD)/reports
 
-LAYOUT_COMMON := flow/config flow/setup.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/config flow/setup.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-test picture clean FORCE
 all: place
@@ -39,7 +55,7 @@ $(BUILD)/stamps/$(1).sha: FORCE $(filter $(BUILD)/%,$(2))
 endef
 
 # Synthesis
-$(eval $(call content_stamp,synth,$(DESIGN_FILES) tools/synth.tcl constraints/func.sdc,$(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES)))
+$(eval $(call content_stamp,synth,$(DESIGN_FILES) tools/synth.tcl $(FUNC_SDC),$(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(RECURRENCE_SHARE)))
 $(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(BUILD)/logs
 	/usr/bin/time -f "synth %e s %M kB" -o $(BUILD)/logs/synth.time $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 \
@@ -84,7 +100,6 @@ clean:
 	rm -rf $(BUILD)
 
 # Verification
-SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 
 .PHONY: test-model sec bench
 test-model:
@@ -237,9 +252,9 @@ check-power_sources-$(1): $(2)/final.odb
 endef
 comma := ,
 
-# The targets of earlier releases check the base
-check-placement check-vt check-clock check-scan check-reset: %: %-base
-power-sources: check-power_sources-base
+# The targets of earlier releases check the base, or the 1 GHz grade under GRADE=fast
+check-placement check-vt check-clock check-scan check-reset: %: %-$(GRADE)
+power-sources: check-power_sources-$(GRADE)
 .PHONY: check-placement check-vt check-clock check-scan check-reset power-sources
 
 # ECO revision on the routed base
@@ -319,7 +334,7 @@ eco-check-test: $(ECO)/final.odb
 
 include mk/ci.mk mk/handoff.mk
 
-$(eval $(call revision_checks,base,$(BUILD),$(BUILD)/detail_place.def))
+$(eval $(call revision_checks,$(GRADE),$(BUILD),$(BUILD)/detail_place.def))
 $(eval $(call revision_checks,eco,$(ECO),$(ECO)/final.def,CHECK_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt))
 
 # The ECO's floorplan check must fail where a base chain lost its order.
@@ -336,25 +351,28 @@ check-placement-eco-test: $(ECO)/final.odb
 	@echo "check_floorplan refuses an ECO that reorders a base chain: as expected"
 
 # Proofs of the RTL: the loop restructurings and the placed netlist, and for the ECO its layout's netlist and
-# disturbance
+# disturbance. The 1 GHz grade keeps its proof of the placed netlist with its own checks.
+GRADE_CHECKS := $(if $(filter fast,$(GRADE)),fast,.)
 .PHONY: proof-sec proof-equiv checks-eco-proofs
 proof-sec:
 	$(call own_check,.,sec,$(MAKE) --no-print-directory sec,^SEC |passed$(comma))
 
 proof-equiv: $(BUILD)/scan_stitch.odb
-	$(call own_check,.,equiv,$(MAKE) --no-print-directory ci-equiv,^EQUIVALENCE)
+	$(call own_check,$(GRADE_CHECKS),equiv,$(MAKE) --no-print-directory ci-equiv,^EQUIVALENCE)
 
 checks-eco-proofs: $(ECO)/final.odb
 	$(call own_check,eco,eco_equiv,$(MAKE) --no-print-directory eco-equiv,^EQUIVALENCE)
 	$(call own_check,eco,eco_check,$(MAKE) --no-print-directory eco-check,^(MISS|PASS|DISTURBANCE)|total)
 
-# Whole sign-off of both revisions
+# Whole sign-off of the three configurations
 # The base is built to GDS, checked and signed off; the ECO is laid out on that routed base while the base's
-# sign-off runs, then checked and signed off. One sign-off runs at a time. With no open row in signoff/pending,
-# both run with the release bars.
+# sign-off runs, then checked and signed off. The 1 GHz grade is laid out, checked and given its views in a make
+# of its own (GRADE=fast) beside them, and signed off after the ECO, since one sign-off runs at a time. A
+# configuration without open rows of its own in signoff/pending runs with the release bars.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_OPEN := $(or $(shell grep -cv '^[[:space:]]*\(\#.*\)\?$$' signoff/pending 2>/dev/null),0)
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_OPEN := $(or $(shell grep -c '^$(SIGNOFF_NAME)[:-]' signoff/pending 2>/dev/null),0)
 SIGNOFF_FLAGS := $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
 define signoff_run
 @mkdir -p $(CHECKS)/$(1)
@@ -363,13 +381,32 @@ signoff run $(SIGNOFF_CONFIG) $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out bui
   $(CHECKS)/$(1)/signoff.log; exit $$status
 endef
 
-.PHONY: signoff signoff-steps signoff-base signoff-eco
+.PHONY: signoff signoff-steps signoff-base signoff-eco signoff-grade signoff-fast grade-layout grade-signoff
 signoff:
-	@rm -rf $(CHECKS) build/signoff/$(DESIGN_TOP)-base build/signoff/$(DESIGN_TOP)-eco
+	@rm -rf $(CHECKS) $(foreach name,base eco fast,build/signoff/$(DESIGN_TOP)-$(name))
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps; status=$$?; \
-	  python3 scripts/signoff_summary.py --checks $(CHECKS) --top $(DESIGN_TOP); exit $$status
+	  python3 scripts/signoff_summary.py --checks $(CHECKS) --top $(DESIGN_TOP) --revisions base eco fast; exit $$status
 
-signoff-steps: signoff-handoff
+signoff-steps: signoff-handoff signoff-grade
+
+# The 1 GHz grade, in makes of its own: its layout, own checks, proof and views, then its sign-off and records
+FAST := $(MAKE) --no-print-directory GRADE=fast
+ifeq ($(GRADE),fast)
+grade-layout: gds checks-fast proof-equiv
+	$(call own_check,fast,handoff,$(MAKE) --no-print-directory handoff,CHECK|^MISS)
+
+signoff-fast: gds
+	$(call signoff_run,fast,)
+
+grade-signoff: signoff-fast
+	$(call own_check,fast,handoff_records,$(MAKE) --no-print-directory handoff-records,RECORDS|^MISS)
+else
+grade-layout:
+	@$(FAST) grade-layout
+
+signoff-grade: grade-layout signoff-eco
+	@$(FAST) grade-signoff
+endif
 
 # The summary must fail where one own check failed.
 .PHONY: signoff-summary-test

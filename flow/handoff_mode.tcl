@@ -3,7 +3,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 
 set mode $::env(HANDOFF_MODE)
-set sdc constraints/$mode.sdc
+set sdc [expr {$mode eq "func" ? $sdc_func : "constraints/$mode.sdc"}]
 set handoff_dir $::env(HANDOFF_DIR)
 
 # Routed block at both corners

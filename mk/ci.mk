@@ -6,7 +6,7 @@ ci-flow: check-floorplan check-floorplan-test
 
 # Equivalence of the stitched, globally placed netlist with the RTL
 # Both sides lose the scan outputs, and scan_en and test_mode are held low, so the proof covers functional mode.
-EQUIV_BUILD := build/equiv
+EQUIV_BUILD := $(if $(filter fast,$(GRADE)),build/fast/equiv,build/equiv)
 EQUIV_NETLIST := $(EQUIV_BUILD)/scan_stitch_functional.v
 export EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN)"))["clocks"]))')
 export EQUIV_HOLD := scan_en=0 test_mode=0
@@ -40,23 +40,31 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff-ci
 
 signoff-early: $(BUILD)/scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def -j $(THREADS) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def -j $(THREADS) --out build/signoff-early$(if $(filter fast,$(GRADE)),-fast)
+
+# The 1 GHz grade through global placement, with its floorplan check and early sign-off
+.PHONY: ci-grade-flow
+ci-grade-flow:
+	@$(MAKE) --no-print-directory GRADE=fast check-floorplan signoff-early
 
 # Parts of the run, side by side
-# Their threads add up to 15: sec runs its three proofs at once with one thread each, the sign-off checks and the
-# layout take six each. The model tests take one thread for a second, before sec starts.
+# Their threads add up to 15: sec runs its three proofs at once with one thread each, the sign-off checks, the
+# layout and the 1 GHz grade's layout take four each. The model tests take one thread for a second, before sec
+# starts.
 CI_LOGS := build/ci
 ci_steps_proofs := test-model signoff-summary-test sec
 ci_steps_signoff := signoff-bench
 ci_steps_layout := ci-flow ci-equiv ci-equiv-test signoff-early
+ci_steps_grade := ci-grade-flow
 ci_threads_proofs := 3
-ci_threads_signoff := 6
-ci_threads_layout := 6
+ci_threads_signoff := 4
+ci_threads_layout := 4
+ci_threads_grade := 4
 
 # Each part runs in a make of its own with MAKEFLAGS cleared, so that it leaves the job server of the parts and
 # runs its steps one at a time. It goes on past a failed step, and its log is printed whole when it ends.
-.PHONY: ci-proofs ci-signoff ci-layout
-ci-proofs ci-signoff ci-layout: ci-%:
+.PHONY: ci-proofs ci-signoff ci-layout ci-grade
+ci-proofs ci-signoff ci-layout ci-grade: ci-%:
 	@mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); \
 	  MAKEFLAGS= $(MAKE) --no-print-directory --keep-going THREADS=$(ci_threads_$*) $(ci_steps_$*) \
@@ -70,5 +78,5 @@ ci-proofs ci-signoff ci-layout: ci-%:
 # Every part runs to its end when another fails, and the run fails when any part does.
 ci:
 	@rm -rf $(CI_LOGS)
-	@$(MAKE) --no-print-directory --keep-going --jobs=3 --output-sync=target ci-proofs ci-signoff ci-layout; \
+	@$(MAKE) --no-print-directory --keep-going --jobs=4 --output-sync=target ci-proofs ci-signoff ci-layout ci-grade; \
 	  status=$$?; echo "==== summary"; cat $(CI_LOGS)/*.status; exit $$status

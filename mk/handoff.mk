@@ -1,16 +1,18 @@
-# Hand-off views of both revisions of the routed block
-# Each revision's views go to a folder of its own under HANDOFF. HANDOFF_FROM_base and HANDOFF_FROM_eco may name
-# other folders that hold final.odb, final.v and final.gds, for example copies kept while the layout is rebuilt.
+# Hand-off views of the routed block: both 800 MHz revisions, or the 1 GHz grade under GRADE=fast
+# Each revision's views go to a folder of its own under HANDOFF. HANDOFF_FROM_base, HANDOFF_FROM_eco and
+# HANDOFF_FROM_fast may name other folders that hold final.odb, final.v and final.gds, for example copies kept
+# while the layout is rebuilt.
 HANDOFF ?= build/handoff
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := $(if $(filter fast,$(GRADE)),fast,base eco)
 HANDOFF_FROM_base ?= $(BUILD)
 HANDOFF_FROM_eco ?= $(ECO)
+HANDOFF_FROM_fast ?= $(BUILD)
 HANDOFF_CORNERS := $(shell sed -n 's/^set corners {\(.*\)}$$/\1/p' flow/config)
 HANDOFF_MODES := $(basename $(notdir $(wildcard constraints/*.sdc)))
 HANDOFF_VIEWS := $(addprefix $(DESIGN_TOP),.gds .lef .v _pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-  --timer "$(LAYOUT)"
+  --timer "$(LAYOUT)" --design $(DESIGN) --signoff $(SIGNOFF_CONFIG)
 handoff_run = FLOW_BUILD=$(HANDOFF)/$(1)/work HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_DATABASE=$(HANDOFF_FROM_$(1))/final.odb
 handoff_failed = (grep -h "FLOW FAIL\|rror" $(1) | tail -20; exit 1)
 
@@ -26,7 +28,7 @@ $(HANDOFF)/$(1)/$(DESIGN_TOP).v: $(HANDOFF_FROM_$(1))/final.odb
 	cp $(HANDOFF_FROM_$(1))/final.v $$@
 
 $(HANDOFF)/$(1)/$(DESIGN_TOP).lef $(HANDOFF)/$(1)/$(DESIGN_TOP)_pg.v &: $(HANDOFF_FROM_$(1))/final.odb flow/handoff.tcl \
-    flow/config flow/setup.tcl
+    flow/config flow/setup.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$(call handoff_run,$(1)) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/lef.log 2>&1 \
 	  || $(call handoff_failed,$(HANDOFF)/$(1)/logs/lef.log)
@@ -38,7 +40,8 @@ $(HANDOFF)/$(1)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(1)/$(DESIGN_TOP)_%.spef: $(HAND
 	HANDOFF_CORNER=$$* $(call handoff_run,$(1)) $(LAYOUT) flow/handoff_corner.tcl > $(HANDOFF)/$(1)/logs/corner_$$*.log 2>&1 \
 	  || $(call handoff_failed,$(HANDOFF)/$(1)/logs/corner_$$*.log)
 
-$(HANDOFF)/$(1)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc flow/handoff_mode.tcl $(LAYOUT_COMMON) \
+# A mode's file is constraints/MODE.sdc, or for func the grade's own (LAYOUT_COMMON).
+$(HANDOFF)/$(1)/$(DESIGN_TOP)_%.sdc: constraints/shift.sdc flow/handoff_mode.tcl $(LAYOUT_COMMON) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(DESIGN_TOP)_$(corner).spef)
 	HANDOFF_MODE=$$* $(call handoff_run,$(1)) $(LAYOUT) flow/handoff_mode.tcl > $(HANDOFF)/$(1)/logs/mode_$$*.log 2>&1 \
 	  || $(call handoff_failed,$(HANDOFF)/$(1)/logs/mode_$$*.log)
@@ -67,9 +70,10 @@ handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest
 HANDOFF_RECORDS_FROM ?= build
 HANDOFF_OWN_CHECKS_base := placement vt clock scan reset power_sources
 HANDOFF_OWN_CHECKS_eco := $(HANDOFF_OWN_CHECKS_base) eco_equiv eco_check
+HANDOFF_OWN_CHECKS_fast := $(HANDOFF_OWN_CHECKS_base)
 handoff_records = python3 scripts/handoff_records.py --dir $(2) --signoff $(3)/signoff/$(DESIGN_TOP)-$(1)/report.json \
   --tie $(2)/$(DESIGN_TOP).gds=$(HANDOFF_FROM_$(1))/final.gds --tie $(HANDOFF_FROM_$(1))/final.def \
-  --record sec.txt=$(3)/checks/sec.txt --record equiv.txt=$(3)/checks/equiv.txt \
+  --record sec.txt=$(3)/checks/sec.txt --record equiv.txt=$(3)/checks/$(if $(filter fast,$(1)),fast/)equiv.txt \
   $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(3)/checks/$(1)/$(check).txt) \
   $(if $(filter eco,$(1)),--record eco_equiv_proof.json=$(HANDOFF_FROM_eco)/proof/report.json \
     --record disturbance.txt=$(HANDOFF_FROM_eco)/reports/disturbance.txt)

@@ -378,6 +378,17 @@ def matches(name, patterns):
                for pattern in patterns)
 
 
+def read_signoff(path, variant):
+    """A sign-off configuration with the allowed lists of every file that it includes."""
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        included = read_signoff(include.replace("$variant", variant), variant)
+        config["allow"] = config.get("allow", []) + included.get("allow", [])
+    return config
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="folder of the hand-off views")
@@ -386,7 +397,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--revision", required=True,
-                        help="base or eco, whose sign-off configuration adds to the allowed lists")
+                        help="base, eco or fast: the $variant of the sign-off configuration's includes")
     parser.add_argument("--lef", help="LEF to check in place of the folder's own")
     parser.add_argument("--pg-netlist", help="supply-pin netlist to check in place of the folder's own")
     parser.add_argument("--design", default="design.json")
@@ -401,10 +412,7 @@ def main():
 
     with open(arguments.design) as file:
         clocks = [clock["port"] for clock in json.load(file)["clocks"]]
-    with open(arguments.signoff, "rb") as file:
-        signoff = tomllib.load(file)
-    with open(os.path.join(os.path.dirname(arguments.signoff), f"{arguments.revision}.toml"), "rb") as file:
-        signoff["allow"] = signoff.get("allow", []) + tomllib.load(file).get("allow", [])
+    signoff = read_signoff(arguments.signoff, arguments.revision)
 
     # Netlist
     ports = netlist_ports(view(".v"), top)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summary of make signoff: both sign-off verdicts and every own check's result."""
+"""Summary of make signoff: every configuration's sign-off verdict and own checks' results."""
 import argparse
 import json
 import sys
@@ -48,6 +48,9 @@ def main():
     parser.add_argument("--own", nargs="+",
                         default=["placement", "vt", "clock", "scan", "reset", "power_sources"])
     parser.add_argument("--eco-own", nargs="+", default=["eco_equiv", "eco_check"])
+    parser.add_argument("--grade-own", nargs="+", default=["equiv", "handoff", "handoff_records"],
+                        help="a grade's own proof, views and records, beside its layout checks")
+    parser.add_argument("--grades", nargs="+", default=["fast"])
     args = parser.parse_args()
 
     checks = Path(args.checks)
@@ -58,7 +61,8 @@ def main():
         failures += state != "PASS"
         print(f"  {state:8s} {proof:14s} {detail}")
     for revision in args.revisions:
-        names = args.own + (args.eco_own if revision == "eco" else [])
+        names = args.own + (args.eco_own if revision == "eco" else []) \
+            + (args.grade_own if revision in args.grades else [])
         print(f"{revision}:")
         for name in names:
             state, detail = check_result(checks / revision / f"{name}.txt")
