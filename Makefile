@@ -19,6 +19,7 @@ export RECURRENCE_SHARE := 0.25
 SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 endif
 FIGURES := doc/figures
+GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
 
 # The kit's folder: the one place that names it. Every script and tool step reads it from the environment.
 export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -93,7 +94,7 @@ check-floorplan-test: $(BUILD)/scan_stitch.odb
 # Placement picture
 picture: $(BUILD)/detail_place.odb
 	@mkdir -p $(FIGURES)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$(FIGURES)/placement.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$(FIGURES)/placement$(GRADE_SUFFIX).png \
 	  openroad -no_init -no_splash -exit scripts/placement_picture.tcl
 
 clean:
@@ -156,7 +157,7 @@ check-clock-test: $(BUILD)/cts.odb
 # Picture of the routed layout
 layout-picture: $(BUILD)/final.odb
 	@mkdir -p $(FIGURES)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(FIGURES)/layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(FIGURES)/layout$(GRADE_SUFFIX).png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # SLVT share of the routed block's cells

@@ -182,8 +182,9 @@ proc split_groups {sinks limit} {
 # Buffers next to the sinks are small. Those above them drive longer wires, so they are larger.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set trunk_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-proc build_tree {port_name sinks fanout} {
+proc build_tree {port_name sinks fanout {trunk_fanout 0}} {
   global block buffer_master trunk_buffer_master
+  if {$trunk_fanout == 0} { set trunk_fanout $fanout }
   # Loads that the RTL already put on the port, such as a clock gate's test enable, join the tree.
   foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
     lappend sinks [list $iterm {*}[center [$iterm getInst]]]
@@ -191,10 +192,10 @@ proc build_tree {port_name sinks fanout} {
   set level 0
   set buffers 0
   # The port itself always drives buffers, since a port that meets logic directly fails the electrical check.
-  while {$level == 0 || [llength $sinks] > $fanout} {
+  while {$level == 0 || [llength $sinks] > $trunk_fanout} {
     set next {}
     set index 0
-    foreach group [split_groups $sinks $fanout] {
+    foreach group [split_groups $sinks [expr {$level == 0 ? $fanout : $trunk_fanout}]] {
       set name ${port_name}_buffer_${level}_$index
       set master [expr {$level == 0 ? $buffer_master : $trunk_buffer_master}]
       set buffer [odb::dbInst_create $block $master $name]
@@ -243,7 +244,7 @@ foreach insts $chains {
     lappend sinks [list [$inst findITerm SE] {*}[center $inst]]
   }
 }
-build_tree scan_en $sinks $scan_enable_fanout
+build_tree scan_en $sinks $scan_enable_fanout $scan_enable_trunk_fanout
 
 # test_mode tree
 set sinks {}
