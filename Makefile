@@ -8,6 +8,7 @@ BUILD := build/fast
 DESIGN := design_fast.json
 FUNC_SDC := constraints/fast/func.sdc
 export FLOW_SETTINGS := flow/config_fast
+GRADE_FILES := flow/pins_release_1_0.tcl
 export RECURRENCE_SHARE := 0
 SIGNOFF_CONFIG := signoff/ocarina_frc_fast.toml
 else
@@ -37,7 +38,7 @@ export SDC := $(FUNC_SDC)
 export SYNTH_OUT := $(BUILD)
 export SYNTH_REPORTS := $(BUILD)/reports
 
-LAYOUT_COMMON := flow/config flow/setup.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+LAYOUT_COMMON := flow/config flow/setup.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(GRADE_FILES)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-test picture clean FORCE
 all: place

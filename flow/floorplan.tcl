@@ -226,11 +226,17 @@ foreach name $scan_order {
   set x [expr {$x + $pitch}]
 }
 
-set west_end [expr {$west + $west_region}]
-set_io_pin_constraint -pin_names [port_names $shape_ports] -region left:*
-set_io_pin_constraint -pin_names [port_names $trap_ports] -region right:*
-set_io_pin_constraint -pin_names [port_names $ahb_ports] -region top:[format %.2f $west]-[format %.2f $west_end]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+# The pin placer orders the pins of each side by the netlist, so a layout that must keep another's pins
+# places them from that layout's record instead.
+if {$pin_record ne ""} {
+  source $pin_record
+} else {
+  set west_end [expr {$west + $west_region}]
+  set_io_pin_constraint -pin_names [port_names $shape_ports] -region left:*
+  set_io_pin_constraint -pin_names [port_names $trap_ports] -region right:*
+  set_io_pin_constraint -pin_names [port_names $ahb_ports] -region top:[format %.2f $west]-[format %.2f $west_end]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+}
 
 # Keep-outs
 # The halo is a hard blockage for global placement as well as a gap in the rows.
