@@ -394,6 +394,25 @@ signoff-steps: signoff-handoff signoff-grade
 # The 1 GHz grade, in makes of its own: its layout, own checks, proof and views, then its sign-off and records
 FAST := $(MAKE) --no-print-directory GRADE=fast
 ifeq ($(GRADE),fast)
+# Its pins must stand where release 1.0's record places them.
+PIN_CHECK = python3 scripts/pin_record.py
+.PHONY: check-pins-fast check-pins-test
+checks-fast: check-pins-fast
+check-pins-fast: $(BUILD)/final.odb
+	$(call own_check,fast,pins,$(PIN_CHECK) $(BUILD)/final.def --compare $(GRADE_FILES),^(MISS|PINS))
+
+# The check must pass the placed grade against the record, and fail against a record with trap_ready moved.
+check-pins-test: $(BUILD)/scan_stitch.odb
+	@$(PIN_CHECK) $(BUILD)/scan_stitch.def --compare $(GRADE_FILES)
+	@sed -f tests/cases/pin_check/move_pin.sed $(GRADE_FILES) > $(BUILD)/reports/moved_pin.tcl
+	@if cmp -s $(GRADE_FILES) $(BUILD)/reports/moved_pin.tcl; then echo "move_pin.sed moved no pin"; exit 1; fi
+	@if $(PIN_CHECK) $(BUILD)/scan_stitch.def --compare $(BUILD)/reports/moved_pin.tcl > $(BUILD)/logs/check_pins_test.log; then \
+	  echo "the pin check passed a layout whose trap_ready is off the record"; exit 1; \
+	fi
+	@grep "^MISS\|^PINS" $(BUILD)/logs/check_pins_test.log
+	@grep -q "^MISS recorded, not in the layout: place_pin -pin_name {trap_ready}" $(BUILD)/logs/check_pins_test.log
+	@echo "the pin check refuses a pin off the record: as expected"
+
 grade-layout: gds checks-fast proof-equiv
 	$(call own_check,fast,handoff,$(MAKE) --no-print-directory handoff,CHECK|^MISS)
 

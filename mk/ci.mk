@@ -42,10 +42,10 @@ signoff-bench:
 signoff-early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def -j $(THREADS) --out build/signoff-early$(if $(filter fast,$(GRADE)),-fast)
 
-# The 1 GHz grade through global placement, with its floorplan check and early sign-off
+# The 1 GHz grade through global placement, with its floorplan and pin checks and early sign-off
 .PHONY: ci-grade-flow
 ci-grade-flow:
-	@$(MAKE) --no-print-directory GRADE=fast check-floorplan signoff-early
+	@$(MAKE) --no-print-directory GRADE=fast check-floorplan check-pins-test signoff-early
 
 # Parts of the run, side by side
 # Their threads add up to 15: sec runs its three proofs at once with one thread each, the sign-off checks, the

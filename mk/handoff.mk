@@ -70,7 +70,7 @@ handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest
 HANDOFF_RECORDS_FROM ?= build
 HANDOFF_OWN_CHECKS_base := placement vt clock scan reset power_sources
 HANDOFF_OWN_CHECKS_eco := $(HANDOFF_OWN_CHECKS_base) eco_equiv eco_check
-HANDOFF_OWN_CHECKS_fast := $(HANDOFF_OWN_CHECKS_base)
+HANDOFF_OWN_CHECKS_fast := $(HANDOFF_OWN_CHECKS_base) pins
 handoff_records = python3 scripts/handoff_records.py --dir $(2) --signoff $(3)/signoff/$(DESIGN_TOP)-$(1)/report.json \
   --tie $(2)/$(DESIGN_TOP).gds=$(HANDOFF_FROM_$(1))/final.gds --tie $(HANDOFF_FROM_$(1))/final.def \
   --record sec.txt=$(3)/checks/sec.txt --record equiv.txt=$(3)/checks/$(if $(filter fast,$(1)),fast/)equiv.txt \

@@ -48,8 +48,8 @@ def main():
     parser.add_argument("--own", nargs="+",
                         default=["placement", "vt", "clock", "scan", "reset", "power_sources"])
     parser.add_argument("--eco-own", nargs="+", default=["eco_equiv", "eco_check"])
-    parser.add_argument("--grade-own", nargs="+", default=["equiv", "handoff", "handoff_records"],
-                        help="a grade's own proof, views and records, beside its layout checks")
+    parser.add_argument("--grade-own", nargs="+", default=["pins", "equiv", "handoff", "handoff_records"],
+                        help="a grade's pin check, proof, views and records, beside its layout checks")
     parser.add_argument("--grades", nargs="+", default=["fast"])
     args = parser.parse_args()
 
