@@ -27,3 +27,17 @@ ocarina_frc-eco,setup_slack_ns,0.115344
 ocarina_frc-eco,synth_cells,95821
 ocarina_frc-eco,timed_endpoints,94960
 ocarina_frc-eco,wire_length_um,913682
+ocarina_frc-fast,bench_lane_scanline_cycles,265
+ocarina_frc-fast,cell_area_um2,16458.1
+ocarina_frc-fast,core_area_um2,71261.1
+ocarina_frc-fast,die_area_um2,73633.3
+ocarina_frc-fast,excepted_endpoints,778
+ocarina_frc-fast,exceptions,18
+ocarina_frc-fast,hold_slack_ns,0.01234
+ocarina_frc-fast,max_delays_ns,26
+ocarina_frc-fast,period_ns,1
+ocarina_frc-fast,power_mw,148.684
+ocarina_frc-fast,setup_slack_ns,0.039572
+ocarina_frc-fast,synth_cells,90538
+ocarina_frc-fast,timed_endpoints,94688
+ocarina_frc-fast,wire_length_um,899317
