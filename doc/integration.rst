@@ -17,10 +17,16 @@ base revision orders edges on equal grid x by arrival. The ECO revision adds
 is a scripted patch on the routed base, with the clock tree and the macros
 unchanged. What differs at the ports and registers is given under Revisions.
 
-The figures are those of the release run (r13), one ``make signoff`` from a
-fresh clone that rebuilt both revisions. Its base layout is the one first
-routed in r08, rebuilt byte for byte, so earlier records of that layout still
-apply to it. A figure marked *estimate* rests on the SRAMs' timing model,
+A third configuration, the 1 GHz grade, is the base revision laid out again
+with the core clock at 1.0 ns on the same outline and pins. It is described
+under its own heading below, and everything else here is of the 800 MHz
+revisions.
+
+The figures of the 800 MHz revisions are those of release 1.0's run (r13),
+one ``make signoff`` from a fresh clone that rebuilt both revisions. Release
+1.1's run (r19) rebuilt the same layouts and gave the same sign-off figures.
+Its base layout is the one first routed in r08, rebuilt byte for byte, so
+earlier records of that layout still apply to it. A figure marked *estimate* rests on the SRAMs' timing model,
 which the kit gives for the typical corner only.
 
 Ports and pins
@@ -633,6 +639,109 @@ The same driver serves both revisions, because the base ignores bit 8. The
 ``ID`` word is the same in both, but a read of ``CONTROL`` after a write with
 bit 8 set tells them apart, because bit 8 reads back 1 in the ECO revision
 only.
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade is the base revision's RTL laid out again with ``core_clk`` at
+1.0 ns. Its ports, outline, pin positions, macro positions, bump grid and
+supply layers are those of the 800 MHz revisions, and so is its LEF. Its
+netlist, clock tree and placement are its own, so its cell names, SPEF,
+Liberty views and reference pins differ from the base's. It has no ECO:
+``ahb_hwdata[8]`` is unread and ``CONTROL.edge_order`` reads 0, as in the base.
+``fabric_clk`` stays at 5.0 ns. Every port budget stays in ps, since the wires
+to the neighbours set them, so the time left inside shrinks by the 250 ps of
+period. The core reset and the crossings are bounded to one core period
+(1.0 ns), and ``fabric_rst_n`` into the core to 3.0 ns.
+
+The figures are those of the grade's run r18, whose layout the release run
+r19 rebuilt with the same sign-off figures. They are estimates where they
+involve the SRAMs.
+
+.. list-table:: Clocks and ports of the 1 GHz grade
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``core_clk`` insertion, latest register or macro clock pin (``make GRADE=fast check-clock``)
+     - 234.5 ps
+     - 155.1 ps
+   * - ``core_clk`` skew (``make GRADE=fast check-clock``)
+     - 29.1 ps
+     - 20.7 ps
+   * - ``core_clk`` mean arrival at the registers (hand-off SDC)
+     - 213.9 ps
+     - 141.1 ps
+   * - ``core_clk`` earliest and latest sink in the Liberty view
+     - 190.8 and 229.5 ps
+     - 126.4 and 151.7 ps
+   * - ``fabric_clk`` earliest and latest sink in the Liberty view
+     - 126.6 and 135.5 ps
+     - 87.7 and 94.7 ps
+   * - ``shape_tvalid`` setup arc, at the smallest slews, with the block's derates
+     - 69.9 ps
+     - 23.2 ps
+   * - Time left inside for ``shape_*`` (625 ps outside, 40 ps uncertainty)
+     - 335 ps
+     - 335 ps
+   * - Time left inside for ``trap_*`` (500 ps outside)
+     - 460 ps
+     - 460 ps
+   * - Time left inside for ``ahb_*`` and ``fabric_rst_n`` (2.0 ns outside)
+     - 2.96 ns
+     - 2.96 ns
+
+The models' cell area is 37,441 um2. The base's ``shape_tvalid`` arc at the
+same slews is 123.9 ps at SS.
+
+.. list-table:: Worst slack inside the 1 GHz grade, run r18 (estimates)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - ``func``, SS
+     - +39.6 ps
+     - +30.4 ps
+   * - ``func``, TT
+     - +120.9 ps
+     - +18.7 ps
+   * - ``func``, FF
+     - +162.5 ps
+     - +12.3 ps
+   * - ``shift``, SS
+     - +7,056.4 ps
+     - +30.4 ps
+   * - ``shift``, FF
+     - +7,229.3 ps
+     - +12.3 ps
+
+The worst setup path at SS runs from ``shape_tvalid`` to the receiver's skid
+buffer. The input reaches 262 registers, 256 of them the skid buffer's bits.
+
+.. list-table:: Power, IR drop and scan of the 1 GHz grade, run r18
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the workload at SS
+     - 148.7 mW, 116.3 mW (78%) of it in the macros
+   * - Clock power and leakage
+     - 8.4 mW and 4.0 mW
+   * - Static IR drop at SS, fed at the same bumps
+     - ``VDD`` 1.56% (9.84 mV), ``VSS`` 1.62% (10.2 mV), both at the placement stack macro
+   * - Left for the levels above, if the chip's 2% covers both
+     - ``VDD`` 2.76 mV (0.44%), ``VSS`` 2.40 mV (0.38%)
+   * - SLVT share (``make GRADE=fast check-vt``)
+     - 5.6% (5,822 of 104,116 cells)
+   * - Scan chains
+     - 16, of the same lengths as the base: chains 0 to 14 on ``core_clk`` with 1,485 or 1,486 registers, chain 15 on ``fabric_clk`` with 239
+
+The bump feed points are those of ``signoff/power_sources.toml``, which the
+grade's own check writes again from its layout and finds unchanged. The
+workload runs the same number of core cycles, so it takes 20% less time and
+its power is higher, mostly in the macros.
 
 Views
 -----

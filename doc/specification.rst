@@ -515,6 +515,14 @@ Clocking and resets
 In ``shift`` the tester drives both clock ports at 10 ns with ``scan_en``
 high.
 
+The 1 GHz grade runs ``core_clk`` at 1.0 ns and keeps every other figure of
+this section. Its constraints (``constraints/fast/func.sdc``) differ from
+``constraints/func.sdc`` only in the period and in the bounds of one core
+period: the core reset's wires and the crossings at 1.0 ns, and
+``fabric_rst_n`` into the core at its 2.0 ns budget plus one core period. The
+port budgets stay in ps, since the wires to the neighbours set them, so the
+grade leaves 250 ps less inside for every core-clocked port.
+
 Core clock tree
 ~~~~~~~~~~~~~~~
 
@@ -583,7 +591,8 @@ Timing budgets
 
 The core clock period is 1.25 ns. Setup uncertainty is 40 ps, and cells and
 wires are derated by 5% early and late. The worst register-to-register path
-therefore has about (1.25 - 0.04) / 1.05 = 1.15 ns of delay before derating.
+therefore has about (1.25 - 0.04) / 1.05 = 1.15 ns of delay before derating,
+and in the 1 GHz grade about (1.0 - 0.04) / 1.05 = 0.91 ns.
 The SRAMs have only a typical timing view, which both corners use, so they get
 10% each way in place of a slow and a fast view, and every figure that rests on
 them is an estimate. Setup and hold are checked at both corners. Hold is

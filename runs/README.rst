@@ -142,6 +142,66 @@ clock tree is at FF without hold repair.
      - 0
      - 110,064 base, 110,354 ECO placed
      - 16,812 base, 16,859 ECO
+   * - r14
+     - frozen RTL, base
+     - slack check only, on r13's layout, from two commits
+     - +115.3 (func SS)
+     - 0
+     - +12.0 (FF)
+     -
+     -
+     - as r13
+     - as r13
+   * - r15
+     - frozen RTL, base, timed at 1.0 ns
+     - slack check only, on r13's layout
+     - -134.7 (2,317 endpoints)
+     - -73,846
+     - +12.0 (FF)
+     -
+     -
+     - as r13
+     - as r13
+   * - r16
+     - frozen RTL, 1 GHz grade
+     - routed; slack, clocks and electrical checks
+     - +46.1
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 90,555 after synthesis, 106,802 placed
+     - not measured
+   * - r17
+     - frozen RTL, 1 GHz grade
+     - whole sign-off, all but the record passed
+     - +38.8
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 90,538 after synthesis, 105,651 placed
+     - 16,604
+   * - r18
+     - frozen RTL, 1 GHz grade with release 1.0's pins
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +39.6
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 90,538 after synthesis, 104,116 placed
+     - 16,458
+   * - r19
+     - frozen RTL, three configurations, release 1.1
+     - release run from a fresh clone, three SIGNOFF PASS with the release bars
+     - +115.3 base and ECO, +39.6 grade
+     - 0
+     - +12.0 base, +11.7 ECO, +12.3 grade (FF)
+     - 0
+     - 0
+     - 110,064 base, 110,354 ECO, 104,116 grade placed
+     - 16,812 base, 16,859 ECO, 16,458 grade
 
 Records
 -------
@@ -159,3 +219,9 @@ Records
 - ``r11_make_signoff.rst``: one ``make signoff`` that rebuilds and signs off both revisions.
 - ``r12_mutants.rst``: the held-key and R5 swaths, the clamp-branch proof and the surviving mutants.
 - ``r13_release.rst``: the release run of release 1.0, both revisions with the release bars and the hand-off.
+- ``r14_setup_figures.rst``: why func FF and shift setup read lower after r08.
+- ``r15_fast_start.rst``: the released layout timed at 1.0 ns, its failing endpoints by class, and the fixes.
+- ``r16_fast_layout1.rst``: the 1 GHz grade's first layout, and the scan_en tree's slew.
+- ``r17_fast_layout2.rst``: the grade's first whole sign-off, and its pins off release 1.0's.
+- ``r18_fast_signed_off.rst``: the grade with release 1.0's pins, signed off, with the before-and-after table.
+- ``r19_release.rst``: the release run of release 1.1, three configurations with the release bars and the hand-off.

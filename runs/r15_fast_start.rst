@@ -49,7 +49,7 @@ endpoints by their start and end points:
      - 198
      - -53.2
      - -3.1
-     - ``shape_tvalid`` to the 140 skid-buffer registers of ``u_rx``, and ``shape_tready`` (-51.7)
+     - ``shape_tvalid`` to 198 of the 262 registers it reaches, most of them bits of ``u_rx``'s skid buffer, and ``shape_tready`` (-51.7)
    * - Ordering recurrences
      - 0
      -

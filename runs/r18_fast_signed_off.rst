@@ -20,9 +20,9 @@ The whole sign-off ran with ``--record``, which writes the grade's row of
    SIGNOFF PASS ocarina_frc-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The worst setup path at SS now runs from ``shape_tvalid`` to the skid buffer
-of ``u_rx`` (+39.6 ps), where r17's was inside the divider: with the pins
-moved back, the shape input's fanout of 140 registers lies farther from some of
-them. 498 endpoints lie within 100 ps. The own checks passed: SLVT 5.6%
+of ``u_rx`` (+39.6 ps), where r17's was inside the divider. The shape pins
+are among those that moved back to the release's places, and the input
+reaches 262 registers, 256 of them the skid buffer's bits. 498 endpoints lie within 100 ps. The own checks passed: SLVT 5.6%
 (5,822 of 104,116 cells), utilization 52.7%, clock insertion 234.5 ps at SS
 and 155.1 ps at FF with 29.1 and 20.7 ps of skew, scan, reset and the feed
 points.
