@@ -45,8 +45,8 @@ final DEF (sha256 c518b2d3...), so the ECO's frozen list stood, and their
 figures equal r13's. The grade rebuilt to r18's final DEF (62dd09ad...) with
 r18's figures, and its record check compared them with the row that r18 wrote.
 
-The lock check was not applicable in this run, because the clone stood where
-the shared lock folder is not its neighbour (r13's clone stood beside it).
+The lock check was not applicable in this run, because the clone did not
+stand beside the lock folder that the check reads (r13's clone did).
 On the same commit, ``signoff lock`` and a lock-only run of each of the three
 configurations from a clone beside it passed (3 of 3 items each), and r18 ran
 it as well.
