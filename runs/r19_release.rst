@@ -39,7 +39,9 @@ folder:
        setup ns 0.039572, hold ns 0.01234, power mW 148.68, cells 90538, die um2 73633.3, scanline cycles 265
    SIGNOFF SUMMARY PASS
 
-The sign-offs passed 28 (base), 29 (ECO) and 28 (grade) checks, with
+The records step wrote 11 records for the base and 14 for the ECO (the
+summary line shows the last) and 12 for the grade. The sign-offs passed 28
+(base), 29 (ECO) and 28 (grade) checks, with
 ``release: true`` in each report. The base and ECO layouts rebuilt to r13's
 final DEF (sha256 c518b2d3...), so the ECO's frozen list stood, and their
 figures equal r13's. The grade rebuilt to r18's final DEF (62dd09ad...) with
