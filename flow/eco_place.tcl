@@ -128,6 +128,35 @@ if {[llength $placed] != [llength $created]} {
   fail "[expr {[llength $created] - [llength $placed]}] new cells have no placed neighbour"
 }
 
+# A gate whose only load is a new flop's D pin goes beside that flop, and a port buffer beside its pin
+# (eco_gate_beside_flop), so that neither a weak gate nor the port's driver takes the wire from the centre of
+# the loads.
+if {[info exists eco_gate_beside_flop] && $eco_gate_beside_flop} {
+  set beside 0
+  foreach port $eco_port_nets {
+    set bterm [$block findBTerm $port]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[lsearch -exact $created [$iterm getInst]] < 0} continue
+      set box [$bterm getBBox]
+      [$iterm getInst] setLocation [$box xMin] [$box yMin]
+      incr beside
+    }
+  }
+  foreach inst $created {
+    if {[[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+      if {[llength $loads] != 1} continue
+      set load [lindex $loads 0]
+      if {[[$load getMTerm] getName] ne "D" || [lsearch -exact $created [$load getInst]] < 0} continue
+      $inst setLocation {*}[center [$load getInst]]
+      incr beside
+    }
+  }
+  puts "Gates beside their flops or ports: $beside"
+}
+
 # Clock leaves and scan chains
 # A new flop takes the leaf net of the nearest register of its clock, and goes into that register's chain
 # just ahead of it, so that it is never the last of a chain. Chain heads are skipped, because their scan
@@ -234,6 +263,86 @@ check_supply_pins
 
 puts "New cells placed: [llength $created]"
 
+# Repair within the cell limit
+# What the patch leaves of the ECO's cell limit may go to repair on placement estimates: slew and capacitance of
+# the new nets, with the grade's margin (eco_slew_margin), then any setup or hold miss. Every base cell and
+# every net that no new cell drives is held, so repair can only size new cells and buffer their nets, and the
+# stage fails if it adds more cells than the limit leaves.
+set budget [expr {$eco_cell_limit - [llength $created] - [llength $eco_removed]}]
+estimate_parasitics -placement
+set misses {}
+foreach corner $corners {
+  foreach side {max min} {
+    set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+    set slack [get_property [lindex $ends 0] slack]
+    if {$slack < 0} { lappend misses "$corner $side [format %.1f $slack] ps" }
+  }
+}
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : ""}]
+if {![llength $misses] && $slew_margin eq ""} {
+  puts "Repair: no setup or hold miss on estimated wires, $budget cells of the limit left"
+} else {
+  puts "Repair: [expr {[llength $misses] ? [join $misses {, }] : {slew and capacitance of new nets}}],\
+    $budget cells of the limit left"
+  set new_names {}
+  foreach inst $created { dict set new_names [$inst getName] 1 }
+  set held_cells {}
+  set held_nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} continue
+    lappend held_cells [string map {\\ {}} [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend held_nets [string map {\\ {}} [[$iterm getNet] getName]]
+      }
+    }
+  }
+  set_dont_touch [get_cells $held_cells]
+  set_dont_touch [get_nets [lsort -unique $held_nets]]
+  set names_before {}
+  foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
+  set masters_before {}
+  foreach inst $created { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+  if {$slew_margin ne ""} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  }
+  if {[llength $misses]} {
+    repair_timing -setup -hold -skip_gate_cloning
+  }
+  unset_dont_touch [get_cells $held_cells]
+  unset_dont_touch [get_nets [lsort -unique $held_nets]]
+  foreach inst $created {
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $masters_before [$inst getName]]} {
+      puts "Repair resized [$inst getName] to $master"
+    }
+  }
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} { lappend added $inst }
+  }
+  foreach inst $added {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    puts "Repair added [$inst getName] ([[$inst getMaster] getName]) before [join [lrange $loads 0 2] {, }]"
+  }
+  puts "Repair added [llength $added] cells"
+  if {[llength $added] > $budget} { fail "repair added [llength $added] cells, $budget left under the ECO's limit" }
+  foreach inst $added {
+    lappend created $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend touched [[$iterm getNet] getName] }
+    }
+  }
+  foreach inst $held { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
+}
+
 # Wires of every net whose pins changed
 set destroyed 0
 foreach name [lsort -unique $touched] {
@@ -251,6 +360,7 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 
 # Timing on estimated wires of the new cells
 estimate_parasitics -global_routing
+
 report_corner_timing eco_place
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -group_path_count 5 \
   > $report_dir/eco_place_paths.txt

@@ -16,6 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_netlist import Library, Netlist, Simulation, random_sources, supports  # noqa: E402
 
 LANES = 4
+COMPACT = False
 WIDTH = 4096
 # A net whose random values are almost all equal (a wide decode, say) can match another by chance. Such a net
 # is reused from the base only where exactly the same registers and ports feed it, and never below a few
@@ -38,6 +39,10 @@ MIRRORS = [
     (r"(u_merge\.)([ab])_key\[8\]$", r"\1\2_data[89]"),
     (r"(u_merge\.)([ab])_key\[44\]$", r"\1\2_data[217]"),
     (r"(u_merge\.)([ab])_key\[80\]$", r"\1\2_data[345]"),
+]
+# The compact patch of the 1 GHz grade also takes the ordering window's keys from their entry registers.
+COMPACT_MIRRORS = [
+    (r"(u_window\.)(lo|hi)_key\[8\]$", r"\1\2_data[89]"),
 ]
 # Largest copy of an entry register's own gates
 MIRROR_CELLS = 6
@@ -107,7 +112,7 @@ def read_locations(path):
 
 
 def mirror(source):
-    for pattern, replacement in MIRRORS:
+    for pattern, replacement in MIRRORS + (COMPACT_MIRRORS if COMPACT else []):
         if re.search(pattern, source):
             return re.sub(pattern, replacement, source)
     return None
@@ -248,6 +253,71 @@ def scan_twin(master):
     return f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
 
 
+# Dual of each AND-OR gate on complemented inputs: AO22(a, b, c, d) = OAI22(!a, !b, !c, !d)
+DUALS = {"AO21": "OAI21x1", "AO22": "OAI22x1", "AO32": "OAI32xp33", "AO33": "OAI33xp33", "AO221": "OAI221xp5",
+         "AO222": "OAI222xp33", "AO331": "OAI331xp33", "AO332": "OAI332xp33", "AND2": "NOR2x1", "AND3": "NOR3xp33",
+         "OR2": "NAND2x1", "OR3": "NAND3xp33", "OA21": "AOI21x1", "OA22": "AOI22x1", "OA211": "AOI211x1",
+         "OA222": "AOI222xp33", "OA331": "AOI331xp33", "OA332": "AOI332xp33", "OA33": "AOI33xp33"}
+
+
+def absorb_inverters(patch, library, qn_of):
+    """Turns the readers of a new register's true value into their duals on its QN, and drops the inverter
+    once nothing reads it. A reader turns only where the complement of each of its other inputs is at hand."""
+    base, sim = patch.base, patch.sim
+    mask = sim.mask
+    registers = set(qn_of.values())
+    true_of = {}
+    for name, master, pins in patch.new_cells:
+        if master.startswith("INV") and pins.get("A") in registers:
+            true_of[pins["Y"]] = pins["A"]
+    qn_true = {qn: true for true, qn in true_of.items()}
+    turned = 0
+    for index, (name, master, pins) in enumerate(patch.new_cells):
+        kind = master.split("_")[0]
+        dual = DUALS.get(re.sub(r"x\d+$", "", kind))
+        if not dual or not any(net in true_of for net in pins.values()):
+            continue
+        dual = f"{dual}_ASAP7_75t_L"
+        if dual not in library.outputs:
+            continue
+        output = [pin for pin in pins if library.is_output(master, pin)]
+        if len(output) != 1 or set(library.outputs[dual]) != {"Y"}:
+            continue
+        anchor = patch.location(name)
+        complements = {}
+        for pin, net in pins.items():
+            if pin == output[0]:
+                continue
+            if net in true_of:
+                complements[pin] = true_of[net]
+            elif net in qn_true:
+                complements[pin] = qn_true[net]
+            elif net in ("1'b0", "1'b1"):
+                complements[pin] = "1'b1" if net == "1'b0" else "1'b0"
+            else:
+                found = patch.find(~sim.values.get(net, 0) & mask, anchor, patch.support.get(net), exact=True)
+                if found is None:
+                    break
+                complements[pin] = found
+        else:
+            complements[output[0] if output[0] == "Y" else "Y"] = pins[output[0]]
+            patch.new_cells[index] = (name, dual, complements)
+            base.insts[name] = [dual, dict(complements)]
+            turned += 1
+    base.index()
+    dropped = []
+    for true in true_of:
+        if base.loads.get(true):
+            continue
+        inverter = base.driver[true][0]
+        dropped.append(inverter)
+        del base.insts[inverter]
+        patch.new_nets.remove(true)
+    patch.new_cells = [cell for cell in patch.new_cells if cell[0] not in dropped]
+    base.index()
+    print(f"Duals on QN: {turned} gates, {len(dropped)} of {len(true_of)} true-value inverters dropped")
+
+
 def tcl_list(items):
     return " ".join("{" + str(item) + "}" for item in items)
 
@@ -263,7 +333,11 @@ def main():
     parser.add_argument("--macro-libs", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="Tcl patch")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--compact", action="store_true",
+                        help="mirror the window keys too, and copy only the gates that a key register reaches")
     args = parser.parse_args()
+    global COMPACT
+    COMPACT = args.compact
 
     libraries = []
     for flavor in ("LVT", "SLVT"):
@@ -366,12 +440,37 @@ def main():
 
     # The compare sites of the ECO synthesis, found by their kept arrival parts, must be those listed above.
     expected = {f"u_back_end.g_lane[{lane}].u_lane.{site}" for lane in range(LANES) for site, _, _ in SITES}
+    arrival_of = {}
     for name, netlist in (("ECO synthesis", eco), ("base", base)):
-        found = {re.sub(r"carry[01]$", "carry*", net.replace("\\", "")[:-len(".arrival_first")])
-                 for net in netlist.driver if net.endswith(".arrival_first")}
+        kept_nets = {re.sub(r"carry[01]$", "carry*", net.replace("\\", "")[:-len(".arrival_first")]): net
+                     for net in netlist.driver if net.endswith(".arrival_first")}
+        if netlist is eco:
+            eco_arrival = kept_nets
+        else:
+            arrival_of = dict(kept_nets)
+        found = set(kept_nets)
+        if netlist is base:
+            found |= set(expected) - found
         if found != expected:
             raise SystemExit(f"ECO PATCH FAIL: compare sites of the {name} differ from the list: "
                              f"{sorted(found ^ expected)[:6]}")
+
+    # Layout repair can rebuild the gate of a kept arrival part under a new net name. Such a site's arrival part
+    # is the base net with the values and sources of the ECO synthesis's, which meets the site's kept x_equal
+    # at one gate.
+    for site in sorted(expected - set(arrival_of)):
+        eco_net = eco_arrival[site]
+        x_equal = [net for net in base.loads if net.replace("\\", "").startswith(site.replace("*", ""))
+                   and net.endswith(".x_equal")]
+        candidates = [net for net in patch.by_value.get(eco_sim.values[eco_net], [])
+                      if patch.support.get(net, 0) == eco_support.get(eco_net, -1)]
+        meets = [net for net in candidates
+                 if {inst for inst, _ in base.loads.get(net, [])} & {inst for x in x_equal for inst, _ in base.loads[x]}]
+        if len(meets) != 1:
+            raise SystemExit(f"ECO PATCH FAIL: no single arrival part of {site} in the base "
+                             f"({len(candidates)} nets alike, {len(meets)} beside its x_equal)")
+        arrival_of[site] = meets[0]
+        report.append(f"Arrival part of {site} found by its values: {meets[0]}")
 
     # Tie-break at each compare
     # tie_first = MAJ(!(a8 & edge_order), b8 & edge_order, arrival_first) equals the RTL's select: with the
@@ -384,11 +483,7 @@ def main():
         order_n = lane_order[lane]
         shared_first = {}
         for site, first, second in SITES:
-            kept = {escape(prefix + site.replace("*", end) + ".arrival_first") for end in ("0", "1")}
-            kept = [net for net in sorted(kept) if net in base.driver]
-            if len(kept) != 1:
-                raise SystemExit(f"ECO PATCH FAIL: no single kept arrival net of {prefix + site} in the base")
-            kept = kept[0]
+            kept = arrival_of[prefix + site]
             anchor = patch.location(base.driver[kept][0])
 
             def operand_n(name):
@@ -586,6 +681,10 @@ def main():
             if inst not in cone and not through:
                 return net
             inputs = {p: copy(n) for p, n in pins.items() if not library.is_output(master, p)}
+            # A gate that no key register reaches gives the same net as in the base.
+            if COMPACT and all(inputs[p] == n for p, n in pins.items() if not library.is_output(master, p)):
+                copies[net] = net
+                return net
             if master.startswith("INV") and inputs["A"] in swapped.values():
                 copies[net] = inverted(master, inputs["A"])
                 return copies[net]
@@ -594,10 +693,13 @@ def main():
             return copies[net]
         return copy(d_net)
 
+    report.append("Data gates of the new registers")
     for source in sorted(qn_of):
         instance = eco_instance[source]
         d_net = eco.insts[instance][1]["D"]
+        before = len(patch.new_cells)
         d = copy_entry_gates(source) if mirror(source) else realize(d_net, support_anchor(d_net))
+        report.append(f"  {len(patch.new_cells) - before:3d} {source}" + (" (copy of its entry register's)" if mirror(source) else ""))
         patch.base.insts[instance][1]["D"] = d
         patch.base.loads.setdefault(d, []).append((instance, "D"))
         for flop in patch.new_flops:
@@ -631,6 +733,9 @@ def main():
                     base.loads[n].remove((inst, pin))
                     dead.append(n)
             del base.insts[inst]
+
+    if COMPACT:
+        absorb_inverters(patch, library, qn_of)
 
     # Check: every register, clock gate enable, macro input and output port alike on the random states
     base.index()

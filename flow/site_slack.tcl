@@ -1,0 +1,98 @@
+# Setup slack at the ordering compare sites of a routed database, at each corner
+# A site's slack is the worst path through the driver of its kept arrival part. On an ECO layout the same
+# paths run through the tie-break cell that took its loads, so the report also gives the worst path through that
+# cell's output.
+source flow/setup.tcl
+set ::clock_tree_built 1
+
+read_libraries
+read_db $::env(SITE_DATABASE)
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $::env(SITE_SPEF)
+}
+
+set block [ord::get_db_block]
+set sites {
+  insertion_select u_insert.u_new_vs_carry*
+  insertion_select u_insert.u_new_vs_held
+  ordering_window u_window.u_in_vs_lo
+  ordering_window u_window.u_in_vs_hi
+  sort_merge u_sort.u_merge.u_heads
+  descent u_descent
+}
+
+proc worst_through {pin corner} {
+  set ends [find_timing_paths -through $pin -path_delay max -scenes $corner -group_path_count 1]
+  if {![llength $ends]} { return [list "" ""] }
+  set end [lindex $ends 0]
+  set path "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+  return [list [sta::time_sta_ui [$end slack]] $path]
+}
+
+set report [open $::env(SITE_REPORT) w]
+puts $report "# $::env(SITE_DATABASE)"
+puts $report [format "%-6s %-5s %-17s %-26s %10s %10s  %s" corner lane recurrence site "arrival" "tie" "worst path"]
+set found 0
+foreach corner $corners {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set prefix "u_back_end.g_lane\\\[$lane\\\].u_lane"
+    foreach {recurrence site} $sites {
+      # The kept arrival part, or where layout repair renamed it, the input of the site's gate beside x_equal and
+      # x_first. The two carry compares share one arrival part.
+      set arrival_net ""
+      foreach name [list [string map {* 0} $site] [string map {* 1} $site]] {
+        set net [$block findNet "$prefix.$name.arrival_first"]
+        if {$net ne "NULL"} { set arrival_net $net }
+      }
+      foreach name [list [string map {* 0} $site] [string map {* 1} $site]] {
+        if {$arrival_net ne ""} break
+        set x_equal [$block findNet "$prefix.$name.x_equal"]
+        set x_first [$block findNet "$prefix.$name.x_first"]
+        if {$x_equal eq "NULL" || $x_first eq "NULL"} continue
+        foreach iterm [$x_equal getITerms] {
+          set inputs {}
+          set reads_first 0
+          foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isOutputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] isSpecial]} continue
+            if {[$pin getNet] eq $x_first} {
+              set reads_first 1
+            } elseif {[$pin getNet] ne $x_equal} {
+              lappend inputs [$pin getNet]
+            }
+          }
+          if {$reads_first && [llength $inputs] == 1} { set arrival_net [lindex $inputs 0] }
+        }
+      }
+      if {$arrival_net eq ""} { fail "no arrival part of $prefix.$site" }
+      set tie ""
+      foreach iterm [$arrival_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match eco_tie_first_* [$inst getName]]} {
+          set tie "[$inst getName]/Y"
+          set arrival_net [[$inst findITerm C] getNet]
+        }
+      }
+      incr found
+      set driver ""
+      foreach iterm [$arrival_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+        }
+      }
+      lassign [worst_through [get_pins $driver] $corner] arrival path
+      set tie_slack ""
+      if {$tie ne ""} {
+        lassign [worst_through [get_pins $tie] $corner] tie_slack path
+        set tie_slack [format %.1f $tie_slack]
+      }
+      set timing_prefix [string map {\\ {}} $prefix]
+      puts $report [format "%-6s %-5d %-17s %-26s %10.1f %10s  %s" $corner $lane $recurrence $site $arrival $tie_slack \
+        [string map [list "$timing_prefix." ""] $path]]
+    }
+  }
+}
+close $report
+if {$found != 2 * 24} { fail "found $found compare sites at two corners, expected 48" }
+puts [exec cat $::env(SITE_REPORT)]
