@@ -10,6 +10,7 @@ FUNC_SDC := constraints/fast/func.sdc
 export FLOW_SETTINGS := flow/config_fast
 GRADE_FILES := flow/pins_release_1_0.tcl
 export RECURRENCE_SHARE := 0
+ECO_PATCH_FLAGS := --compact
 SIGNOFF_CONFIG := signoff/ocarina_frc_fast.toml
 else
 BUILD := build/flow
@@ -20,6 +21,9 @@ export RECURRENCE_SHARE := 0.25
 SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 endif
 FIGURES := doc/figures
+# The ECO revision of each grade, in a folder of its own, and its name in checks, hand-off and sign-off
+ECO := $(if $(filter fast,$(GRADE)),$(BUILD)/eco,build/eco)
+ECO_NAME := $(if $(filter fast,$(GRADE)),fast-eco,eco)
 GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
 
 # The kit's folder: the one place that names it. Every script and tool step reads it from the environment.
@@ -116,10 +120,10 @@ bench:
 # ECO revision: the patch applied to a copy of the RTL, and its testbench runs
 .PHONY: eco-rtl eco-bench
 eco-rtl:
-	python3 scripts/eco_design.py
+	python3 scripts/eco_design.py --design $(DESIGN) --out $(ECO)
 
 eco-bench: eco-rtl
-	python3 scripts/run_bench.py --design build/eco/design.json --build build/eco/bench
+	python3 scripts/run_bench.py --design $(ECO)/design.json --build $(ECO)/bench
 
 # Clock tree, routing and GDS, each stage from the database of the one before
 .PHONY: cts route gds check-clock-test layout-picture
@@ -219,16 +223,21 @@ check-reset-test: $(BUILD)/final.odb
 # Every check writes its full log and a summary, ending in a RESULT line, to build/checks/REVISION/, and fails
 # as the check does. The base's floorplan check reads the legalized placement, the ECO's its final DEF.
 CHECKS := build/checks
+# A grade's ECO keeps its results in a folder under the grade's (fast-eco in build/checks/fast/eco).
+check_folder = $(CHECKS)/$(subst -,/,$(1))
 define own_check
-@mkdir -p $(CHECKS)/$(1)
-@$(3) > $(CHECKS)/$(1)/$(2).log 2>&1; status=$$?; \
-  { grep -E "$(4)" $(CHECKS)/$(1)/$(2).log; \
+@mkdir -p $(call check_folder,$(1))
+@$(3) > $(call check_folder,$(1))/$(2).log 2>&1; status=$$?; \
+  { grep -E "$(4)" $(call check_folder,$(1))/$(2).log; \
     if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL (exit $$status)"; fi; } \
-    > $(CHECKS)/$(1)/$(2).txt; \
-  sed 's/^/$(filter-out .,$(1)) $(2): /' $(CHECKS)/$(1)/$(2).txt; exit $$status
+    > $(call check_folder,$(1))/$(2).txt; \
+  sed 's/^/$(filter-out .,$(1)) $(2): /' $(call check_folder,$(1))/$(2).txt; exit $$status
 endef
 
-OWN_CHECKS := placement vt clock scan reset power_sources
+OWN_CHECKS := placement vt clock scan reset power_sources pins
+# Every configuration's signal pins stand where release 1.0's base layout placed them.
+PIN_RECORD := flow/pins_release_1_0.tcl
+PIN_CHECK = python3 scripts/pin_record.py
 define revision_checks
 .PHONY: checks-$(1) $(addprefix check-,$(addsuffix -$(1),$(OWN_CHECKS)))
 checks-$(1): $(addprefix check-,$(addsuffix -$(1),$(OWN_CHECKS)))
@@ -248,6 +257,9 @@ check-scan-$(1): $(2)/final.odb
 check-reset-$(1): $(2)/final.odb
 	$$(call own_check,$(1),reset,$$(NETLIST_CHECKS) reset --netlist $(2)/final.v --build $$(NETSIM)/$(1)/reset,^(MISS|PASS|RESET))
 
+check-pins-$(1): $(2)/final.odb
+	$$(call own_check,$(1),pins,$$(PIN_CHECK) $(2)/final.def --compare $$(PIN_RECORD),^(MISS|PINS))
+
 # The sign-off's IR check reads the committed feed points, which must match what this layout gives.
 check-power_sources-$(1): $(2)/final.odb
 	$$(call own_check,$(1),power_sources,{ python3 scripts/bump_sources.py $(2)/final.def $(2)/power_sources.toml && cmp $(2)/power_sources.toml signoff/power_sources.toml; },feed points|differ)
@@ -260,10 +272,9 @@ power-sources: check-power_sources-$(GRADE)
 .PHONY: check-placement check-vt check-clock check-scan check-reset power-sources
 
 # ECO revision on the routed base
-# The patched RTL is synthesized with the same script, for the next-state cones of its new registers. The
-# layout stages start from the base's final database, which ECO_BASE may move to a copy, and write only into
-# build/eco.
-ECO := build/eco
+# The patched RTL is synthesized with the same script and the grade's constraints, for the next-state cones of
+# its new registers. The layout stages start from the grade's final database, which ECO_BASE may move to a
+# copy, and write only into the ECO's folder: build/eco at 800 MHz, build/fast/eco for the 1 GHz grade.
 ECO_BASE ?= $(BUILD)
 ECO_LAYOUT = env FLOW_BUILD=$(ECO) ECO_BASE=$(ECO_BASE) $(LAYOUT)
 eco_design = $(shell python3 -c 'import json; v=json.load(open("$(ECO)/design.json")).get("$(1)") or []; print(" ".join(v) if isinstance(v,list) else v)')
@@ -272,9 +283,9 @@ eco_design = $(shell python3 -c 'import json; v=json.load(open("$(ECO)/design.js
 eco-synth: $(ECO)/synth.v
 eco-layout: $(ECO)/final.gds
 
-$(ECO)/stamps/synth.sha: eco-rtl tools/synth.tcl constraints/func.sdc
+$(ECO)/stamps/synth.sha: eco-rtl tools/synth.tcl $(FUNC_SDC)
 	@mkdir -p $(@D)
-	@{ echo "$(DESIGN_TOP)"; sha256sum $(call eco_design,files) tools/synth.tcl constraints/func.sdc; } > $@.new
+	@{ echo "$(DESIGN_TOP) $(RECURRENCE_SHARE)"; sha256sum $(call eco_design,files) tools/synth.tcl $(FUNC_SDC); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO)/synth.v: $(ECO)/stamps/synth.sha
@@ -291,7 +302,7 @@ $(ECO)/patch.tcl: $(ECO)/synth.v $(ECO_BASE)/final.odb scripts/eco_patch.py scri
 	  --base $(ECO_BASE)/final.v --base-registers $(ECO_BASE)/registers.tsv --base-def $(ECO_BASE)/final.def \
 	  --eco $(ECO)/synth.v --eco-registers $(ECO)/registers.tsv \
 	  --liberty-dir $(ASAP7_LIB_DIR) --macro-libs $(MACRO_LIBS) \
-	  --out $@ --report $(ECO)/reports/eco_patch.txt > $(ECO)/logs/patch.log 2>&1 \
+	  --out $@ --report $(ECO)/reports/eco_patch.txt $(ECO_PATCH_FLAGS) > $(ECO)/logs/patch.log 2>&1 \
 	  || (tail -20 $(ECO)/logs/patch.log; exit 1)
 
 # Layout stages of the ECO, each from the database of the one before. The last writes final.odb.
@@ -334,10 +345,22 @@ eco-check-test: $(ECO)/final.odb
 	@grep -q "^MISS clock-tree cells changed: clkbuf_" $(ECO)/check_test/moved_clock_buffer.log
 	@echo "the disturbance check refuses a moved clock buffer: as expected"
 
+# Setup slack at the ordering compare sites of the routed grade and of its ECO, at both corners
+.PHONY: site-slack site-slack-eco
+site_slack = SITE_DATABASE=$(1)/final.odb SITE_SPEF=$(2) SITE_REPORT=$(1)/reports/site_slack.txt \
+  $(LAYOUT) flow/site_slack.tcl > $(1)/logs/site_slack.log 2>&1 || (tail -5 $(1)/logs/site_slack.log; exit 1)
+site-slack: $(BUILD)/final.odb
+	$(call site_slack,$(BUILD),$(BUILD)/detail_route.spef)
+	@grep -v "^FF" $(BUILD)/reports/site_slack.txt
+
+site-slack-eco: $(ECO)/final.odb
+	$(call site_slack,$(ECO),$(ECO)/eco_route.spef)
+	@grep -v "^FF" $(ECO)/reports/site_slack.txt
+
 include mk/ci.mk mk/handoff.mk
 
 $(eval $(call revision_checks,$(GRADE),$(BUILD),$(BUILD)/detail_place.def))
-$(eval $(call revision_checks,eco,$(ECO),$(ECO)/final.def,CHECK_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt))
+$(eval $(call revision_checks,$(ECO_NAME),$(ECO),$(ECO)/final.def,CHECK_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt))
 
 # The ECO's floorplan check must fail where a base chain lost its order.
 .PHONY: check-placement-eco-test
@@ -363,49 +386,63 @@ proof-equiv: $(BUILD)/scan_stitch.odb
 	$(call own_check,$(GRADE_CHECKS),equiv,$(MAKE) --no-print-directory ci-equiv,^EQUIVALENCE)
 
 checks-eco-proofs: $(ECO)/final.odb
-	$(call own_check,eco,eco_equiv,$(MAKE) --no-print-directory eco-equiv,^EQUIVALENCE)
-	$(call own_check,eco,eco_check,$(MAKE) --no-print-directory eco-check,^(MISS|PASS|DISTURBANCE)|total)
+	$(call own_check,$(ECO_NAME),eco_equiv,$(MAKE) --no-print-directory eco-equiv,^EQUIVALENCE)
+	$(call own_check,$(ECO_NAME),eco_check,$(MAKE) --no-print-directory eco-check,^(MISS|PASS|DISTURBANCE)|total)
 
-# Whole sign-off of the three configurations
+# Whole sign-off of the four configurations
 # The base is built to GDS, checked and signed off; the ECO is laid out on that routed base while the base's
-# sign-off runs, then checked and signed off. The 1 GHz grade is laid out, checked and given its views in a make
-# of its own (GRADE=fast) beside them, and signed off after the ECO, since one sign-off runs at a time. A
-# configuration without open rows of its own in signoff/pending runs with the release bars.
+# sign-off runs, then checked and signed off. The 1 GHz grade and its ECO are laid out, checked and given their
+# views in a make of their own (GRADE=fast) beside them, and signed off after the 800 MHz ECO, since one sign-off
+# runs at a time. A configuration that no row of signoff/pending names runs with the release bars: a row names
+# it by its exact sign-off name, or by its file's name for all its variants, as the sign-off reads the list.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
-SIGNOFF_OPEN := $(or $(shell grep -c '^$(SIGNOFF_NAME)[:-]' signoff/pending 2>/dev/null),0)
-SIGNOFF_FLAGS := $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
+RELEASE_BARS = python3 scripts/release_bars.py
 define signoff_run
-@mkdir -p $(CHECKS)/$(1)
-signoff run $(SIGNOFF_CONFIG) $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)-$(1) \
-  > $(CHECKS)/$(1)/signoff.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(error|fail|miss)" \
-  $(CHECKS)/$(1)/signoff.log; exit $$status
+@mkdir -p $(call check_folder,$(1))
+flags=$$($(RELEASE_BARS) $(SIGNOFF_CONFIG) $(DESIGN_TOP)-$(1)) || exit 1; \
+  signoff run $(SIGNOFF_CONFIG) $(2) -j $(SIGNOFF_JOBS) $$flags --out build/signoff/$(DESIGN_TOP)-$(1) \
+  > $(call check_folder,$(1))/signoff.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(error|fail|miss)" \
+  $(call check_folder,$(1))/signoff.log; exit $$status
 endef
 
-.PHONY: signoff signoff-steps signoff-base signoff-eco signoff-grade signoff-fast grade-layout grade-signoff
+# The release bars must stay with the other three configurations when one row names the grade's ECO, and go
+# from both variants of a file when a row names the file.
+.PHONY: release-bars-test
+release-bars-test:
+	@for name in base eco fast; do \
+	  config=signoff/ocarina_frc$$(case $$name in fast) echo _fast;; esac).toml; \
+	  test "$$($(RELEASE_BARS) $$config $(DESIGN_TOP)-$$name --pending tests/cases/release_bars/fast_eco_row)" = "--release" \
+	    || { echo "one row of the grade's ECO took the release bars from $(DESIGN_TOP)-$$name"; exit 1; }; \
+	done
+	@test -z "$$($(RELEASE_BARS) signoff/ocarina_frc_fast.toml $(DESIGN_TOP)-fast-eco --pending tests/cases/release_bars/fast_eco_row)" \
+	  || { echo "the grade's ECO kept the release bars under its own row"; exit 1; }
+	@test -z "$$($(RELEASE_BARS) signoff/ocarina_frc_fast.toml $(DESIGN_TOP)-fast-eco --pending tests/cases/release_bars/grade_file_row)" \
+	  || { echo "a row under the grade's file name left the release bars with its ECO"; exit 1; }
+	@test "$$($(RELEASE_BARS) signoff/ocarina_frc.toml $(DESIGN_TOP)-eco --pending tests/cases/release_bars/grade_file_row)" = "--release" \
+	  || { echo "a row under the grade's file name took the release bars from the 800 MHz ECO"; exit 1; }
+	@echo "the release bars follow each configuration's own rows: as expected"
+
+.PHONY: signoff signoff-steps signoff-base signoff-eco signoff-grade signoff-fast signoff-fast-eco grade-layout \
+  grade-signoff
+SIGNOFF_NAMES := base eco fast fast-eco
 signoff:
-	@rm -rf $(CHECKS) $(foreach name,base eco fast,build/signoff/$(DESIGN_TOP)-$(name))
+	@rm -rf $(CHECKS) $(foreach name,$(SIGNOFF_NAMES),build/signoff/$(DESIGN_TOP)-$(name))
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps; status=$$?; \
-	  python3 scripts/signoff_summary.py --checks $(CHECKS) --top $(DESIGN_TOP) --revisions base eco fast; exit $$status
+	  python3 scripts/signoff_summary.py --checks $(CHECKS) --top $(DESIGN_TOP) --revisions $(SIGNOFF_NAMES); exit $$status
 
 signoff-steps: signoff-handoff signoff-grade
 
-# The 1 GHz grade, in makes of its own: its layout, own checks, proof and views, then its sign-off and records
+# The 1 GHz grade and its ECO, in makes of their own: the grade's layout, the ECO on it, their own checks,
+# proofs and views, then their sign-offs one after the other and their records
 FAST := $(MAKE) --no-print-directory GRADE=fast
 ifeq ($(GRADE),fast)
-# Its pins must stand where release 1.0's record places them.
-PIN_CHECK = python3 scripts/pin_record.py
-.PHONY: check-pins-fast check-pins-test
-checks-fast: check-pins-fast
-check-pins-fast: $(BUILD)/final.odb
-	$(call own_check,fast,pins,$(PIN_CHECK) $(BUILD)/final.def --compare $(GRADE_FILES),^(MISS|PINS))
-
+.PHONY: check-pins-test
 # The check must pass the placed grade against the record, and fail against a record with trap_ready moved.
 check-pins-test: $(BUILD)/scan_stitch.odb
-	@$(PIN_CHECK) $(BUILD)/scan_stitch.def --compare $(GRADE_FILES)
-	@sed -f tests/cases/pin_check/move_pin.sed $(GRADE_FILES) > $(BUILD)/reports/moved_pin.tcl
-	@if cmp -s $(GRADE_FILES) $(BUILD)/reports/moved_pin.tcl; then echo "move_pin.sed moved no pin"; exit 1; fi
+	@$(PIN_CHECK) $(BUILD)/scan_stitch.def --compare $(PIN_RECORD)
+	@sed -f tests/cases/pin_check/move_pin.sed $(PIN_RECORD) > $(BUILD)/reports/moved_pin.tcl
+	@if cmp -s $(PIN_RECORD) $(BUILD)/reports/moved_pin.tcl; then echo "move_pin.sed moved no pin"; exit 1; fi
 	@if $(PIN_CHECK) $(BUILD)/scan_stitch.def --compare $(BUILD)/reports/moved_pin.tcl > $(BUILD)/logs/check_pins_test.log; then \
 	  echo "the pin check passed a layout whose trap_ready is off the record"; exit 1; \
 	fi
@@ -413,13 +450,16 @@ check-pins-test: $(BUILD)/scan_stitch.odb
 	@grep -q "^MISS recorded, not in the layout: place_pin -pin_name {trap_ready}" $(BUILD)/logs/check_pins_test.log
 	@echo "the pin check refuses a pin off the record: as expected"
 
-grade-layout: gds checks-fast proof-equiv
+grade-layout: gds checks-fast proof-equiv eco-layout checks-fast-eco checks-eco-proofs
 	$(call own_check,fast,handoff,$(MAKE) --no-print-directory handoff,CHECK|^MISS)
 
 signoff-fast: gds
 	$(call signoff_run,fast,)
 
-grade-signoff: signoff-fast
+signoff-fast-eco: signoff-fast eco-layout
+	$(call signoff_run,fast-eco,-D variant=fast-eco)
+
+grade-signoff: signoff-fast signoff-fast-eco
 	$(call own_check,fast,handoff_records,$(MAKE) --no-print-directory handoff-records,RECORDS|^MISS)
 else
 grade-layout:

@@ -109,3 +109,23 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - Flat synthesis turns each key compare into one block of gates, and the ECO's leaving bit goes between its x and arrival parts. Patching such a block needs a new equality of the 15 x bits at every compare site, about 20 cells each, or some 560 cells for the 28 sites that synthesis keeps, against the ECO's limit of 300.
      - The compare's three parts (x before, x equal, arrival before) stay as named nets in the netlist. The ECO builds a tie term from the arrival part, the two leaving bits and ``edge_order`` (about three cells a site) and moves the arrival part's loads to it.
      - ``make eco-check`` (298 of 300 cells in run r10, most of them the leaving-bit registers that the base synthesis dropped) and ``make eco-equiv``
+   * - E1
+     - high
+     - The release bars were chosen from the sign-off file's name by a prefix match on the pending list, so a row of the 1 GHz grade's ECO (``ocarina_frc-fast-eco``) also matched ``ocarina_frc-`` and took them from the base and the 800 MHz ECO.
+     - The grade's ECO is a variant of the grade's sign-off file (``-D variant=fast-eco``) and includes its locked limits. ``scripts/release_bars.py`` decides the bars for each configuration by its exact sign-off name, or by its file's name for all its variants, as the sign-off reads the list.
+     - ``make release-bars-test`` in CI: one row of the grade's ECO leaves the other three on the release bars, and a row under the grade's file name takes them from both grade variants only
+   * - E2
+     - high
+     - The ECO stage wrote into one fixed folder with the 800 MHz design description, so in one ``make signoff`` the grade's ECO would overwrite the 800 MHz ECO and carry the wrong period.
+     - The grade's ECO builds in ``build/fast/eco`` from a description derived from the grade's (1.0 ns, ``constraints/fast/func.sdc``), with checks in ``build/checks/fast/eco`` and views in ``build/handoff/fast/eco``.
+     - The release run of release 1.2: the 800 MHz ECO rebuilds to its released final DEF beside the grade's ECO, and the grade's ECO reports a 1.0 ns period
+   * - E3
+     - high
+     - A new configuration has no row in the run table, so its record check fails, and a run with ``--record`` cannot carry the release bars.
+     - Once the grade's ECO closed, its whole sign-off ran once with ``--record`` and its row was committed before the release clone.
+     - Run r22 (the record run) and the record check of the grade's ECO in the release run
+   * - E4
+     - medium
+     - The same patch as at 800 MHz needs 325 cells and removes 4 on the grade's netlist, 329 against the limit of 300, and the stage had no repair step.
+     - The grade takes a compact patch (``--compact``): the window keys copy their entry registers' gates, gates that no new register reaches are not copied, and readers of a new register's true value turn into their duals on QN so that 41 inverters go. That leaves 33 cells, which a repair step of the stage may spend on the new nets; it fails beyond them.
+     - Run r20 (cell counts of both patches) and ``make eco-check`` on the grade's ECO

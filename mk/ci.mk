@@ -52,7 +52,7 @@ ci-grade-flow:
 # layout and the 1 GHz grade's layout take four each. The model tests take one thread for a second, before sec
 # starts.
 CI_LOGS := build/ci
-ci_steps_proofs := test-model signoff-summary-test sec
+ci_steps_proofs := test-model signoff-summary-test release-bars-test sec
 ci_steps_signoff := signoff-bench
 ci_steps_layout := ci-flow ci-equiv ci-equiv-test signoff-early
 ci_steps_grade := ci-grade-flow

@@ -1,57 +1,59 @@
-# Hand-off views of the routed block: both 800 MHz revisions, or the 1 GHz grade under GRADE=fast
-# Each revision's views go to a folder of its own under HANDOFF. HANDOFF_FROM_base, HANDOFF_FROM_eco and
-# HANDOFF_FROM_fast may name other folders that hold final.odb, final.v and final.gds, for example copies kept
-# while the layout is rebuilt.
+# Hand-off views of the routed block: both 800 MHz revisions, or the 1 GHz grade and its ECO under GRADE=fast
+# Each revision's views go to a folder of its own under HANDOFF, and the grade's ECO to one under the grade's.
+# HANDOFF_FROM_base, HANDOFF_FROM_eco, HANDOFF_FROM_fast and HANDOFF_FROM_fast-eco may name other folders that
+# hold final.odb, final.v and final.gds, for example copies kept while the layout is rebuilt.
 HANDOFF ?= build/handoff
-HANDOFF_REVISIONS := $(if $(filter fast,$(GRADE)),fast,base eco)
+HANDOFF_REVISIONS := $(if $(filter fast,$(GRADE)),fast fast-eco,base eco)
 HANDOFF_FROM_base ?= $(BUILD)
 HANDOFF_FROM_eco ?= $(ECO)
 HANDOFF_FROM_fast ?= $(BUILD)
+HANDOFF_FROM_fast-eco ?= $(ECO)
+handoff_dir = $(HANDOFF)/$(subst -,/,$(1))
 HANDOFF_CORNERS := $(shell sed -n 's/^set corners {\(.*\)}$$/\1/p' flow/config)
 HANDOFF_MODES := $(basename $(notdir $(wildcard constraints/*.sdc)))
 HANDOFF_VIEWS := $(addprefix $(DESIGN_TOP),.gds .lef .v _pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
   --timer "$(LAYOUT)" --design $(DESIGN) --signoff $(SIGNOFF_CONFIG)
-handoff_run = FLOW_BUILD=$(HANDOFF)/$(1)/work HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_DATABASE=$(HANDOFF_FROM_$(1))/final.odb
+handoff_run = FLOW_BUILD=$(call handoff_dir,$(1))/work HANDOFF_DIR=$(call handoff_dir,$(1)) HANDOFF_DATABASE=$(HANDOFF_FROM_$(1))/final.odb
 handoff_failed = (grep -h "FLOW FAIL\|rror" $(1) | tail -20; exit 1)
 
 # One revision's views, every session on that revision's final database
 define handoff_revision
-$(HANDOFF)/$(1)/$(DESIGN_TOP).gds: $(HANDOFF_FROM_$(1))/final.gds
+$(call handoff_dir,$(1))/$(DESIGN_TOP).gds: $(HANDOFF_FROM_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # The netlist that sign-off and the equivalence proof read, without taps, decaps and fillers
-$(HANDOFF)/$(1)/$(DESIGN_TOP).v: $(HANDOFF_FROM_$(1))/final.odb
+$(call handoff_dir,$(1))/$(DESIGN_TOP).v: $(HANDOFF_FROM_$(1))/final.odb
 	@mkdir -p $$(@D)
 	cp $(HANDOFF_FROM_$(1))/final.v $$@
 
-$(HANDOFF)/$(1)/$(DESIGN_TOP).lef $(HANDOFF)/$(1)/$(DESIGN_TOP)_pg.v &: $(HANDOFF_FROM_$(1))/final.odb flow/handoff.tcl \
+$(call handoff_dir,$(1))/$(DESIGN_TOP).lef $(call handoff_dir,$(1))/$(DESIGN_TOP)_pg.v &: $(HANDOFF_FROM_$(1))/final.odb flow/handoff.tcl \
     flow/config flow/setup.tcl $(FLOW_SETTINGS)
-	@mkdir -p $(HANDOFF)/$(1)/logs
-	$(call handoff_run,$(1)) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/lef.log 2>&1 \
-	  || $(call handoff_failed,$(HANDOFF)/$(1)/logs/lef.log)
+	@mkdir -p $(call handoff_dir,$(1))/logs
+	$(call handoff_run,$(1)) $(LAYOUT) flow/handoff.tcl > $(call handoff_dir,$(1))/logs/lef.log 2>&1 \
+	  || $(call handoff_failed,$(call handoff_dir,$(1))/logs/lef.log)
 
 # One session for each corner, which writes both its views
-$(HANDOFF)/$(1)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(1)/$(DESIGN_TOP)_%.spef: $(HANDOFF_FROM_$(1))/final.odb \
+$(call handoff_dir,$(1))/$(DESIGN_TOP)_%.lib $(call handoff_dir,$(1))/$(DESIGN_TOP)_%.spef: $(HANDOFF_FROM_$(1))/final.odb \
     flow/handoff_corner.tcl $(LAYOUT_COMMON)
-	@mkdir -p $(HANDOFF)/$(1)/logs
-	HANDOFF_CORNER=$$* $(call handoff_run,$(1)) $(LAYOUT) flow/handoff_corner.tcl > $(HANDOFF)/$(1)/logs/corner_$$*.log 2>&1 \
-	  || $(call handoff_failed,$(HANDOFF)/$(1)/logs/corner_$$*.log)
+	@mkdir -p $(call handoff_dir,$(1))/logs
+	HANDOFF_CORNER=$$* $(call handoff_run,$(1)) $(LAYOUT) flow/handoff_corner.tcl > $(call handoff_dir,$(1))/logs/corner_$$*.log 2>&1 \
+	  || $(call handoff_failed,$(call handoff_dir,$(1))/logs/corner_$$*.log)
 
 # A mode's file is constraints/MODE.sdc, or for func the grade's own (LAYOUT_COMMON).
-$(HANDOFF)/$(1)/$(DESIGN_TOP)_%.sdc: constraints/shift.sdc flow/handoff_mode.tcl $(LAYOUT_COMMON) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(DESIGN_TOP)_$(corner).spef)
-	HANDOFF_MODE=$$* $(call handoff_run,$(1)) $(LAYOUT) flow/handoff_mode.tcl > $(HANDOFF)/$(1)/logs/mode_$$*.log 2>&1 \
-	  || $(call handoff_failed,$(HANDOFF)/$(1)/logs/mode_$$*.log)
+$(call handoff_dir,$(1))/$(DESIGN_TOP)_%.sdc: constraints/shift.sdc flow/handoff_mode.tcl $(LAYOUT_COMMON) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/$(DESIGN_TOP)_$(corner).spef)
+	HANDOFF_MODE=$$* $(call handoff_run,$(1)) $(LAYOUT) flow/handoff_mode.tcl > $(call handoff_dir,$(1))/logs/mode_$$*.log 2>&1 \
+	  || $(call handoff_failed,$(call handoff_dir,$(1))/logs/mode_$$*.log)
 
 # Each session takes THREADS threads, so they run one at a time even under make -j. New views make the old
 # records stale, so they go with the old manifest.
-.NOTPARALLEL: $(HANDOFF)/$(1)/manifest.txt
-$(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_VIEWS))
-	@rm -rf $(HANDOFF)/$(1)/records
-	@cd $(HANDOFF)/$(1) && { echo "# file bytes sha256"; \
+.NOTPARALLEL: $(call handoff_dir,$(1))/manifest.txt
+$(call handoff_dir,$(1))/manifest.txt: $(addprefix $(call handoff_dir,$(1))/,$(HANDOFF_VIEWS))
+	@rm -rf $(call handoff_dir,$(1))/records
+	@cd $(call handoff_dir,$(1)) && { echo "# file bytes sha256"; \
 	  for view in $(HANDOFF_VIEWS); do echo "$$$$view $$$$(stat -c %s $$$$view) $$$$(sha256sum $$$$view | cut -d' ' -f1)"; done; } \
 	  > $$(@F)
 endef
@@ -60,28 +62,29 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 # Both revisions are checked, and the target fails if either check does.
 .PHONY: handoff handoff-records handoff-test handoff-records-test
 .NOTPARALLEL: handoff
-handoff_check = $(HANDOFF_CHECK) --dir $(HANDOFF)/$(1) --revision $(1) > $(HANDOFF)/$(1)/check.txt 2>&1 || status=1
-handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
+handoff_check = $(HANDOFF_CHECK) --dir $(call handoff_dir,$(1)) --revision $(1) > $(call handoff_dir,$(1))/check.txt 2>&1 || status=1
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_dir,$(revision))/manifest.txt)
 	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_check,$(revision)); \
-	  echo "== $(revision)"; cat $(HANDOFF)/$(revision)/check.txt;) exit $$status
+	  echo "== $(revision)"; cat $(call handoff_dir,$(revision))/check.txt;) exit $$status
 
 # Proofs and run records, added after both sign-offs and listed in each revision's manifest
 # handoff_records takes the revision, its hand-off folder and the build folder that holds the sign-off outputs.
 HANDOFF_RECORDS_FROM ?= build
-HANDOFF_OWN_CHECKS_base := placement vt clock scan reset power_sources
+HANDOFF_OWN_CHECKS_base := placement vt clock scan reset power_sources pins
 HANDOFF_OWN_CHECKS_eco := $(HANDOFF_OWN_CHECKS_base) eco_equiv eco_check
-HANDOFF_OWN_CHECKS_fast := $(HANDOFF_OWN_CHECKS_base) pins
+HANDOFF_OWN_CHECKS_fast := $(HANDOFF_OWN_CHECKS_base)
+HANDOFF_OWN_CHECKS_fast-eco := $(HANDOFF_OWN_CHECKS_eco)
 handoff_records = python3 scripts/handoff_records.py --dir $(2) --signoff $(3)/signoff/$(DESIGN_TOP)-$(1)/report.json \
   --tie $(2)/$(DESIGN_TOP).gds=$(HANDOFF_FROM_$(1))/final.gds --tie $(HANDOFF_FROM_$(1))/final.def \
-  --record sec.txt=$(3)/checks/sec.txt --record equiv.txt=$(3)/checks/$(if $(filter fast,$(1)),fast/)equiv.txt \
-  $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(3)/checks/$(1)/$(check).txt) \
-  $(if $(filter eco,$(1)),--record eco_equiv_proof.json=$(HANDOFF_FROM_eco)/proof/report.json \
-    --record disturbance.txt=$(HANDOFF_FROM_eco)/reports/disturbance.txt)
+  --record sec.txt=$(3)/checks/sec.txt --record equiv.txt=$(3)/checks/$(if $(filter fast%,$(1)),fast/)equiv.txt \
+  $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(3)/checks/$(subst -,/,$(1))/$(check).txt) \
+  $(if $(filter %eco,$(1)),--record eco_equiv_proof.json=$(HANDOFF_FROM_$(1))/proof/report.json \
+    --record disturbance.txt=$(HANDOFF_FROM_$(1))/reports/disturbance.txt)
 
-handoff-records: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
+handoff-records: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_dir,$(revision))/manifest.txt)
 	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),echo "== $(revision)"; \
-	  $(call handoff_records,$(revision),$(HANDOFF)/$(revision),$(HANDOFF_RECORDS_FROM)) || status=1; \
-	  $(call handoff_check,$(revision)); grep "^MISS\|^PASS manifest\|^HANDOFF CHECK" $(HANDOFF)/$(revision)/check.txt;) \
+	  $(call handoff_records,$(revision),$(call handoff_dir,$(revision)),$(HANDOFF_RECORDS_FROM)) || status=1; \
+	  $(call handoff_check,$(revision)); grep "^MISS\|^PASS manifest\|^HANDOFF CHECK" $(call handoff_dir,$(revision))/check.txt;) \
 	  exit $$status
 
 # The check must refuse a LEF with one pin renamed, and a supply-pin netlist in which one cell has lost its

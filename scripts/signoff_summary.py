@@ -46,10 +46,10 @@ def main():
     parser.add_argument("--revisions", nargs="+", default=["base", "eco"])
     parser.add_argument("--proofs", nargs="+", default=["sec", "equiv", "handoff", "handoff_records"])
     parser.add_argument("--own", nargs="+",
-                        default=["placement", "vt", "clock", "scan", "reset", "power_sources"])
+                        default=["placement", "vt", "clock", "scan", "reset", "power_sources", "pins"])
     parser.add_argument("--eco-own", nargs="+", default=["eco_equiv", "eco_check"])
-    parser.add_argument("--grade-own", nargs="+", default=["pins", "equiv", "handoff", "handoff_records"],
-                        help="a grade's pin check, proof, views and records, beside its layout checks")
+    parser.add_argument("--grade-own", nargs="+", default=["equiv", "handoff", "handoff_records"],
+                        help="a grade's proof, views and records, beside its layout checks")
     parser.add_argument("--grades", nargs="+", default=["fast"])
     args = parser.parse_args()
 
@@ -61,11 +61,13 @@ def main():
         failures += state != "PASS"
         print(f"  {state:8s} {proof:14s} {detail}")
     for revision in args.revisions:
-        names = args.own + (args.eco_own if revision == "eco" else []) \
+        names = args.own + (args.eco_own if revision.split("-")[-1] == "eco" else []) \
             + (args.grade_own if revision in args.grades else [])
+        # A grade's ECO keeps its checks in a folder under the grade's (fast-eco in fast/eco).
+        folder = checks.joinpath(*revision.split("-"))
         print(f"{revision}:")
         for name in names:
-            state, detail = check_result(checks / revision / f"{name}.txt")
+            state, detail = check_result(folder / f"{name}.txt")
             failures += state != "PASS"
             print(f"  {state:8s} {name:14s} {detail}")
         state, figures, failed = verdict(Path(args.signoff) / f"{args.top}-{revision}" / "report.json")

@@ -1,0 +1,2 @@
+PINS CHECK PASS: 387 pins as recorded
+RESULT PASS
