@@ -66,13 +66,13 @@ foreach corner $corners {
         }
       }
       if {$arrival_net eq ""} { fail "no arrival part of $prefix.$site" }
+      # On an ECO layout the tie-break cell reads the arrival part on C, or stands where the gate found it.
       set tie ""
       foreach iterm [$arrival_net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match eco_tie_first_* [$inst getName]]} {
-          set tie "[$inst getName]/Y"
-          set arrival_net [[$inst findITerm C] getNet]
-        }
+        if {![string match eco_tie_first_* [$inst getName]]} continue
+        set tie "[$inst getName]/Y"
+        if {[$iterm isOutputSignal]} { set arrival_net [[$inst findITerm C] getNet] }
       }
       incr found
       set driver ""
