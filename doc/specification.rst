@@ -881,3 +881,56 @@ the ECO that adds hold buffers must be counted again. Each new flop takes the
 clock leaf, scan enable and chain position of its nearest register of the
 same clock, ahead of it, so no chain gains a new end and no synchronizer's
 first stage ends one.
+
+The ECO on the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same change goes onto the grade's routed database under the same rules,
+from the same patched RTL (``make GRADE=fast eco-layout``, in
+``build/fast/eco``). The grade's synthesis for 1.0 ns shares less logic with
+the key-bit registers, so the 800 MHz patch would need 325 cells and remove
+4, over the limit. The grade takes a compact form of it
+(``scripts/eco_patch.py --compact``):
+
+- The window's ``lo_key[8]`` and ``hi_key[8]`` copy the gates of
+  ``lo_data[89]`` and ``hi_data[89]``, like the other key registers.
+- A gate of an entry register's cone that no new register reaches is not
+  copied. The key register reads the base's net.
+- A scan flop has only QN, so a new register's true value needs an inverter.
+  Where every reader of that inverter is an AND-OR gate whose other inputs
+  have their complement in the base, each reader becomes its dual on the
+  complemented inputs (AO332 to OAI332 on QN, say), and the inverter goes.
+
+Layout repair of the grade renamed one kept arrival part (lane 2's
+``u_in_vs_lo``). The patch finds it as the net with the arrival part's values
+and sources that meets the site's kept ``x_equal`` at one gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of the grade's ECO
+     - Count
+   * - Scan flops (key bit 8, control bit, synchronizer, header copy)
+     - 68
+   * - Majority cells and leaving-bit gates of the tie terms
+     - 64
+   * - Lane buffers of ``edge_order`` and inverters of table leaving bits
+     - 7
+   * - Data gates of the key-bit registers, with their remaining inverters
+     - 92
+   * - Gates from the ECO synthesis, and the port buffer of ``ahb_hwdata[8]``
+     - 32
+   * - Buffers added by the repair step
+     - 2
+   * - Added in all
+     - 265
+   * - Removed (the old read-back of ``CONTROL[8]``)
+     - 4
+
+Many duals exist only in the weak xp33 drive, so a gate whose only load is a
+new flop's D pin is placed beside that flop, and the port buffer beside its
+pin. A repair step then spends what the patch leaves of the limit (33 cells):
+it may size the new cells and buffer their nets to 10% below the slew and
+capacitance limits, and repair setup and hold, with every base cell and base
+net held. It fails if it would add more cells than are left. On the grade it
+resized two new cells and added two buffers, 269 of 300 in all.
