@@ -44,23 +44,23 @@ clock tree is at FF without hold repair.
    * - r03
      - lane with ghost entries in the window
      - testbench
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - r04
      - recurrence margin in synthesis and placement repair
      - detailed placement
      - +53
      - 0
-     - 
+     -
      - not routed
      - not routed
      - 97,418 placed
-     - 
+     -
    * - r05
      - first routed layout
      - GDS, sign-off stopped after timing
@@ -70,7 +70,7 @@ clock tree is at FF without hold repair.
      - 0
      - 0 (after a row between the front-end macros)
      - 99,500 placed
-     - 
+     -
    * - r06
      - port buffers and scan-output buffers
      - GDS and whole sign-off
@@ -80,7 +80,7 @@ clock tree is at FF without hold repair.
      - 0
      - 0
      - 108,296 placed
-     - 
+     -
 
    * - r07
      - RTL freeze (compare parts kept); chain heads, scan_en pins and root buffers, SRAM clock hook-up, grid for bump feed
@@ -202,6 +202,36 @@ clock tree is at FF without hold repair.
      - 0
      - 110,064 base, 110,354 ECO, 104,116 grade placed
      - 16,812 base, 16,859 ECO, 16,458 grade
+   * - r20
+     - frozen RTL, the grade's ECO before layout
+     - compare-site slack of r18's layout and patch counts
+     - 96.3 at the worst site (flow extraction)
+     - 0
+     -
+     -
+     -
+     - patch of 329 as at 800 MHz, 267 compact, of 300
+     -
+   * - r21
+     - ECO RTL on the grade's routed layout, three layouts
+     - ECO route, then ``--only slack,electrical``
+     - -144.3, then +33.8 (flow); +37.0 by the sign-off
+     - -686.0, then 0
+     - +12.8 (flow), +12.1 by the sign-off (FF)
+     - 0
+     - 0
+     - 269 of 300 changed, 104,377 placed
+     -
+   * - r22
+     - ECO RTL on the grade's routed layout
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +37.0
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 88,081 after synthesis, 104,377 placed
+     - 16,503
 
 Records
 -------
@@ -225,3 +255,6 @@ Records
 - ``r17_fast_layout2.rst``: the grade's first whole sign-off, and its pins off release 1.0's.
 - ``r18_fast_signed_off.rst``: the grade with release 1.0's pins, signed off, with the before-and-after table.
 - ``r19_release.rst``: the release run of release 1.1, three configurations with the release bars and the hand-off.
+- ``r20_fast_eco_start.rst``: slack at the compare sites of the grade, the tie term's cost at 800 MHz, and the patch on the grade's netlist.
+- ``r21_fast_eco_layout.rst``: the ECO's three layouts on the grade, their worst paths and fixes.
+- ``r22_fast_eco_record.rst``: the grade's ECO signed off with its record row, and the table of the grade against its ECO.

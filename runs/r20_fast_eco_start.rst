@@ -1,5 +1,5 @@
 r20: room for the edge-order ECO on the 1 GHz grade
-==================================================
+===================================================
 
 Before any ECO layout of the grade we measured three things on its released
 layout (r18, final DEF 62dd09ad): how much setup slack the compare sites have

@@ -41,3 +41,17 @@ ocarina_frc-fast,setup_slack_ns,0.039572
 ocarina_frc-fast,synth_cells,90538
 ocarina_frc-fast,timed_endpoints,94688
 ocarina_frc-fast,wire_length_um,899317
+ocarina_frc-fast-eco,bench_lane_scanline_cycles,265
+ocarina_frc-fast-eco,cell_area_um2,16502.8
+ocarina_frc-fast-eco,core_area_um2,71261.1
+ocarina_frc-fast-eco,die_area_um2,73633.3
+ocarina_frc-fast-eco,excepted_endpoints,782
+ocarina_frc-fast-eco,exceptions,18
+ocarina_frc-fast-eco,hold_slack_ns,0.012144
+ocarina_frc-fast-eco,max_delays_ns,26
+ocarina_frc-fast-eco,period_ns,1
+ocarina_frc-fast-eco,power_mw,148.82
+ocarina_frc-fast-eco,setup_slack_ns,0.036993
+ocarina_frc-fast-eco,synth_cells,88081
+ocarina_frc-fast-eco,timed_endpoints,94960
+ocarina_frc-fast-eco,wire_length_um,912123
