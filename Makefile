@@ -357,6 +357,20 @@ site-slack-eco: $(ECO)/final.odb
 	$(call site_slack,$(ECO),$(ECO)/eco_route.spef)
 	@grep -v "^FF" $(ECO)/reports/site_slack.txt
 
+# The ECO stage must fail where its repair would add more cells than the limit leaves: with a limit of 268, one
+# cell is left after the grade's patch, and repair needs two.
+.PHONY: eco-repair-test
+eco-repair-test: $(ECO)/patch.tcl $(ECO_BASE)/final.odb
+	@mkdir -p $(ECO)/repair_test/logs
+	@cp $(ECO)/patch.tcl $(ECO)/repair_test/patch.tcl
+	@if env FLOW_BUILD=$(ECO)/repair_test ECO_BASE=$(ECO_BASE) FLOW_SETTINGS=tests/cases/eco_repair/tight_limit.tcl \
+	    $(LAYOUT) flow/eco_place.tcl > $(ECO)/repair_test/logs/eco_place.log 2>&1; then \
+	  echo "the ECO stage passed a repair beyond its cell limit"; exit 1; \
+	fi
+	@grep "^Repair\|FLOW FAIL" $(ECO)/repair_test/logs/eco_place.log
+	@grep -q "FLOW FAIL: repair added 2 cells, 1 left under the ECO's limit" $(ECO)/repair_test/logs/eco_place.log
+	@echo "the ECO stage refuses a repair beyond its cell limit: as expected"
+
 include mk/ci.mk mk/handoff.mk
 
 $(eval $(call revision_checks,$(GRADE),$(BUILD),$(BUILD)/detail_place.def))
