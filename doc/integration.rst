@@ -17,10 +17,10 @@ base revision orders edges on equal grid x by arrival. The ECO revision adds
 is a scripted patch on the routed base, with the clock tree and the macros
 unchanged. What differs at the ports and registers is given under Revisions.
 
-A third configuration, the 1 GHz grade, is the base revision laid out again
-with the core clock at 1.0 ns on the same outline and pins. It is described
-under its own heading below, and everything else here is of the 800 MHz
-revisions.
+The 1 GHz grade is the base revision laid out again with the core clock at
+1.0 ns on the same outline and pins, and it has an ECO revision of its own,
+the same patch on the grade's routed layout. Both are described under their
+own headings below, and everything else here is of the 800 MHz revisions.
 
 The figures of the 800 MHz revisions are those of release 1.0's run (r13),
 one ``make signoff`` from a fresh clone that rebuilt both revisions. Release
@@ -742,6 +742,125 @@ The bump feed points are those of ``signoff/power_sources.toml``, which the
 grade's own check writes again from its layout and finds unchanged. The
 workload runs the same number of core cycles, so it takes 20% less time and
 its power is higher, mostly in the macros.
+
+Why the grade's ``shape_tvalid`` arc is shorter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup arc is, roughly, the delay from the pin to the worst register it
+reaches, plus that register's setup time, less the clock's arrival there. We
+timed the worst path from ``shape_tvalid`` at SS on both routed layouts (the
+flow's extraction, releases 1.0 and 1.1):
+
+.. list-table:: Worst path from ``shape_tvalid`` at SS
+   :header-rows: 1
+
+   * - Part
+     - Base (800 MHz)
+     - 1 GHz grade
+   * - Pin to the skid buffer's D pin
+     - 345.4 ps, 8 cells
+     - 236.9 ps, 10 cells
+   * - Setup time of the capturing flop
+     - 15.9 ps
+     - 22.2 ps
+   * - Clock arrival at that flop
+     - 218.1 ps
+     - 190.8 ps
+   * - Difference
+     - 143.2 ps
+     - 68.3 ps
+
+The clock arrives 27 ps earlier in the grade, but the data path is 108 ps
+shorter, and that decides it. In the base, the decode of ``shape_tvalid``
+into the skid buffer's load enable drives 42 loads from one BUFx4 (70 ps) and
+ends in an AO332 (74 ps), and hold repair put a BUFx4 between the pin and its
+input buffer (31 ps) and another before the D pin (33 ps). The grade's synthesis for
+1.0 ns built the same decode from SLVT gates, split the enable into buffers of
+19 loads (43 ps) with an AO332 of 42 ps, and needed no hold buffer after the
+input. The grade's arc is therefore 55 ps shorter at SS (69.9 against
+123.9 ps at the smallest slews, with the derates).
+
+The ECO of the 1 GHz grade
+--------------------------
+
+The grade's ECO revision is the edge-order patch of the 800 MHz ECO, applied
+as a scripted stage to the grade's routed database (``make GRADE=fast
+eco-layout``). At the ports and registers it differs from the grade exactly as
+the 800 MHz ECO differs from the base (see Revisions): ``ahb_hwdata[8]`` is
+written into ``CONTROL.edge_order``, which reads back, is 0 after a fabric
+reset, and crosses into the core through its own two-flop synchronizer
+(``u_status_cdc.u_edge_order_sync``) beside the enable's. The header copies it
+under the same 4-cycle rule, so software sets it as under Setting the edge
+order. Its pins, outline, LEF, macros, bump feed points and clock tree are the
+grade's. It adds 265 cells and removes 4 (269 of the 300 allowed), and its
+netlist, SPEF and Liberty views are its own.
+
+Its figures are those of its record run r22, an estimate where they involve
+the SRAMs.
+
+.. list-table:: Clocks, ports and slack of the grade's ECO
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``core_clk`` insertion, latest register or macro clock pin (``make GRADE=fast check-clock-fast-eco``)
+     - 234.6 ps
+     - 155.1 ps
+   * - ``core_clk`` skew (the same check)
+     - 29.2 ps
+     - 20.7 ps
+   * - ``core_clk`` mean arrival at the registers (hand-off SDC)
+     - 214.0 ps
+     - 141.2 ps
+   * - ``core_clk`` earliest and latest sink in the Liberty view
+     - 190.8 and 229.6 ps
+     - 126.5 and 151.8 ps
+   * - ``fabric_clk`` earliest and latest sink in the Liberty view
+     - 126.7 and 135.6 ps
+     - 87.8 and 94.8 ps
+   * - ``shape_tvalid`` setup arc, at the smallest slews, with the block's derates
+     - 69.9 ps
+     - 23.2 ps
+   * - Time left inside for each port group
+     - as the grade
+     - as the grade
+   * - Setup slack, ``func``
+     - +37.0 ps (``shape_tvalid`` to the skid buffer)
+     - +162.3 ps
+   * - Setup slack, ``shift``
+     - +7,056.3 ps
+     - +7,229.5 ps
+   * - Hold slack, both modes
+     - +30.0 ps
+     - +12.1 ps
+
+The models' cell area is 37,486 um2. The worst tie-break path at SS, through
+lane 3's sort merge, has 33.8 ps by the flow's extraction, which the
+sign-off's setup figure covers.
+
+.. list-table:: Power, IR drop and scan of the grade's ECO, run r22
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the workload at SS
+     - 148.8 mW, 116.3 mW (78%) of it in the macros
+   * - Clock power and leakage
+     - 8.4 mW and 4.0 mW
+   * - Static IR drop at SS, fed at the grade's bumps
+     - ``VDD`` 1.56% (9.84 mV), ``VSS`` 1.62% (10.2 mV), both at the placement stack macro
+   * - Left for the levels above, if the chip's 2% covers both
+     - ``VDD`` 2.76 mV (0.44%), ``VSS`` 2.40 mV (0.38%)
+   * - SLVT share (``make GRADE=fast check-vt-fast-eco``)
+     - 5.6% (5,824 of 104,377 cells)
+   * - Scan chains
+     - 16, with the 68 new flops each ahead of its nearest register of the same clock: chains 0 to 14 on ``core_clk`` with 1,485 to 1,497 registers, chain 15 on ``fabric_clk`` with 240
+
+Every chain keeps the grade's registers in the grade's order, which the ECO's
+placement check holds against the grade's chain record, and
+``scan_chains.txt`` of ``build/fast/eco/reports`` gives the new order. The
+views are in ``build/handoff/fast/eco``.
 
 Views
 -----
