@@ -647,8 +647,9 @@ The 1 GHz grade is the base revision's RTL laid out again with ``core_clk`` at
 1.0 ns. Its ports, outline, pin positions, macro positions, bump grid and
 supply layers are those of the 800 MHz revisions, and so is its LEF. Its
 netlist, clock tree and placement are its own, so its cell names, SPEF,
-Liberty views and reference pins differ from the base's. It has no ECO:
-``ahb_hwdata[8]`` is unread and ``CONTROL.edge_order`` reads 0, as in the base.
+Liberty views and reference pins differ from the base's. It takes the base
+RTL, so ``ahb_hwdata[8]`` is unread and ``CONTROL.edge_order`` reads 0, as in
+the base. Its ECO revision is described under its own heading.
 ``fabric_clk`` stays at 5.0 ns. Every port budget stays in ps, since the wires
 to the neighbours set them, so the time left inside shrinks by the 250 ps of
 period. The core reset and the crossings are bounded to one core period
@@ -872,14 +873,18 @@ layout flow and of the ECO, which make builds first where they are missing or
 out of date, and takes about three minutes on 4 threads once the layouts
 exist. ``HANDOFF_FROM_base`` and ``HANDOFF_FROM_eco`` can name other folders
 that hold ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``, for
-example copies kept while a layout is being rebuilt.
+example copies kept while a layout is being rebuilt. Under ``GRADE=fast`` the
+same target writes the grade's views to ``build/handoff/fast`` and those of its
+ECO to ``build/handoff/fast/eco`` (``HANDOFF_FROM_fast`` and
+``HANDOFF_FROM_fast-eco``).
 
 ``make signoff`` builds the views and, once both sign-offs have passed, runs
 ``make handoff-records``, which adds to each revision's folder a ``records/``
 folder, listed in its manifest: the sign-off's verdict line and figures, the
 loop proofs of ``make sec``, the proof of the placed netlist against the RTL,
 the own checks' results and, for the ECO, its proof against the patched RTL
-and its disturbance report. It checks that the sign-off judged the same GDS
+and its disturbance report. The grade and its ECO get the same records, from
+their own sign-offs and checks. It checks that the sign-off judged the same GDS
 and final DEF as the views were made from, by checksum.
 
 .. list-table::
