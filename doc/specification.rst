@@ -648,7 +648,9 @@ merge) must keep at least a quarter of the period, 312 ps, of setup slack after
 placement. We need the margin for the ECO, which adds a tie-break level to
 every one of their compares and cannot move the clock tree or the macros to
 pay for it. The descent detector gets the same change, but it ends in a
-register and is not a recurrence.
+register and is not a recurrence. The 1 GHz grade was laid out with no such
+margin. Its worst compare site kept 96.3 ps after routing, and 33.8 ps once its
+own ECO had added the tie-break level (runs r20 and r21).
 
 SRAM read data arrives 218 ps after the clock (240 ps with the late derate)
 and is captured in a flop before any logic. The edge bus and the lane outputs
