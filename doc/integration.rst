@@ -24,7 +24,8 @@ own headings below, and everything else here is of the 800 MHz revisions.
 
 The figures of the 800 MHz revisions are those of release 1.0's run (r13),
 one ``make signoff`` from a fresh clone that rebuilt both revisions. Release
-1.1's run (r19) rebuilt the same layouts and gave the same sign-off figures.
+1.1's run (r19) and release 1.2's (r23) rebuilt the same layouts and gave the
+same sign-off figures.
 Its base layout is the one first routed in r08, rebuilt byte for byte, so
 earlier records of that layout still apply to it. A figure marked *estimate* rests on the SRAMs' timing model,
 which the kit gives for the typical corner only.
@@ -796,8 +797,9 @@ order. Its pins, outline, LEF, macros, bump feed points and clock tree are the
 grade's. It adds 265 cells and removes 4 (269 of the 300 allowed), and its
 netlist, SPEF and Liberty views are its own.
 
-Its figures are those of its record run r22, an estimate where they involve
-the SRAMs.
+Its figures are those of its record run r22, which the release run r23
+rebuilt with the same sign-off figures and byte-identical views. They are
+estimates where they involve the SRAMs.
 
 .. list-table:: Clocks, ports and slack of the grade's ECO
    :header-rows: 1

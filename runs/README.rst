@@ -232,6 +232,16 @@ clock tree is at FF without hold repair.
      - 0
      - 88,081 after synthesis, 104,377 placed
      - 16,503
+   * - r23
+     - frozen RTL, four configurations, release 1.2
+     - release run from a fresh clone beside the lock folder, four SIGNOFF PASS with the release bars
+     - +115.3 base and ECO, +39.6 grade, +37.0 grade's ECO
+     - 0
+     - +12.0 base, +11.7 ECO, +12.3 grade, +12.1 grade's ECO (FF)
+     - 0
+     - 0
+     - 110,064 base, 110,354 ECO, 104,116 grade, 104,377 grade's ECO placed
+     - 16,812 base, 16,859 ECO, 16,458 grade, 16,503 grade's ECO
 
 Records
 -------
@@ -258,3 +268,4 @@ Records
 - ``r20_fast_eco_start.rst``: slack at the compare sites of the grade, the tie term's cost at 800 MHz, and the patch on the grade's netlist.
 - ``r21_fast_eco_layout.rst``: the ECO's three layouts on the grade, their worst paths and fixes.
 - ``r22_fast_eco_record.rst``: the grade's ECO signed off with its record row, and the table of the grade against its ECO.
+- ``r23_release.rst``: the release run of release 1.2, four configurations with the release bars and the hand-off.
