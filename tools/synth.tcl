@@ -20,13 +20,28 @@ read_lef [setting TECH_LEF] [setting CELL_LEF] {*}[setting MACRO_LEFS]
 # Cells left to later steps
 # DFFHQx4 and the other plain flops without a scan twin stay out, so that every register can be swapped after
 # the floorplan. Scan flops and clock gates come only from the swap and from the RTL's own instances.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+# A patch that goes onto spare cells may use only their types (SYNTH_CELLS) for its logic.
+if {[info exists ::env(SYNTH_CELLS)] && [setting SYNTH_CELLS] ne ""} {
+  set allowed [lmap type [setting SYNTH_CELLS] { string cat $type _ASAP7_75t_L }]
+  foreach cell [get_lib_cells *] {
+    set name [get_name $cell]
+    if {$name in $allowed || [regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|ASYNC)} $name]} continue
+    lappend dont_use $name
+  }
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Registers
 # Keep every register of the RTL under its own name and polarity, so that the sign-off RTL check and the
 # equivalence proof can pair them.
-set_register_policy keep
+# An ECO-ready layout also keeps the registers that only its ECO reads (SYNTH_KEEP_REGISTERS, a name a line).
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)] && [setting SYNTH_KEEP_REGISTERS] ne ""} {
+  set_register_policy -also [setting SYNTH_KEEP_REGISTERS] keep
+} else {
+  set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 
