@@ -65,11 +65,13 @@ proc serpentine {insts} {
   return [lmap entry [concat $up $down] { lindex $entry 0 }]
 }
 
-# A chain must not end on a synchronizer register, whose output then reaches a port.
+# A chain must not end on a synchronizer register, whose output then reaches a port, nor on a spare flop,
+# which an ECO may turn into one.
 proc move_last_clear_of_sync {chain} {
-  global sync_flop_pattern
+  global sync_flop_pattern spare_pattern
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match $sync_flop_pattern [[lindex $chain $index] getName]]} {
+    set name [[lindex $chain $index] getName]
+    if {![string match $sync_flop_pattern $name] && ![string match $spare_pattern $name]} {
       return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
     }
   }

@@ -223,6 +223,60 @@ proc scan_loads {net {inverted 0}} {
 }
 set scan_inversions {}
 
+# Synchronizer first stages by structure
+proc clock_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk} && [$iterm getNet] ne "NULL"} { return [clock_port [$iterm getNet]] }
+  }
+  return none
+}
+# Registers, macros, ports and cut-off cells behind a net, through at most $depth logic cells. Buffers and
+# inverters cost nothing, so that repair buffers on a long crossing can't hide its source.
+proc data_sources {net depth} {
+  if {$net eq "NULL"} { return {} }
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { lappend found [list port [$bterm getName]] }
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return $found }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} { return [linsert $found end [list cell $inst]] }
+  set free [regexp {^(BUF|HB|INV)} [$master getName]]
+  if {!$free && $depth == 0} { return [linsert $found end [list cut $inst]] }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found {*}[data_sources [$iterm getNet] [expr {$free ? $depth : $depth - 1}]]
+    }
+  }
+  return $found
+}
+# A first stage loads a register of the other clock with at most one signal of its own clock beside it, its
+# synchronous reset. The fabric's copies of the status bundle load core registers too, but they also take their
+# load enable and their own value or other fabric state. The request handshake holds the core side still while
+# they load, so they are not first stages.
+proc first_stage_source {inst} {
+  set d [$inst findITerm D]
+  if {$d eq "NULL"} { return "" }
+  set own [clock_of $inst]
+  set foreign {}
+  set local 0
+  foreach source [lsort -unique [data_sources [$d getNet] 4]] {
+    lassign $source kind object
+    if {$kind eq "cell" && $object ne $inst} {
+      set clock [clock_of $object]
+      if {$clock ne $own} {
+        lappend foreign "[plain [$object getName]] on $clock"
+        continue
+      }
+    }
+    incr local
+  }
+  if {[llength $foreign] && $local <= 1} { return [lindex $foreign 0] }
+  return ""
+}
+
 # Whether a net reaches the port through at most twelve buffers, inverters and the test_mode gate: the
 # repair buffers of a long last link, the gate and its port buffer
 proc reaches_port {net port {depth 12}} {
@@ -274,8 +328,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   if {$last eq "" || ![reaches_port [[$last findITerm QN] getNet] scan_out\[$chain\]]} {
     lappend faults "chain $chain does not end at scan_out\[$chain\]"
-  } elseif {[string match $sync_flop_pattern [plain [$last getName]]]} {
-    lappend faults "chain $chain ends on synchronizer [plain [$last getName]]"
+  } else {
+    set name [plain [$last getName]]
+    set source [first_stage_source $last]
+    if {$source ne ""} {
+      lappend faults "chain $chain ends on synchronizer first stage $name, fed from $source"
+    } elseif {[string match $sync_flop_pattern $name]} {
+      lappend faults "chain $chain ends on synchronizer $name"
+    }
+    if {[string match $spare_pattern $name]} {
+      lappend faults "chain $chain ends on spare flop $name"
+    }
   }
   set wanted [expr {$chain == $fabric_chain ? "fabric_clk" : "core_clk"}]
   if {[dict keys $clocks] ne [list $wanted]} {
@@ -317,7 +380,7 @@ if {$base_chains eq ""} {
   puts "ECO chains: $added registers added to the base chains"
 }
 report [expr {![llength $faults]}] "scan chains" \
-  [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "$scan_chains chains hold all $scan_total registers, chain $fabric_chain on fabric_clk alone, core chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end]"}]
+  [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "$scan_chains chains hold all $scan_total registers, chain $fabric_chain on fabric_clk alone, core chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], none ends on a first stage or a spare"}]
 
 # Routing layers in the settings, and in the layout so far
 set tech [ord::get_db_tech]
