@@ -2,13 +2,39 @@
 """Copy the RTL, apply the ECO patch and write the ECO revision's design description."""
 import argparse
 import json
+import os
 import shutil
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 PATCH = ROOT / "eco" / "edge_order.patch"
+
+
+def sync_tree(source, target):
+    """Make target hold exactly the files of source, writing only those that differ."""
+    written = 0
+    wanted = {path.relative_to(source) for path in source.rglob("*") if path.is_file()}
+    for relative in sorted(wanted):
+        text = (source / relative).read_bytes()
+        destination = target / relative
+        if destination.is_file() and destination.read_bytes() == text:
+            continue
+        destination.parent.mkdir(parents=True, exist_ok=True)
+        staged = destination.with_name(destination.name + ".new")
+        staged.write_bytes(text)
+        os.replace(staged, destination)
+        written += 1
+    if target.exists():
+        for path in sorted(target.rglob("*"), reverse=True):
+            if path.is_file() and path.relative_to(target) not in wanted:
+                path.unlink()
+                written += 1
+            elif path.is_dir() and not any(path.iterdir()):
+                path.rmdir()
+    return written
 
 
 def main():
@@ -17,25 +43,30 @@ def main():
     parser.add_argument("--out", default="build/eco", help="the ECO's build folder")
     args = parser.parse_args()
     out = ROOT / args.out
-    copy = out / "rtl"
-    if copy.exists():
-        shutil.rmtree(copy)
     out.mkdir(parents=True, exist_ok=True)
-    shutil.copytree(ROOT / "rtl", copy)
-    with PATCH.open() as patch:
-        result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-s"],
-                                stdin=patch, cwd=out)
-    if result.returncode != 0:
-        print("ECO patch does not apply")
-        return 1
+
+    # The patch is applied in a scratch copy, and a file of the ECO's copy is written only where its content
+    # changes, so that a sign-off that reads the copy is never disturbed by another make that evaluates it.
+    with tempfile.TemporaryDirectory() as scratch:
+        shutil.copytree(ROOT / "rtl", Path(scratch) / "rtl")
+        with PATCH.open() as patch:
+            result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-s"],
+                                    stdin=patch, cwd=scratch)
+        if result.returncode != 0:
+            print("ECO patch does not apply")
+            return 1
+        written = sync_tree(Path(scratch) / "rtl", out / "rtl")
 
     design = json.loads((ROOT / args.design).read_text())
     relative = out.relative_to(ROOT)
     design["files"] = [str(relative / name) for name in design["files"]]
     # The testbench checks the ECO revision's behaviour only when told so.
     design["bench"]["plusargs"] = [f"{args} +rev=eco" for args in design["bench"]["plusargs"]]
-    (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"ECO RTL in {relative / 'rtl'}, description in {relative / 'design.json'}")
+    text = json.dumps(design, indent=2) + "\n"
+    if not (out / "design.json").exists() or (out / "design.json").read_text() != text:
+        (out / "design.json").write_text(text)
+        written += 1
+    print(f"ECO RTL in {relative / 'rtl'}, description in {relative / 'design.json'}, {written} files written")
     return 0
 
 
