@@ -20,7 +20,16 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 set cts_options {}
 stage_hook cts_options
+# Spare flops are held against resizing, but a held flop stops the tree builder, so they are freed for it.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis -buf_list $cts_buffers {*}$cts_options
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
 
 # SRAMs on the register tree
 # Each macro gets a buffer of its own beside its clock pin, fed from the same net as a nearby leaf buffer of

@@ -23,6 +23,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers held: $held"
 
+# Spare flops, now links of their chains, are held too, so that no repair resizes one.
+foreach inst [$block getInsts] {
+  if {[string match $spare_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 

@@ -4,6 +4,11 @@ load_stage scan_swap
 
 global_placement -timing_driven -density $place_density
 
+# Spares of an ECO-ready layout
+if {[info exists spare_general]} {
+  source flow/spares.tcl
+}
+
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/place_wns.txt
 report_tns > $report_dir/place_tns.txt
