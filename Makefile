@@ -12,6 +12,18 @@ GRADE_FILES := flow/pins_release_1_0.tcl
 export RECURRENCE_SHARE := 0
 ECO_PATCH_FLAGS := --compact
 SIGNOFF_CONFIG := signoff/ocarina_frc_fast.toml
+else ifeq ($(GRADE),spare)
+BUILD := build/spare
+DESIGN := design.json
+FUNC_SDC := constraints/func.sdc
+export FLOW_SETTINGS := flow/config_spare
+GRADE_FILES := flow/pins_release_1_0.tcl flow/spares.tcl
+export RECURRENCE_SHARE := 0.25
+export SYNTH_KEEP_REGISTERS := eco/key_registers.txt
+SYNTH_CELLS := $(shell sed -n '/^set spare_patch_types {/,/}/p' flow/config_spare | tr -d '{}\n' | sed 's/set spare_patch_types//')
+METAL_TOP_LAYER := M5
+ECO_PATCH_FLAGS := --spares 'spare_*'
+SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 else
 BUILD := build/flow
 DESIGN ?= design.json
@@ -22,8 +34,8 @@ SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 endif
 FIGURES := doc/figures
 # The ECO revision of each grade, in a folder of its own, and its name in checks, hand-off and sign-off
-ECO := $(if $(filter fast,$(GRADE)),$(BUILD)/eco,build/eco)
-ECO_NAME := $(if $(filter fast,$(GRADE)),fast-eco,eco)
+ECO := $(if $(filter fast spare,$(GRADE)),$(BUILD)/eco,build/eco)
+ECO_NAME := $(if $(filter fast,$(GRADE)),fast-eco,$(if $(filter spare,$(GRADE)),metal-eco,eco))
 GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
 
 # The kit's folder: the one place that names it. Every script and tool step reads it from the environment.
@@ -61,7 +73,7 @@ $(BUILD)/stamps/$(1).sha: FORCE $(filter $(BUILD)/%,$(2))
 endef
 
 # Synthesis
-$(eval $(call content_stamp,synth,$(DESIGN_FILES) tools/synth.tcl $(FUNC_SDC),$(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(RECURRENCE_SHARE)))
+$(eval $(call content_stamp,synth,$(DESIGN_FILES) tools/synth.tcl $(FUNC_SDC) $(SYNTH_KEEP_REGISTERS),$(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(RECURRENCE_SHARE)))
 $(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(BUILD)/logs
 	/usr/bin/time -f "synth %e s %M kB" -o $(BUILD)/logs/synth.time $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 \
@@ -224,12 +236,15 @@ check-reset-test: $(BUILD)/final.odb
 # as the check does. The base's floorplan check reads the legalized placement, the ECO's its final DEF.
 CHECKS := build/checks
 # A grade's ECO keeps its results in a folder under the grade's (fast-eco in build/checks/fast/eco).
-check_folder = $(CHECKS)/$(subst -,/,$(1))
+check_folder = $(CHECKS)/$(subst metal/,spare/,$(subst -,/,$(1)))
+# A check whose log holds none of its summary lines fails, whatever its exit status.
 define own_check
 @mkdir -p $(call check_folder,$(1))
 @$(3) > $(call check_folder,$(1))/$(2).log 2>&1; status=$$?; \
+  grep -qE "$(4)" $(call check_folder,$(1))/$(2).log || status=$$((status ? status : 99)); \
   { grep -E "$(4)" $(call check_folder,$(1))/$(2).log; \
-    if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL (exit $$status)"; fi; } \
+    if [ $$status -eq 99 ]; then echo "RESULT FAIL (no summary line in the log)"; \
+    elif [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL (exit $$status)"; fi; } \
     > $(call check_folder,$(1))/$(2).txt; \
   sed 's/^/$(filter-out .,$(1)) $(2): /' $(call check_folder,$(1))/$(2).txt; exit $$status
 endef
@@ -285,13 +300,13 @@ eco-layout: $(ECO)/final.gds
 
 $(ECO)/stamps/synth.sha: eco-rtl tools/synth.tcl $(FUNC_SDC)
 	@mkdir -p $(@D)
-	@{ echo "$(DESIGN_TOP) $(RECURRENCE_SHARE)"; sha256sum $(call eco_design,files) tools/synth.tcl $(FUNC_SDC); } > $@.new
+	@{ echo "$(DESIGN_TOP) $(RECURRENCE_SHARE) $(SYNTH_CELLS)"; sha256sum $(call eco_design,files) tools/synth.tcl $(FUNC_SDC) $(SYNTH_KEEP_REGISTERS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO)/synth.v: $(ECO)/stamps/synth.sha
 	@mkdir -p $(ECO)/logs
 	@echo "synthesis of the ECO RTL into $@"
-	@DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) SYNTH_REPORTS=$(ECO)/reports \
+	@DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) SYNTH_REPORTS=$(ECO)/reports SYNTH_CELLS="$(SYNTH_CELLS)" \
 	  /usr/bin/time -f "synth %e s %M kB" -o $(ECO)/logs/synth.time $(SYNTHESIZE) > $(ECO)/logs/synth.log 2>&1 \
 	  || (tail -30 $(ECO)/logs/synth.log; exit 1)
 
@@ -312,9 +327,67 @@ $(ECO)/$(3).odb: $(2) flow/$(1).tcl $(LAYOUT_COMMON)
 	/usr/bin/time -f "$(1) %e s %M kB" -o $(ECO)/logs/$(1).time $(ECO_LAYOUT) flow/$(1).tcl > $(ECO)/logs/$(1).log 2>&1 \
 	  || (grep -h "FLOW FAIL\|rror" $(ECO)/logs/$(1).log | tail -20; exit 1)
 endef
+ifeq ($(GRADE),spare)
+# The metal-only ECO: the patch on free spares, then the touched nets routed on M2 to M5 in a session where
+# every other net is held as special wiring, and their wires spliced into the patched layout
+DEF_WIRING = python3 scripts/def_wiring.py
+$(eval $(call eco_stage,metal_patch,$(ECO)/patch.tcl $(ECO_BASE)/final.odb,metal_patch))
+$(ECO)/held.def: $(ECO)/metal_patch.odb scripts/def_wiring.py
+	$(DEF_WIRING) hold $(ECO)/patched.def $(ECO)/touched.txt $@ --tech-lef $(TECH_LEF) > $(ECO)/logs/hold.log 2>&1 \
+	  || (tail -5 $(ECO)/logs/hold.log; exit 1)
+$(ECO)/routed.def: $(ECO)/held.def flow/metal_route.tcl $(LAYOUT_COMMON)
+	FLOW_BUILD=$(ECO) METAL_HELD_DEF=$< METAL_ROUTED_DEF=$@ METAL_TOP_LAYER=$(METAL_TOP_LAYER) METAL_REPORTS=$(ECO)/reports \
+	  /usr/bin/time -f "metal_route %e s %M kB" -o $(ECO)/logs/metal_route.time $(LAYOUT) flow/metal_route.tcl \
+	  > $(ECO)/logs/metal_route.log 2>&1 || (grep -h "FLOW FAIL\|rror" $(ECO)/logs/metal_route.log | tail -20; exit 1)
+$(ECO)/spliced.def: $(ECO)/routed.def scripts/def_wiring.py
+	$(DEF_WIRING) splice $(ECO)/patched.def $< $(ECO)/touched.txt $@ > $(ECO)/logs/splice.log 2>&1 \
+	  || (tail -5 $(ECO)/logs/splice.log; exit 1)
+$(eval $(call eco_stage,metal_final,$(ECO)/spliced.def,final))
+
+# Nets whose wiring differs between the ECO-ready base and the ECO must be exactly the patch's, and the masks
+# that differ must lie on M5 and below: their list is the hand-off's mask list.
+WIRING_CHECK = $(DEF_WIRING) diff $(ECO_BASE)/final.def
+MASK_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5
+.PHONY: masks wiring-check-test metal-spares-test metal-equiv-refute-test
+masks: $(ECO)/final.gds
+	@python3 scripts/gds_layers.py $(ECO_BASE)/final.gds $(ECO)/final.gds --allow $(MASK_LAYERS) \
+	  > $(ECO)/reports/masks.txt 2>&1; status=$$?; cat $(ECO)/reports/masks.txt; exit $$status
+
+# The wiring check must fail on the ECO's layout with one untouched net's wire moved by a track.
+wiring-check-test: $(ECO)/final.odb
+	@mkdir -p $(ECO)/check_test
+	@python3 tests/cases/wiring_check/shift_wire.py $(ECO)/final.def $(ECO)/changed_nets.txt $(ECO)/check_test/shifted.def
+	@if $(WIRING_CHECK) $(ECO)/check_test/shifted.def $(ECO)/changed_nets.txt > $(ECO)/check_test/shifted.log 2>&1; then \
+	  echo "the wiring check passed a layout with an untouched net moved"; exit 1; \
+	fi
+	@grep "^MISS\|^WIRING" $(ECO)/check_test/shifted.log
+	@grep -q "^MISS .*: not touched, but its wiring changed" $(ECO)/check_test/shifted.log
+	@echo "the wiring check refuses a moved untouched net: as expected"
+
+# The stage must fail when a needed spare type runs out: forty more tie-break MAJ cells at one site.
+metal-spares-test: $(ECO)/patch.tcl $(ECO_BASE)/final.odb
+	@mkdir -p $(ECO)/spares_test/logs
+	@python3 tests/cases/metal_spares/more_cells.py $(ECO)/patch.tcl $(ECO)/spares_test/patch.tcl
+	@if env FLOW_BUILD=$(ECO)/spares_test ECO_BASE=$(ECO_BASE) METAL_PATCH=$(ECO)/spares_test/patch.tcl \
+	    $(LAYOUT) flow/metal_patch.tcl > $(ECO)/spares_test/logs/metal_patch.log 2>&1; then \
+	  echo "the metal-only stage passed a patch beyond its spares"; exit 1; \
+	fi
+	@grep "^SHORT MAJx2\|FLOW FAIL" $(ECO)/spares_test/logs/metal_patch.log | head -3
+	@grep -q "FLOW FAIL: spare plan: .* cells have less than twice their need within reach" $(ECO)/spares_test/logs/metal_patch.log
+	@grep -q "^SHORT MAJx2 eco_extra_cell_" $(ECO)/spares_test/logs/metal_patch.log
+	@echo "the metal-only stage refuses a patch that runs out of a spare type: as expected"
+
+# The proof must refute the ECO's netlist with one tie term's NOR2 spare made a NAND2.
+metal-equiv-refute-test: $(ECO)/final.odb
+	@mkdir -p $(ECO)/check_test
+	@python3 tests/cases/equiv/tie_term.py $(ECO)/final_functional.v $(ECO)/reports/spares_used.txt $(ECO)/check_test/tie_term.v
+	@DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) $(EQUIVALENCE_MUST_REFUTE) $(ECO)/check_test/tie_term \
+	  $(ECO)/check_test/tie_term.v
+else
 $(eval $(call eco_stage,eco_place,$(ECO)/patch.tcl $(ECO_BASE)/final.odb,eco_place))
 $(eval $(call eco_stage,eco_route,$(ECO)/eco_place.odb,eco_route))
 $(eval $(call eco_stage,eco_final,$(ECO)/eco_route.odb,final))
+endif
 
 $(ECO)/final.gds: $(ECO)/final.odb scripts/def2gds.py
 	klayout -zz -rd def_file=$(ECO)/final.def -rd gds_file=$@ -rd top=$(DESIGN_TOP) \
@@ -389,9 +462,56 @@ check-placement-eco-test: $(ECO)/final.odb
 	@grep -q "^MISS scan chains: chain 3 leaves its base order after 2 of 1486 registers" $(CHECKS)/eco_test/reordered_chains.log
 	@echo "check_floorplan refuses an ECO that reorders a base chain: as expected"
 
+# The placement check must find a first stage by its structure: the request synchronizer's first stage moved to
+# the end of chain 15 under a name that no pattern matches.
+.PHONY: check-placement-sync-test check-placement-spare-test gds-layers-test
+check-placement-sync-test: $(BUILD)/detail_place.odb
+	@mkdir -p $(CHECKS)/chain_end_test
+	@python3 tests/cases/floorplan_check/chain_end.py synchronizer $(BUILD)/detail_place.def \
+	  $(BUILD)/reports/scan_chains.txt $(CHECKS)/chain_end_test/synchronizer.def
+	@if CHECK_DEF=$(CHECKS)/chain_end_test/synchronizer.def CHECK_LEGALIZED=1 \
+	    $(CHECK_FLOORPLAN) > $(CHECKS)/chain_end_test/synchronizer.log 2>&1; then \
+	  echo "check_floorplan passed a chain that ends on a renamed first stage"; exit 1; \
+	fi
+	@grep "^MISS" $(CHECKS)/chain_end_test/synchronizer.log
+	@grep -qxF 'MISS scan chains: chain 15 ends on synchronizer first stage u_status_cdc.u_request_sync.first$$_SDFF_PP0_, fed from u_status_cdc.request$$_DFFE_PP_ on core_clk' \
+	  $(CHECKS)/chain_end_test/synchronizer.log
+	@echo "check_floorplan refuses a chain that ends on a first stage under another name: as expected"
+
+# The placement check must refuse a chain that ends on a spare flop: the last register of chain 9 renamed.
+check-placement-spare-test: $(BUILD)/detail_place.odb
+	@mkdir -p $(CHECKS)/chain_end_test
+	@python3 tests/cases/floorplan_check/chain_end.py spare $(BUILD)/detail_place.def \
+	  $(BUILD)/reports/scan_chains.txt $(CHECKS)/chain_end_test/spare.def
+	@if CHECK_DEF=$(CHECKS)/chain_end_test/spare.def CHECK_LEGALIZED=1 \
+	    $(CHECK_FLOORPLAN) > $(CHECKS)/chain_end_test/spare.log 2>&1; then \
+	  echo "check_floorplan passed a chain that ends on a spare flop"; exit 1; \
+	fi
+	@grep "^MISS" $(CHECKS)/chain_end_test/spare.log
+	@grep -qx "MISS scan chains: chain 9 ends on spare flop spare_flop_0" $(CHECKS)/chain_end_test/spare.log
+	@echo "check_floorplan refuses a chain that ends on a spare flop: as expected"
+
+# The mask comparison must refuse the 800 MHz all-layer ECO when only M1 to M5 and the vias between them may
+# change, and must never allow a layer that it can't name.
+gds-layers-test: build/flow/final.gds build/eco/final.gds
+	@mkdir -p $(CHECKS)/gds_layers_test
+	@if python3 scripts/gds_layers.py build/flow/final.gds build/eco/final.gds --allow M1,M2,M3,M4,M5,V1,V2,V3,V4 \
+	    > $(CHECKS)/gds_layers_test/eco.log 2>&1; then \
+	  echo "gds_layers passed an ECO that changed the layers below M1 and above M5"; exit 1; \
+	fi
+	@grep "^Changed outside --allow" $(CHECKS)/gds_layers_test/eco.log
+	@grep -q "^Changed outside --allow: Gate drawing (7/0), .*M7 drawing (70/0)" $(CHECKS)/gds_layers_test/eco.log
+	@python3 tests/cases/gds_layers/unnamed_layer.py $(CHECKS)/gds_layers_test
+	@if python3 scripts/gds_layers.py $(CHECKS)/gds_layers_test/first.gds $(CHECKS)/gds_layers_test/second.gds \
+	    --allow M2 > $(CHECKS)/gds_layers_test/unnamed.log 2>&1; then \
+	  echo "gds_layers allowed a change on a layer without a name"; exit 1; \
+	fi
+	@grep -qx "Changed outside --allow: 31/0" $(CHECKS)/gds_layers_test/unnamed.log
+	@echo "gds_layers refuses changes outside --allow and on unnamed layers: as expected"
+
 # Proofs of the RTL: the loop restructurings and the placed netlist, and for the ECO its layout's netlist and
 # disturbance. The 1 GHz grade keeps its proof of the placed netlist with its own checks.
-GRADE_CHECKS := $(if $(filter fast,$(GRADE)),fast,.)
+GRADE_CHECKS := $(if $(filter fast spare,$(GRADE)),$(GRADE),.)
 .PHONY: proof-sec proof-equiv checks-eco-proofs
 proof-sec:
 	$(call own_check,.,sec,$(MAKE) --no-print-directory sec,^SEC |passed$(comma))
@@ -402,6 +522,10 @@ proof-equiv: $(BUILD)/scan_stitch.odb
 checks-eco-proofs: $(ECO)/final.odb
 	$(call own_check,$(ECO_NAME),eco_equiv,$(MAKE) --no-print-directory eco-equiv,^EQUIVALENCE)
 	$(call own_check,$(ECO_NAME),eco_check,$(MAKE) --no-print-directory eco-check,^(MISS|PASS|DISTURBANCE)|total)
+ifeq ($(GRADE),spare)
+	$(call own_check,$(ECO_NAME),wiring,$(WIRING_CHECK) $(ECO)/final.def $(ECO)/changed_nets.txt,^(MISS|WIRING))
+	$(call own_check,$(ECO_NAME),masks,$(MAKE) --no-print-directory masks,^(MISS|MASKS|Changed|[MV][0-9]))
+endif
 
 # Whole sign-off of the four configurations
 # The base is built to GDS, checked and signed off; the ECO is laid out on that routed base while the base's
@@ -414,7 +538,7 @@ SIGNOFF_PARALLEL ?= 3
 RELEASE_BARS = python3 scripts/release_bars.py
 define signoff_run
 @mkdir -p $(call check_folder,$(1))
-flags=$$($(RELEASE_BARS) $(SIGNOFF_CONFIG) $(DESIGN_TOP)-$(1)) || exit 1; \
+flags=$$($(RELEASE_BARS) $(SIGNOFF_CONFIG) $(DESIGN_TOP)-$(1) $(RELEASE_WITH_$(1))) || exit 1; \
   signoff run $(SIGNOFF_CONFIG) $(2) -j $(SIGNOFF_JOBS) $$flags --out build/signoff/$(DESIGN_TOP)-$(1) \
   > $(call check_folder,$(1))/signoff.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(error|fail|miss)" \
   $(call check_folder,$(1))/signoff.log; exit $$status
@@ -435,21 +559,26 @@ release-bars-test:
 	  || { echo "a row under the grade's file name left the release bars with its ECO"; exit 1; }
 	@test "$$($(RELEASE_BARS) signoff/ocarina_frc.toml $(DESIGN_TOP)-eco --pending tests/cases/release_bars/grade_file_row)" = "--release" \
 	  || { echo "a row under the grade's file name took the release bars from the 800 MHz ECO"; exit 1; }
+	@test -z "$$($(RELEASE_BARS) signoff/ocarina_frc.toml $(DESIGN_TOP)-spare --with $(DESIGN_TOP)-metal-eco --pending tests/cases/release_bars/metal_eco_row)" \
+	  || { echo "the ECO-ready base kept the release bars while its metal-only ECO stands open"; exit 1; }
+	@test "$$($(RELEASE_BARS) signoff/ocarina_frc.toml $(DESIGN_TOP)-base --pending tests/cases/release_bars/metal_eco_row)" = "--release" \
+	  || { echo "a row of the metal-only ECO took the release bars from the base"; exit 1; }
 	@echo "the release bars follow each configuration's own rows: as expected"
 
 .PHONY: signoff signoff-steps signoff-base signoff-eco signoff-grade signoff-fast signoff-fast-eco grade-layout \
-  grade-signoff
-SIGNOFF_NAMES := base eco fast fast-eco
+  grade-signoff spare-layout signoff-spare-grade signoff-spare signoff-metal-eco spare-signoff
+SIGNOFF_NAMES := base eco fast fast-eco spare metal-eco
 signoff:
 	@rm -rf $(CHECKS) $(foreach name,$(SIGNOFF_NAMES),build/signoff/$(DESIGN_TOP)-$(name))
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps; status=$$?; \
 	  python3 scripts/signoff_summary.py --checks $(CHECKS) --top $(DESIGN_TOP) --revisions $(SIGNOFF_NAMES); exit $$status
 
-signoff-steps: signoff-handoff signoff-grade
+signoff-steps: signoff-handoff signoff-grade signoff-spare-grade
 
 # The 1 GHz grade and its ECO, in makes of their own: the grade's layout, the ECO on it, their own checks,
 # proofs and views, then their sign-offs one after the other and their records
 FAST := $(MAKE) --no-print-directory GRADE=fast
+SPARE := $(MAKE) --no-print-directory GRADE=spare
 ifeq ($(GRADE),fast)
 .PHONY: check-pins-test
 # The check must pass the placed grade against the record, and fail against a record with trap_ready moved.
@@ -475,13 +604,48 @@ signoff-fast-eco: signoff-fast eco-layout
 
 grade-signoff: signoff-fast signoff-fast-eco
 	$(call own_check,fast,handoff_records,$(MAKE) --no-print-directory handoff-records,RECORDS|^MISS)
+else ifeq ($(GRADE),spare)
+spare-layout: gds checks-spare proof-equiv eco-layout checks-metal-eco checks-eco-proofs
+	$(call own_check,spare,handoff,$(MAKE) --no-print-directory handoff,CHECK|^MISS)
+
+# The ECO-ready base is released only together with a passing metal-only ECO: its sign-off follows the ECO's,
+# and takes the release bars only where no row holds the ECO open.
+RELEASE_WITH_spare := --with $(DESIGN_TOP)-metal-eco
+signoff-metal-eco: eco-layout
+	$(call signoff_run,metal-eco,-D variant=metal-eco)
+
+signoff-spare: gds signoff-metal-eco
+	$(call signoff_run,spare,-D variant=spare)
+
+spare-signoff: signoff-metal-eco signoff-spare
+	$(call own_check,spare,handoff_records,$(MAKE) --no-print-directory handoff-records,RECORDS|^MISS)
 else
 grade-layout:
 	@$(FAST) grade-layout
 
 signoff-grade: grade-layout signoff-eco
 	@$(FAST) grade-signoff
+
+# The ECO-ready base and its metal-only ECO, in a make of their own (GRADE=spare), signed off after the grade
+spare-layout:
+	@$(SPARE) spare-layout
+
+signoff-spare-grade: spare-layout signoff-grade
+	@$(SPARE) spare-signoff
 endif
+
+# An own check must fail where its log holds no summary line, although its command passed.
+.PHONY: own-check-test own-check-empty
+own-check-test:
+	@mkdir -p build
+	@if $(MAKE) --no-print-directory own-check-empty > build/own_check_test.log 2>&1; then \
+	  echo "an own check passed without a summary line"; exit 1; \
+	fi
+	@grep -q "empty: RESULT FAIL (no summary line in the log)" build/own_check_test.log
+	@echo "an own check without a summary line fails: as expected"
+
+own-check-empty:
+	$(call own_check,own_check_test,empty,true,^NEVER)
 
 # The summary must fail where one own check failed.
 .PHONY: signoff-summary-test

@@ -40,22 +40,27 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff-ci
 
 signoff-early: $(BUILD)/scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def -j $(THREADS) --out build/signoff-early$(if $(filter fast,$(GRADE)),-fast)
+	signoff run $(SIGNOFF_CONFIG) $(if $(filter spare,$(GRADE)),-D variant=spare) --early $(BUILD)/scan_stitch.def -j $(THREADS) \
+	  --out build/signoff-early$(if $(filter fast spare,$(GRADE)),-$(GRADE))
 
-# The 1 GHz grade through global placement, with its floorplan and pin checks and early sign-off
-.PHONY: ci-grade-flow
+# The 1 GHz grade through global placement, with its floorplan and pin checks and early sign-off, then the
+# ECO-ready base with its spares through global placement, with its floorplan check and early sign-off
+.PHONY: ci-grade-flow ci-spare-flow
 ci-grade-flow:
 	@$(MAKE) --no-print-directory GRADE=fast check-floorplan check-pins-test signoff-early
+
+ci-spare-flow:
+	@$(MAKE) --no-print-directory GRADE=spare check-floorplan signoff-early
 
 # Parts of the run, side by side
 # Their threads add up to 15: sec runs its three proofs at once with one thread each, the sign-off checks, the
 # layout and the 1 GHz grade's layout take four each. The model tests take one thread for a second, before sec
 # starts.
 CI_LOGS := build/ci
-ci_steps_proofs := test-model signoff-summary-test release-bars-test sec
+ci_steps_proofs := test-model signoff-summary-test release-bars-test own-check-test sec
 ci_steps_signoff := signoff-bench
 ci_steps_layout := ci-flow ci-equiv ci-equiv-test signoff-early
-ci_steps_grade := ci-grade-flow
+ci_steps_grade := ci-grade-flow ci-spare-flow
 ci_threads_proofs := 3
 ci_threads_signoff := 4
 ci_threads_layout := 4

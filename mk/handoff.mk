@@ -3,12 +3,15 @@
 # HANDOFF_FROM_base, HANDOFF_FROM_eco, HANDOFF_FROM_fast and HANDOFF_FROM_fast-eco may name other folders that
 # hold final.odb, final.v and final.gds, for example copies kept while the layout is rebuilt.
 HANDOFF ?= build/handoff
-HANDOFF_REVISIONS := $(if $(filter fast,$(GRADE)),fast fast-eco,base eco)
+HANDOFF_REVISIONS := $(if $(filter fast,$(GRADE)),fast fast-eco,$(if $(filter spare,$(GRADE)),spare metal-eco,base eco))
 HANDOFF_FROM_base ?= $(BUILD)
 HANDOFF_FROM_eco ?= $(ECO)
 HANDOFF_FROM_fast ?= $(BUILD)
 HANDOFF_FROM_fast-eco ?= $(ECO)
-handoff_dir = $(HANDOFF)/$(subst -,/,$(1))
+HANDOFF_FROM_spare ?= $(BUILD)
+HANDOFF_FROM_metal-eco ?= $(ECO)
+# The metal-only ECO's views go under the ECO-ready base's (spare/eco).
+handoff_dir = $(HANDOFF)/$(subst metal/,spare/,$(subst -,/,$(1)))
 HANDOFF_CORNERS := $(shell sed -n 's/^set corners {\(.*\)}$$/\1/p' flow/config)
 HANDOFF_MODES := $(basename $(notdir $(wildcard constraints/*.sdc)))
 HANDOFF_VIEWS := $(addprefix $(DESIGN_TOP),.gds .lef .v _pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -18,8 +21,20 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(DESIGN_TOP) --corners $
 handoff_run = FLOW_BUILD=$(call handoff_dir,$(1))/work HANDOFF_DIR=$(call handoff_dir,$(1)) HANDOFF_DATABASE=$(HANDOFF_FROM_$(1))/final.odb
 handoff_failed = (grep -h "FLOW FAIL\|rror" $(1) | tail -20; exit 1)
 
+# The ECO-ready base and its metal-only ECO also hand off their spare lists, and the ECO its mask list.
+HANDOFF_EXTRA_spare := $(DESIGN_TOP)_spares.txt
+HANDOFF_EXTRA_metal-eco := $(DESIGN_TOP)_spares.txt $(DESIGN_TOP)_masks.txt
+
 # One revision's views, every session on that revision's final database
 define handoff_revision
+$(call handoff_dir,$(1))/$(DESIGN_TOP)_spares.txt: $(HANDOFF_FROM_$(1))/final.odb scripts/spare_list.py
+	@mkdir -p $$(@D)
+	python3 scripts/spare_list.py $(HANDOFF_FROM_$(1))/final.def --chains $(HANDOFF_FROM_$(1))/reports/scan_chains.txt --out $$@
+
+$(call handoff_dir,$(1))/$(DESIGN_TOP)_masks.txt: $(HANDOFF_FROM_$(1))/final.gds
+	@mkdir -p $$(@D)
+	cp $(HANDOFF_FROM_$(1))/reports/masks.txt $$@
+
 $(call handoff_dir,$(1))/$(DESIGN_TOP).gds: $(HANDOFF_FROM_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -51,10 +66,10 @@ $(call handoff_dir,$(1))/$(DESIGN_TOP)_%.sdc: constraints/shift.sdc flow/handoff
 # Each session takes THREADS threads, so they run one at a time even under make -j. New views make the old
 # records stale, so they go with the old manifest.
 .NOTPARALLEL: $(call handoff_dir,$(1))/manifest.txt
-$(call handoff_dir,$(1))/manifest.txt: $(addprefix $(call handoff_dir,$(1))/,$(HANDOFF_VIEWS))
+$(call handoff_dir,$(1))/manifest.txt: $(addprefix $(call handoff_dir,$(1))/,$(HANDOFF_VIEWS) $(HANDOFF_EXTRA_$(1)))
 	@rm -rf $(call handoff_dir,$(1))/records
 	@cd $(call handoff_dir,$(1)) && { echo "# file bytes sha256"; \
-	  for view in $(HANDOFF_VIEWS); do echo "$$$$view $$$$(stat -c %s $$$$view) $$$$(sha256sum $$$$view | cut -d' ' -f1)"; done; } \
+	  for view in $(HANDOFF_VIEWS) $(HANDOFF_EXTRA_$(1)); do echo "$$$$view $$$$(stat -c %s $$$$view) $$$$(sha256sum $$$$view | cut -d' ' -f1)"; done; } \
 	  > $$(@F)
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
@@ -74,10 +89,13 @@ HANDOFF_OWN_CHECKS_base := placement vt clock scan reset power_sources pins
 HANDOFF_OWN_CHECKS_eco := $(HANDOFF_OWN_CHECKS_base) eco_equiv eco_check
 HANDOFF_OWN_CHECKS_fast := $(HANDOFF_OWN_CHECKS_base)
 HANDOFF_OWN_CHECKS_fast-eco := $(HANDOFF_OWN_CHECKS_eco)
+HANDOFF_OWN_CHECKS_spare := $(HANDOFF_OWN_CHECKS_base)
+HANDOFF_OWN_CHECKS_metal-eco := $(HANDOFF_OWN_CHECKS_eco) wiring masks
 handoff_records = python3 scripts/handoff_records.py --dir $(2) --signoff $(3)/signoff/$(DESIGN_TOP)-$(1)/report.json \
   --tie $(2)/$(DESIGN_TOP).gds=$(HANDOFF_FROM_$(1))/final.gds --tie $(HANDOFF_FROM_$(1))/final.def \
-  --record sec.txt=$(3)/checks/sec.txt --record equiv.txt=$(3)/checks/$(if $(filter fast%,$(1)),fast/)equiv.txt \
-  $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(3)/checks/$(subst -,/,$(1))/$(check).txt) \
+  --record sec.txt=$(3)/checks/sec.txt \
+  --record equiv.txt=$(3)/checks/$(if $(filter fast%,$(1)),fast/,$(if $(filter spare metal-eco,$(1)),spare/))equiv.txt \
+  $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(3)/checks/$(subst metal/,spare/,$(subst -,/,$(1)))/$(check).txt) \
   $(if $(filter %eco,$(1)),--record eco_equiv_proof.json=$(HANDOFF_FROM_$(1))/proof/report.json \
     --record disturbance.txt=$(HANDOFF_FROM_$(1))/reports/disturbance.txt)
 

@@ -7,6 +7,7 @@ base already has a net with the same values on a random simulation and the same 
 copied otherwise. The lane key registers copy the gates of the entry registers that they shadow.
 """
 import argparse
+import fnmatch
 import glob
 import re
 import sys
@@ -333,6 +334,8 @@ def main():
     parser.add_argument("--macro-libs", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="Tcl patch")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="cells of the base that are spares, which the patch neither reads nor reuses")
     parser.add_argument("--compact", action="store_true",
                         help="mirror the window keys too, and copy only the gates that a key register reaches")
     args = parser.parse_args()
@@ -345,6 +348,12 @@ def main():
             libraries += glob.glob(f"{args.liberty_dir}/asap7sc7p5t_{group}_{flavor}_SS_nldm_*.lib*")
     library = Library(libraries + args.macro_libs)
     base = Netlist(args.base, library)
+    if args.spares:
+        spares = [name for name in base.insts if fnmatch.fnmatchcase(name, args.spares)]
+        for name in spares:
+            del base.insts[name]
+        base.index()
+        print(f"Spares left out of the base: {len(spares)}")
     eco = Netlist(args.eco, library)
     locations = read_locations(args.base_def)
     report = []

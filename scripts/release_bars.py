@@ -20,6 +20,8 @@ def main():
     parser.add_argument("config", help="the configuration's sign-off file")
     parser.add_argument("name", help="the configuration's sign-off name, such as ocarina_frc-fast-eco")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--with", dest="partner", metavar="NAME",
+                        help="a configuration of the same file that must be free of open rows too")
     args = parser.parse_args()
 
     if not Path(args.config).is_file():
@@ -35,7 +37,7 @@ def main():
         if ":" not in key or key.startswith("early/"):
             continue
         name = key.split(":", 1)[0]
-        if matches(name, args.name) or name == stem:
+        if matches(name, args.name) or name == stem or (args.partner and matches(name, args.partner)):
             open_rows.append(key)
     for key in open_rows:
         print(f"open: {key}", file=sys.stderr)

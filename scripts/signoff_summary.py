@@ -50,7 +50,9 @@ def main():
     parser.add_argument("--eco-own", nargs="+", default=["eco_equiv", "eco_check"])
     parser.add_argument("--grade-own", nargs="+", default=["equiv", "handoff", "handoff_records"],
                         help="a grade's proof, views and records, beside its layout checks")
-    parser.add_argument("--grades", nargs="+", default=["fast"])
+    parser.add_argument("--grades", nargs="+", default=["fast", "spare"])
+    parser.add_argument("--metal-own", nargs="+", default=["wiring", "masks"],
+                        help="the metal-only ECO's wiring and mask checks, beside an ECO's own")
     args = parser.parse_args()
 
     checks = Path(args.checks)
@@ -62,9 +64,11 @@ def main():
         print(f"  {state:8s} {proof:14s} {detail}")
     for revision in args.revisions:
         names = args.own + (args.eco_own if revision.split("-")[-1] == "eco" else []) \
+            + (args.metal_own if revision == "metal-eco" else []) \
             + (args.grade_own if revision in args.grades else [])
-        # A grade's ECO keeps its checks in a folder under the grade's (fast-eco in fast/eco).
-        folder = checks.joinpath(*revision.split("-"))
+        # A grade's ECO keeps its checks in a folder under the grade's (fast-eco in fast/eco), and the metal-only
+        # ECO under the ECO-ready base's (spare/eco).
+        folder = checks.joinpath(*revision.replace("metal-eco", "spare-eco").split("-"))
         print(f"{revision}:")
         for name in names:
             state, detail = check_result(folder / f"{name}.txt")
