@@ -22,6 +22,9 @@ export RECURRENCE_SHARE := 0.25
 export SYNTH_KEEP_REGISTERS := eco/key_registers.txt
 SYNTH_CELLS := $(shell sed -n '/^set spare_patch_types {/,/}/p' flow/config_spare | tr -d '{}\n' | sed 's/set spare_patch_types//')
 METAL_TOP_LAYER := M5
+# A touched net keeps its wires above M5 and the M5 jogs between two of its kept vias: over a macro, where M4 is
+# blocked, no new wire could join two such vias (lane 3's window compare on the first metal-only layout).
+METAL_KEEP_ABOVE := M5
 ECO_PATCH_FLAGS := --spares 'spare_*'
 SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 else
@@ -333,14 +336,17 @@ ifeq ($(GRADE),spare)
 DEF_WIRING = python3 scripts/def_wiring.py
 $(eval $(call eco_stage,metal_patch,$(ECO)/patch.tcl $(ECO_BASE)/final.odb,metal_patch))
 $(ECO)/held.def: $(ECO)/metal_patch.odb scripts/def_wiring.py
-	$(DEF_WIRING) hold $(ECO)/patched.def $(ECO)/touched.txt $@ --tech-lef $(TECH_LEF) > $(ECO)/logs/hold.log 2>&1 \
+	$(DEF_WIRING) hold $(ECO)/patched.def $(ECO)/touched.txt $@ --tech-lef $(TECH_LEF) --keep-above $(METAL_KEEP_ABOVE) \
+	  $(addprefix --macro-lef ,$(MACRO_LEFS)) \
+	  > $(ECO)/logs/hold.log 2>&1 \
 	  || (tail -5 $(ECO)/logs/hold.log; exit 1)
 $(ECO)/routed.def: $(ECO)/held.def flow/metal_route.tcl $(LAYOUT_COMMON)
 	FLOW_BUILD=$(ECO) METAL_HELD_DEF=$< METAL_ROUTED_DEF=$@ METAL_TOP_LAYER=$(METAL_TOP_LAYER) METAL_REPORTS=$(ECO)/reports \
 	  /usr/bin/time -f "metal_route %e s %M kB" -o $(ECO)/logs/metal_route.time $(LAYOUT) flow/metal_route.tcl \
 	  > $(ECO)/logs/metal_route.log 2>&1 || (grep -h "FLOW FAIL\|rror" $(ECO)/logs/metal_route.log | tail -20; exit 1)
 $(ECO)/spliced.def: $(ECO)/routed.def scripts/def_wiring.py
-	$(DEF_WIRING) splice $(ECO)/patched.def $< $(ECO)/touched.txt $@ > $(ECO)/logs/splice.log 2>&1 \
+	$(DEF_WIRING) splice $(ECO)/patched.def $< $(ECO)/touched.txt $@ --tech-lef $(TECH_LEF) --keep-above $(METAL_KEEP_ABOVE) \
+	  > $(ECO)/logs/splice.log 2>&1 \
 	  || (tail -5 $(ECO)/logs/splice.log; exit 1)
 $(eval $(call eco_stage,metal_final,$(ECO)/spliced.def,final))
 
@@ -364,18 +370,22 @@ wiring-check-test: $(ECO)/final.odb
 	@grep -q "^MISS .*: not touched, but its wiring changed" $(ECO)/check_test/shifted.log
 	@echo "the wiring check refuses a moved untouched net: as expected"
 
-# The stage must fail when a needed spare type runs out: forty more tie-break MAJ cells at one site.
+# The stage must fail when a needed spare type runs out (160 more tie-break MAJ cells at one site, where the
+# block holds 156 MAJ spares), and where a change would take over half of a type within reach (40 more).
 metal-spares-test: $(ECO)/patch.tcl $(ECO_BASE)/final.odb
 	@mkdir -p $(ECO)/spares_test/logs
-	@python3 tests/cases/metal_spares/more_cells.py $(ECO)/patch.tcl $(ECO)/spares_test/patch.tcl
-	@if env FLOW_BUILD=$(ECO)/spares_test ECO_BASE=$(ECO_BASE) METAL_PATCH=$(ECO)/spares_test/patch.tcl \
-	    $(LAYOUT) flow/metal_patch.tcl > $(ECO)/spares_test/logs/metal_patch.log 2>&1; then \
-	  echo "the metal-only stage passed a patch beyond its spares"; exit 1; \
-	fi
-	@grep "^SHORT MAJx2\|FLOW FAIL" $(ECO)/spares_test/logs/metal_patch.log | head -3
-	@grep -q "FLOW FAIL: spare plan: .* cells have less than twice their need within reach" $(ECO)/spares_test/logs/metal_patch.log
-	@grep -q "^SHORT MAJx2 eco_extra_cell_" $(ECO)/spares_test/logs/metal_patch.log
-	@echo "the metal-only stage refuses a patch that runs out of a spare type: as expected"
+	@for count in 160 40; do \
+	  python3 tests/cases/metal_spares/more_cells.py $(ECO)/patch.tcl $(ECO)/spares_test/patch_$$count.tcl $$count || exit 1; \
+	  if env FLOW_BUILD=$(ECO)/spares_test ECO_BASE=$(ECO_BASE) METAL_PATCH=$(ECO)/spares_test/patch_$$count.tcl \
+	      $(LAYOUT) flow/metal_patch.tcl > $(ECO)/spares_test/logs/metal_patch_$$count.log 2>&1; then \
+	    echo "the metal-only stage passed a patch with $$count more MAJ cells"; exit 1; \
+	  fi; \
+	  grep "FLOW FAIL" $(ECO)/spares_test/logs/metal_patch_$$count.log; \
+	done
+	@grep -q "FLOW FAIL: no free spare MAJx2 for eco_extra_cell_" $(ECO)/spares_test/logs/metal_patch_160.log
+	@grep -q "FLOW FAIL: spare plan: .* cells have less than twice their need within reach" $(ECO)/spares_test/logs/metal_patch_40.log
+	@grep -q "^SHORT MAJx2 eco_extra_cell_" $(ECO)/spares_test/logs/metal_patch_40.log
+	@echo "the metal-only stage refuses a patch that runs out of a spare type or its plan: as expected"
 
 # The proof must refute the ECO's netlist with one tie term's NOR2 spare made a NAND2.
 metal-equiv-refute-test: $(ECO)/final.odb
@@ -427,7 +437,7 @@ site-slack: $(BUILD)/final.odb
 	@grep -v "^FF" $(BUILD)/reports/site_slack.txt
 
 site-slack-eco: $(ECO)/final.odb
-	$(call site_slack,$(ECO),$(ECO)/eco_route.spef)
+	$(call site_slack,$(ECO),$(ECO)/$(if $(filter spare,$(GRADE)),metal_final,eco_route).spef)
 	@grep -v "^FF" $(ECO)/reports/site_slack.txt
 
 # The ECO stage must fail where its repair would add more cells than the limit leaves: with a limit of 268, one

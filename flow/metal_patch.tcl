@@ -291,7 +291,6 @@ foreach entry [concat $eco_cells $eco_flops] {
   if {![dict exists $place $name]} { fail "patch cell [plain $name] has no place" }
   lappend plan_cells [list $name [flop_type $entry] {*}[dict get $place $name]]
 }
-check_plan $plan_cells
 
 # Flops first: each takes the free spare of its type nearest its place, and its patch QN net becomes the
 # spare's own QN net, which already carries its chain link.
@@ -324,9 +323,9 @@ foreach port $eco_port_nets {
 
 foreach entry $eco_cells {
   lassign $entry name master pins
-  if {![dict exists $place $name]} { fail "patch cell [plain $name] has no place" }
   dict set spare_of $name [take_spare [master_type $master] {*}[dict get $place $name] [plain $name]]
 }
+check_plan $plan_cells
 
 # Connections
 foreach entry [concat $eco_cells $eco_flops] {
@@ -504,17 +503,15 @@ estimate_parasitics -placement
 report_corner_timing metal_patch
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/metal_patch_electrical.txt
 
-# The touched nets lose their wires, and the rest of the layout goes out as it was.
-# The wiring check compares against every net whose wiring may change, the dropped ones too.
+# The layout goes out with its old wiring, from which the routing step keeps each touched net's wires above
+# the top routing layer. The wiring check compares against every net whose wiring may change, the dropped ones
+# too.
 set channel [open $build_dir/touched.txt w]
 set changed [open $build_dir/changed_nets.txt w]
 set rerouted 0
 foreach name [lsort -unique $touched] {
   puts $changed $name
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {[$block findNet $name] eq "NULL"} continue
   puts $channel $name
   incr rerouted
 }

@@ -66,11 +66,13 @@ foreach corner $corners {
         }
       }
       if {$arrival_net eq ""} { fail "no arrival part of $prefix.$site" }
-      # On an ECO layout the tie-break cell reads the arrival part on C, or stands where the gate found it.
+      # On an ECO layout the tie-break cell reads the arrival part on C, or stands where the gate found it. On the
+      # metal-only ECO it is a spare majority cell.
       set tie ""
       foreach iterm [$arrival_net getITerms] {
         set inst [$iterm getInst]
-        if {![string match eco_tie_first_* [$inst getName]]} continue
+        set spare_majority [expr {[string match spare_* [$inst getName]] && [string match MAJ* [[$inst getMaster] getName]]}]
+        if {![string match eco_tie_first_* [$inst getName]] && !$spare_majority} continue
         set tie "[$inst getName]/Y"
         if {[$iterm isOutputSignal]} { set arrival_net [[$inst findITerm C] getNet] }
       }

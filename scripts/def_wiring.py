@@ -15,6 +15,8 @@ HELD_ATTRIBUTES = {"USE", "SOURCE", "WEIGHT", "PROPERTY", "ORIGINAL", "PATTERN",
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 METAL_LAYER = re.compile(r"^(M\d+|Pad)$")
 NOT_A_NAME = re.compile(r"^([();*]|-?\d+)$")
+# Names of the pins where a touched net's kept vias land, and of its held wiring above them
+LANDING = "metal_landing_"
 
 
 class WiringError(Exception):
@@ -216,7 +218,9 @@ class Technology:
         self.widths = {}
         self.extensions = {}
         self.routing = set()
+        self.order = []
         self.vias = {}
+        self.via_rects = {}
         for path in lef_paths:
             self._read_lef(path)
         if not self.widths:
@@ -259,13 +263,22 @@ class Technology:
             if block and block[0] == "LAYER":
                 if statement == ["TYPE", "ROUTING"]:
                     self.routing.add(block[1])
+                    self.order.append(block[1])
                 elif len(statement) == 2 and statement[0] == "WIDTH":
                     self.widths[block[1]] = round(float(statement[1]) * self.units)
                 elif len(statement) == 2 and statement[0] == "WIREEXTENSION":
                     self.extensions[block[1]] = round(float(statement[1]) * self.units)
             elif block and block[0] == "VIA" and len(statement) == 2 and statement[0] == "LAYER":
                 layers.append(statement[1])
+            elif block and block[0] == "VIA" and len(statement) == 5 and statement[0] == "RECT" and layers:
+                x1, y1, x2, y2 = (round(float(value) * self.units) for value in statement[1:])
+                self.via_rects.setdefault(block[1], {})[layers[-1]] = (x1, y1, x2, y2)
             statement = []
+
+    def level(self, layer):
+        if layer not in self.order:
+            raise WiringError(f"{layer} is not a routing layer of the technology LEF")
+        return self.order.index(layer)
 
     def width(self, layer, rule, taper):
         """Half width and default end extension of a regular wire, rounded up."""
@@ -644,6 +657,264 @@ def other_layer(after_via, technology, where):
     return layers.pop()
 
 
+# Wiring kept above a layer
+# A touched net keeps its wires above the split layer and the vias that reach them, so that the masks up there
+# stay as they were. Its wiring on the split layer and below is routed again, to the kept vias' landings.
+
+def split_wiring(net, technology, split, bridge_ends=frozenset()):
+    """Runs of a net's regular wiring above the split layer, as path texts, with each kept element, the places
+    where a kept via lands on the split layer, and the wires on the split layer between two such places
+    (bridge_ends), which stay too."""
+    where = net.where()
+    tokens = net.wiring_tokens()
+    limit = technology.level(split)
+    runs = []
+    elements = []
+    landings = []
+    bridges = []
+    index = 0
+    count = len(tokens)
+
+    def upper_layer(layer):
+        return technology.level(on_layer(layer, technology, where)) > limit
+
+    def text(point):
+        return "( " + " ".join(str(value) for value in (point if point[2] is not None else point[:2])) + " )"
+
+    while index < count:
+        if tokens[index] == "+" and tokens[index + 1] in NET_WIRING:
+            index += 2
+        elif tokens[index] == "NEW":
+            index += 1
+        else:
+            raise WiringError(f"{where}: unexpected '{tokens[index]}' in the wiring")
+        layer = tokens[index]
+        index += 1
+        taper = []
+        if index < count and tokens[index] == "TAPER":
+            taper = ["TAPER"]
+            index += 1
+        elif index < count and tokens[index] == "TAPERRULE":
+            taper = tokens[index:index + 2]
+            index += 2
+        current, index = point(tokens, index, None, where)
+        run = None
+        while index < count and tokens[index] not in ("NEW", "+"):
+            word = tokens[index]
+            if word == "(":
+                following, end = point(tokens, index, current, where)
+                bridge = (not upper_layer(layer) and current[:2] in bridge_ends and following[:2] in bridge_ends
+                          and current[:2] != following[:2])
+                if upper_layer(layer) or bridge:
+                    if run is None:
+                        run = [on_layer(layer, technology, where), *taper, text(current)]
+                    run.extend(tokens[index:end])
+                    if bridge:
+                        bridges.append((on_layer(layer, technology, where), current, following))
+                    else:
+                        elements.append(("wire", on_layer(layer, technology, where), tuple(taper) or None,
+                                         current, following))
+                elif run is not None:
+                    runs.append(run)
+                    run = None
+                current = following
+                index = end
+            elif word == "RECT":
+                if upper_layer(layer):
+                    if run is None:
+                        run = [on_layer(layer, technology, where), *taper, text(current)]
+                    run.extend(tokens[index:index + 7])
+                    dx1, dy1, dx2, dy2 = (int(value) for value in tokens[index + 2:index + 6])
+                    x, y = current[0], current[1]
+                    elements.append(("patch", on_layer(layer, technology, where),
+                                     (x + min(dx1, dx2), y + min(dy1, dy2), x + max(dx1, dx2), y + max(dy1, dy2))))
+                index += 7
+            elif word in ("VIRTUAL", "MASK"):
+                raise WiringError(f"{where}: {word} in the wiring of a touched net is not supported")
+            else:
+                end = index + 1
+                orientation = "N"
+                if end < count and tokens[end] in ORIENTATIONS:
+                    orientation = tokens[end]
+                    end += 1
+                reached = technology.vias.get(word)
+                if not reached:
+                    raise WiringError(f"{where}: via {word} is defined neither in the LEF nor in the DEF")
+                before = on_layer(layer, technology, where)
+                if max(technology.level(name) for name in reached) > limit:
+                    if run is None:
+                        run = [before, text(current)]
+                    run.extend(tokens[index:end])
+                    bottom = min(reached, key=technology.level)
+                    if technology.level(bottom) == limit:
+                        landings.append((word, current[:2]))
+                    else:
+                        elements.append(("via", word, orientation, before, current[:2]))
+                elif run is not None:
+                    runs.append(run)
+                    run = None
+                layer = ("via", word, layer)
+                current = (current[0], current[1], None)
+                if run is not None and not upper_layer(layer):
+                    runs.append(run)
+                    run = None
+                index = end
+        if run is not None:
+            runs.append(run)
+    return [" ".join(run) for run in runs], elements, landings, bridges
+
+
+def kept_wiring(net, technology, split):
+    """split_wiring with the bridges between the net's own landings kept."""
+    _, _, landings, _ = split_wiring(net, technology, split)
+    return split_wiring(net, technology, split, frozenset(place for _, place in landings))
+
+
+def landing_groups(landings, bridges, technology, split, rule, name):
+    """One rectangle on the split layer for each set of landings that kept bridges join."""
+    rects = []
+    for via, (x, y) in landings:
+        rect = technology.via_rects.get(via, {}).get(split)
+        if rect is None:
+            raise WiringError(f"{name}: no {split} shape of via {via} in the technology LEF")
+        rects.append([(x + rect[0], y + rect[1], x + rect[2], y + rect[3]), {(x, y)}])
+    for layer, start, end in bridges:
+        half, extension = technology.width(layer, rule, None)
+        (x1, y1, e1), (x2, y2, e2) = start, end
+        e1 = extension if e1 is None else e1
+        e2 = extension if e2 is None else e2
+        if y1 == y2:
+            if x1 > x2:
+                x1, e1, x2, e2 = x2, e2, x1, e1
+            box = (x1 - e1, y1 - half, x2 + e2, y1 + half)
+        else:
+            if y1 > y2:
+                y1, e1, y2, e2 = y2, e2, y1, e1
+            box = (x1 - half, y1 - e1, x1 + half, y2 + e2)
+        joined = [group for group in rects if (start[:2] in group[1] or end[:2] in group[1])]
+        merged = [box, {start[:2], end[:2]}]
+        for group in joined:
+            rects.remove(group)
+            merged[1] |= group[1]
+            merged[0] = (min(merged[0][0], group[0][0]), min(merged[0][1], group[0][1]),
+                         max(merged[0][2], group[0][2]), max(merged[0][3], group[0][3]))
+        rects.append(merged)
+    for box, _ in rects:
+        if box[2] - box[0] > 200 and box[3] - box[1] > 200:
+            raise WiringError(f"{name}: kept bridges on {split} form a shape wider than a wire in both directions")
+    return rects
+
+
+def on_segment(place, start, end):
+    (x, y), (x1, y1), (x2, y2) = place, start[:2], end[:2]
+    return min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2) and (x1 == x2 or y1 == y2)
+
+
+def kept_components(groups, elements, bridges):
+    """The landing groups of each connected piece of kept wiring."""
+    pieces = []
+    for element in elements:
+        if element[0] == "wire":
+            pieces.append((element[3][:2], element[4][:2]))
+        elif element[0] == "via":
+            pieces.append((element[4], element[4]))
+    pieces += [(start[:2], end[:2]) for _, start, end in bridges]
+    for _, places in groups:
+        pieces += [(place, place) for place in places]
+    parent = list(range(len(pieces)))
+
+    def find(item):
+        while parent[item] != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
+
+    for first, (a1, a2) in enumerate(pieces):
+        for second in range(first + 1, len(pieces)):
+            b1, b2 = pieces[second]
+            if (on_segment(a1, b1, b2) or on_segment(a2, b1, b2) or on_segment(b1, a1, a2)
+                    or on_segment(b2, a1, a2)):
+                parent[find(first)] = find(second)
+    offset = len(pieces) - sum(len(places) for _, places in groups)
+    components = {}
+    index = offset
+    for box, places in groups:
+        components.setdefault(find(index), []).append(box)
+        index += len(places)
+    return list(components.values())
+
+
+def held_elements_statement(name, elements, technology, rule):
+    """A SPECIALNETS statement that covers the given wiring elements."""
+    paths = []
+    rects = []
+    for element in elements:
+        if element[0] == "via":
+            _, via, _, layer, (x, y) = element
+            paths.append(f"{layer} 0 ( {x} {y} ) {via}")
+        elif element[0] == "patch":
+            _, layer, (x1, y1, x2, y2) = element
+            rects.append(f"+ RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+        else:
+            _, layer, taper, start, end = element
+            half, extension = technology.width(layer, rule, taper if taper != ("TAPER",) else "TAPER")
+            (x1, y1, e1), (x2, y2, e2) = start, end
+            e1 = extension if e1 is None else e1
+            e2 = extension if e2 is None else e2
+            if (x1, y1) == (x2, y2):
+                reach = max(half, e1, e2)
+                rects.append(f"+ RECT {layer} ( {x1 - reach} {y1 - reach} ) ( {x1 + reach} {y1 + reach} )")
+            elif y1 == y2:
+                if x1 > x2:
+                    x1, e1, x2, e2 = x2, e2, x1, e1
+                paths.append(f"{layer} {2 * half} ( {x1 - e1} {y1} ) ( {x2 + e2} {y1} )")
+            else:
+                if y1 > y2:
+                    y1, e1, y2, e2 = y2, e2, y1, e1
+                paths.append(f"{layer} {2 * half} ( {x1} {y1 - e1} ) ( {x1} {y2 + e2} )")
+    lines = [f"    - {name}"]
+    for index, path in enumerate(paths):
+        lines.append(("      + ROUTED " if index == 0 else "      NEW ") + path)
+    lines.extend("      " + rect for rect in rects)
+    lines.append("      + USE SIGNAL")
+    return "\n".join(lines) + " ;\n"
+
+
+def landing_pin(net_name, index, box, split):
+    """A block pin on the split layer where kept wiring lands, which the router then reaches."""
+    x1, y1, x2, y2 = box
+    name = f"{LANDING}{index}"
+    return name, (f"    - {name} + NET {net_name} + DIRECTION INPUT + USE SIGNAL\n"
+                  f"      + PORT\n        + LAYER {split} ( 0 0 ) ( {x2 - x1} {y2 - y1} )\n"
+                  f"        + FIXED ( {x1} {y1} ) N ;\n")
+
+
+def macro_boxes(design, lef_paths):
+    """Footprints of the placed macros that the given LEFs define."""
+    sizes = {}
+    for path in lef_paths:
+        text = open(path, encoding="latin-1").read()
+        units = design.units()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (round(float(size.group(1)) * units), round(float(size.group(2)) * units))
+    boxes = []
+    start, end = design.section("COMPONENTS")
+    for line in design.lines[start + 1:end]:
+        words = line.split()
+        if len(words) > 2 and words[0] == "-" and words[2] in sizes:
+            found = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if not found:
+                raise WiringError(f"{design.path}: macro {words[1]} without a place on its line")
+            x, y = int(found.group(1)), int(found.group(2))
+            width, height = sizes[words[2]]
+            if found.group(3) in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((x, y, x + width, y + height))
+    return boxes
+
+
 def command_hold(args):
     design = Design(args.patched)
     technology = Technology(args.tech_lef, design)
@@ -665,10 +936,36 @@ def command_hold(args):
 
     held = []
     kept = []
+    pins = []
+    macros = macro_boxes(design, args.macro_lef or []) if args.keep_above else []
     for net in nets:
         wiring = net.parts()[2]
         if net.name in touched:
-            kept.append(without_wiring(net)[0])
+            text = without_wiring(net)[0]
+            if args.keep_above and wiring:
+                _, elements, landings, bridges = kept_wiring(net, technology, args.keep_above)
+                rule = net.attribute("NONDEFAULTRULE")
+                rule = rule[0] if rule else None
+                if elements:
+                    held.append(held_elements_statement(f"{LANDING}held_{len(held)}", elements, technology, rule))
+                names = []
+                # Each piece of kept wiring is reached wherever it lands outside a macro, where the split layer's
+                # lower neighbour is free. A piece that lands only over macros is joined through its other pieces.
+                groups = landing_groups(landings, bridges, technology, args.keep_above, rule, net.name)
+                for boxes in kept_components(groups, elements, bridges):
+                    free = [box for box in boxes if not any(
+                        box[0] < macro[2] and box[2] > macro[0] and box[1] < macro[3] and box[3] > macro[1]
+                        for macro in macros)]
+                    if not free:
+                        raise WiringError(f"{net.where()}: a piece of its kept wiring lands only over macros")
+                    for box in free:
+                        name, statement = landing_pin(net.name, len(pins), box, args.keep_above)
+                        names.append(name)
+                        pins.append(statement)
+                if names:
+                    at = text.index(net.name) + len(net.name)
+                    text = text[:at] + "".join(f" ( PIN {name} )" for name in names) + text[at:]
+            kept.append(text)
         elif wiring:
             held.append(held_statement(net, technology))
         else:
@@ -690,15 +987,29 @@ def command_hold(args):
     chunks.append(f"NETS {len(kept)} ;\n")
     chunks.extend(kept)
     chunks.extend(design.lines[nets_end:])
+    if pins:
+        chunks = list(with_pins("".join(chunks), pins, args.output))
     write_lines(args.output, chunks)
     print(f"Held {len(held)} nets as special wiring, {len(touched)} touched nets left to route, "
-          f"{len(kept) - len(touched)} nets without wiring")
+          f"{len(kept) - len(touched)} nets without wiring, {len(pins)} pieces of kept wiring above "
+          f"{args.keep_above or 'the top'} to land on")
     return 0
+
+
+def with_pins(text, pins, path):
+    """DEF text with pin statements added to its PINS section."""
+    match = re.search(r"^PINS (\d+) ;\n", text, re.M)
+    end = text.find("\nEND PINS", match.end() if match else 0)
+    if not match or end < 0:
+        raise WiringError(f"{path}: no PINS section for the landings")
+    count = int(match.group(1)) + len(pins)
+    return [text[:match.start()], f"PINS {count} ;\n", text[match.end():end + 1], *pins, text[end + 1:]]
 
 
 def command_splice(args):
     patched = Design(args.patched)
     routed = Design(args.routed)
+    technology = Technology(args.tech_lef, patched) if args.keep_above else None
     touched = read_touched(args.touched)
     patched_nets = {net.name: net for net in patched.nets("NETS")}
     routed_nets = {net.name: net for net in routed.nets("NETS")}
@@ -710,12 +1021,18 @@ def command_splice(args):
             raise WiringError(f"{name} is not in NETS of {args.routed}")
         target = patched_nets[name]
         source = routed_nets[name]
-        if connections_of(target) != connections_of(source):
+        routed_connections = [group for group in connections_of(source)
+                              if not (group[0] == "PIN" and LANDING in group[1])]
+        if connections_of(target) != routed_connections:
             raise WiringError(f"{name} connects other pins in {args.routed} than in {args.patched}")
         spans, _ = wiring_spans(source)
         if not spans and len(connections_of(source)) > 1:
             raise WiringError(f"{name} has no wiring in {args.routed}")
         wiring = "".join(source.text[start:end] for start, end in spans)
+        if args.keep_above and target.parts()[2]:
+            runs, _, _, _ = kept_wiring(target, technology, args.keep_above)
+            for run in runs:
+                wiring += ("\n      NEW " if wiring else " + ROUTED ") + run
         text, insert = without_wiring(target)
         replacements[target.first] = (target.last, text[:insert] + wiring + text[insert:])
     write_lines(args.output, replaced(patched.lines, replacements))
@@ -800,6 +1117,9 @@ def main():
     hold.add_argument("output")
     hold.add_argument("--tech-lef", action="append", required=True,
                       help="technology LEF with the layer widths and vias (may be given again)")
+    hold.add_argument("--keep-above", metavar="LAYER",
+                      help="touched nets keep their wiring above LAYER, and land on it through block pins")
+    hold.add_argument("--macro-lef", action="append", help="LEF of the macros, over which no landing is taken")
     hold.set_defaults(run=command_hold)
 
     splice = commands.add_parser("splice", help="take the touched nets' wiring from the routed DEF")
@@ -807,6 +1127,8 @@ def main():
     splice.add_argument("routed")
     splice.add_argument("touched")
     splice.add_argument("output")
+    splice.add_argument("--keep-above", metavar="LAYER", help="as for hold: the touched nets' wiring above LAYER stays")
+    splice.add_argument("--tech-lef", action="append", help="technology LEF, with --keep-above")
     splice.set_defaults(run=command_splice)
 
     diff = commands.add_parser("diff", help="nets whose wiring differs, against the touched list")
