@@ -387,12 +387,21 @@ metal-spares-test: $(ECO)/patch.tcl $(ECO_BASE)/final.odb
 	@grep -q "^SHORT MAJx2 eco_extra_cell_" $(ECO)/spares_test/logs/metal_patch_40.log
 	@echo "the metal-only stage refuses a patch that runs out of a spare type or its plan: as expected"
 
-# The proof must refute the ECO's netlist with one tie term's NOR2 spare made a NAND2.
+# The proof must refute the ECO's netlist with the spare AO22 at the D pin of read_data[8] made an OA22, by a
+# trace at ahb_hrdata[8], and must not pass it with the NOR2 spare of the first tie term made a NAND2. That
+# change lies deep in a lane, like the and-to-or case of ci-equiv-no-pass-test, so it shows only that the wrong
+# netlist is not passed.
 metal-equiv-refute-test: $(ECO)/final.odb
 	@mkdir -p $(ECO)/check_test
-	@python3 tests/cases/equiv/tie_term.py $(ECO)/final_functional.v $(ECO)/reports/spares_used.txt $(ECO)/check_test/tie_term.v
-	@DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) $(EQUIVALENCE_MUST_REFUTE) $(ECO)/check_test/tie_term \
+	@python3 tests/cases/equiv/spare_gate.py $(ECO)/final_functional.v $(ECO)/reports/spares_used.txt \
+	  eco_cone_225 OA22x1 $(ECO)/check_test/read_back.v
+	@DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) EQUIV_EXPECT_POINT="ahb_hrdata[8]" \
+	  $(EQUIVALENCE_MUST_REFUTE) $(ECO)/check_test/read_back $(ECO)/check_test/read_back.v
+	@python3 tests/cases/equiv/spare_gate.py $(ECO)/final_functional.v $(ECO)/reports/spares_used.txt \
+	  'eco_b_leaving_.*' NAND2x1 $(ECO)/check_test/tie_term.v
+	@DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) $(EQUIVALENCE_MUST_NOT_PASS) $(ECO)/check_test/tie_term \
 	  $(ECO)/check_test/tie_term.v
+
 else
 $(eval $(call eco_stage,eco_place,$(ECO)/patch.tcl $(ECO_BASE)/final.odb,eco_place))
 $(eval $(call eco_stage,eco_route,$(ECO)/eco_place.odb,eco_route))
