@@ -129,3 +129,28 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - The same patch as at 800 MHz needs 325 cells and removes 4 on the grade's netlist, 329 against the limit of 300, and the stage had no repair step.
      - The grade takes a compact patch (``--compact``): the window keys copy their entry registers' gates, gates that no new register reaches are not copied, and readers of a new register's true value turn into their duals on QN so that 41 inverters go. That leaves 33 cells, which a repair step of the stage may spend on the new nets; it fails beyond them.
      - Run r20 (cell counts of both patches) and ``make eco-check`` on the grade's ECO
+   * - M1
+     - high
+     - Routed like the all-layer ECO (incremental global route and detailed route up to M7 on the routed database), the router also moves neighbouring nets and clock trunks, so held M6 and M7 fail on every build, and a top layer of M5 there stops at the old guides. With only M8 and M9 held, wiring moved on M2 to M5, clock nets included, would pass.
+     - The touched nets are routed in a session read from the ECO-ready base's DEF, in which every other net, clock nets included, is special wiring and M5 is the top layer, and the result is spliced into the patched DEF. A touched net keeps its own wiring above M5 and the M5 jogs between its kept vias, and the router lands on the kept vias through block pins, outside macros. Fillers and decaps stay. ``[frozen]`` holds M6 to M9 and V5 to V8.
+     - The wiring check (``make GRADE=spare checks-eco-proofs``: the nets whose wiring differs are exactly the patch's, seen failing in ``make GRADE=spare wiring-check-test``) and the sign-off's frozen check with M6 to M9 held (passed in run r25)
+   * - M2
+     - high
+     - The header copy of ``edge_order`` drives a buffer in each lane, and a spare flop of the common drive cannot be resized in metal. At 800 MHz an SDFHx1 there read 0.365 ns of slew.
+     - The header group holds two SDFHx4 and two BUFx12f spares, each lane's entry four BUFx4 and two BUFx8. Spare flops are held against resizing from stitching on. Repair buffers count in the spare plan's rule like the patch's own cells.
+     - The metal-only ECO's electrical check and the setup slack through the 24 compare sites (``make GRADE=spare site-slack-eco``, run r25)
+   * - M3
+     - high
+     - The stitcher kept only registers named like synchronizers off chain ends, so a spare flop at a chain's end could become a synchronizer's first stage and reach a scan output.
+     - The stitcher keeps every spare flop off chain ends, the assignment refuses a chain-end spare for any flop, and the placement check finds a first stage by structure (D from a register of the other clock), not by name.
+     - ``make check-placement-sync-test`` and ``make check-placement-spare-test``; the sign-off's crossings check on the metal-only ECO
+   * - M4
+     - high
+     - In a metal-only change no cell is created, so ``CONTROL[8]``, the synchronizer's two stages and the header copy are spare instances under spare names, which the proof cannot pair and a crossing entry by RTL name does not match.
+     - The four spares keep their spare names. The proof's copy of the netlist renames them by the register map of the stage (``reports/register_map.txt``), and the crossing entry names the spare that took ``CONTROL[8]``. The clock tree, chains and base layers then compare by name with nothing excepted.
+     - ``make GRADE=spare eco-equiv`` and ``make GRADE=spare metal-equiv-refute-test`` (one tie term's NOR2 spare made a NAND2); the sign-off's crossings, frozen and placement checks
+   * - M5
+     - high
+     - A pending row of the metal-only ECO cannot hold back the ECO-ready base, although that base exists only to take the change in metal.
+     - The ECO-ready base signs off after the metal-only ECO and depends on it in ``make signoff``, and takes the release bars only where no row holds the ECO open (``scripts/release_bars.py --with``).
+     - ``make release-bars-test`` (a row of the metal-only ECO takes the bars from the ECO-ready base and from no other configuration) and the release run

@@ -936,3 +936,110 @@ it may size the new cells and buffer their nets to 10% below the slew and
 capacitance limits, and repair setup and hold, with every base cell and base
 net held. It fails if it would add more cells than are left. On the grade it
 resized two new cells and added two buffers, 269 of 300 in all.
+
+ECO-ready base
+--------------
+
+The ECO-ready base is the 800 MHz base laid out so that the edge-order change
+can later go in by metal masks alone (``make GRADE=spare``, in
+``build/spare``). It has the base's RTL, constraints, outline, macro places,
+pins and bump feed points, and two additions.
+
+First, synthesis keeps the 64 key-bit registers that the change reads
+(``eco/key_registers.txt``). No base logic reads them, so the base dropped
+them, and a metal change cannot add a register with its data gates. Their
+next-state logic is the same in the base and ECO RTL, since a key loads with
+its entry, so they cost 64 flops and their data gates (about 150 cells). The
+netlist as a whole came out at 96,050 cells against the base's 93,071, because
+synthesis mapped the rest differently with the list (run r24).
+
+Second, spare cells go in after global placement, sized from the change
+itself. We listed what the change still needs once the key registers are kept
+(115 cells and 6 repair buffers, r24), and placed groups where those cells want
+to sit, plus general islands for changes nobody knows yet:
+
+- a group at the centre of each of the 24 compare sites' kept arrival parts
+  (majority, NOR2 and OR2 cells, inverters, an AO22 and two buffers);
+- a group at each lane's entry (four BUFx4 and two BUFx8);
+- groups beside the register block, the read-back of ``read_data[8]``, the
+  enable synchronizer and the header, and at the rows nearest
+  ``ahb_hwdata[8]``, with strong spares for the header (two SDFHx4, two
+  BUFx12f);
+- one general island in each tile of a 10 x 6 grid over the core, with two or
+  three of the common gates, the AOI/OAI 21 and 22 cells, XOR2, XNOR2, MAJ,
+  buffers, hold buffers and one scan flop.
+
+The rule for the count is that the change and its repair use at most half of
+the spares of each type that lie within 50 um of each place where the change
+wants a cell, counting every cell of the change that wants one within the same
+distance. ``flow/metal_patch.tcl`` checks it on every metal-only ECO and fails
+on a shortfall. The plan holds 2,072 spares and 407 tie cells (223.8 um2 of
+spares), which took utilization from 52.7% to 53.5% of the 52% plan.
+
+Spare gates are held (``dont_touch``) with every input on a TIELO of their own
+group (at most 12 inputs a tie) and every output open. Spare flops sit on
+``core_clk`` or ``fabric_clk`` before the clock tree is built, so each ends on
+an ungated leaf and counts in insertion delay and skew. Their D pins are tied
+low, they are links of the scan chains, never the last one of a chain, and
+they are held against resizing once the chains are stitched. The kept compare
+nets (``x_first``, ``x_equal``, ``arrival_first``) are held against repair so
+that every compare site keeps its name.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The edge-order change goes onto the ECO-ready base's spares as a scripted stage
+on its routed database (``make GRADE=spare eco-layout``, in
+``build/spare/eco``), from the ECO RTL as released.
+
+- **Patch.** ``scripts/eco_patch.py`` builds the patch against the routed
+  base, with its spares left out, from the ECO RTL synthesized on the 15 gate
+  types of the general islands (``spare_patch_types``). The tie terms use the
+  800 MHz patch's cells, which are spare types too.
+- **Assignment.** Every cell takes the free spare of its type nearest the place
+  where the change wants it: a flop beside the base register that does the same
+  job (a second synchronizer stage beside its first), a gate at the centre of
+  its connections, or beside its only load. Flops match their clock, and a flop
+  that ends a chain is never taken. The gates that the change takes out stay in
+  place, their inputs on the nearest spare tie and their outputs open.
+- **Repair.** A new connection that breaks 240 ps of slew on placement
+  estimates gets a spare BUFx4 halfway between its driver and the new loads, and
+  a hold miss at a new flop or moved pin gets a spare hold buffer. The spare
+  plan's rule is checked again with these buffers.
+- **Routing.** The touched nets are routed on M2 to M5 in a session read from
+  DEF, in which every other net, clock nets included, is special wiring. A
+  touched net keeps its own wiring above M5 and its M5 jogs between two of its
+  kept vias, and the router reaches that wiring through block pins placed where
+  it lands outside a macro. The new wiring and the kept wiring are spliced into
+  the patched DEF. Fillers and decaps stay, since the base layers count them.
+- **Checks.** The nets whose wiring differs from the ECO-ready base must be
+  exactly the patch's (``def_wiring.py diff``), the masks that differ must lie
+  on M5 and below (``scripts/gds_layers.py``), and the sign-off's frozen check
+  holds the base layers, the clock tree, the pins, the outline, and M6 to M9
+  with V5 to V8.
+
+The four new registers are spare flops under spare names. A metal change cannot
+rename an instance without leaving the base layers' record, so the names stay,
+and the proof's copy of the netlist renames the four spares by the stage's
+register map (``reports/register_map.txt``). The crossing entry of
+``CONTROL.edge_order`` names the spare that took ``CONTROL[8]``.
+
+.. list-table:: The metal-only ECO on the spares
+   :header-rows: 1
+
+   * - Part
+     - Spares
+   * - Tie terms of the 24 compare sites
+     - 24 MAJx2, 24 NOR2x1, 16 OR2x2, 1 INVx1
+   * - Lane entries
+     - 4 BUFx4
+   * - Header copy and its enable
+     - 1 SDFHx4, 6 gates
+   * - ``CONTROL[8]``, write decode, port buffer
+     - 1 SDFHx1 on ``fabric_clk``, 9 gates
+   * - Synchronizer
+     - 2 SDFHx1 on ``core_clk``, 2 gates
+   * - Read-back
+     - 25 gates
+   * - Slew repair
+     - 6 BUFx4
