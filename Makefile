@@ -39,7 +39,7 @@ FIGURES := doc/figures
 # The ECO revision of each grade, in a folder of its own, and its name in checks, hand-off and sign-off
 ECO := $(if $(filter fast spare,$(GRADE)),$(BUILD)/eco,build/eco)
 ECO_NAME := $(if $(filter fast,$(GRADE)),fast-eco,$(if $(filter spare,$(GRADE)),metal-eco,eco))
-GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
+GRADE_SUFFIX := $(if $(filter fast spare,$(GRADE)),_$(GRADE))
 
 # The kit's folder: the one place that names it. Every script and tool step reads it from the environment.
 export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -355,9 +355,13 @@ $(eval $(call eco_stage,metal_final,$(ECO)/spliced.def,final))
 WIRING_CHECK = $(DEF_WIRING) diff $(ECO_BASE)/final.def
 MASK_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5
 .PHONY: masks wiring-check-test metal-spares-test metal-equiv-refute-test
-masks: $(ECO)/final.gds
-	@python3 scripts/gds_layers.py $(ECO_BASE)/final.gds $(ECO)/final.gds --allow $(MASK_LAYERS) \
-	  > $(ECO)/reports/masks.txt 2>&1; status=$$?; cat $(ECO)/reports/masks.txt; exit $$status
+$(ECO)/reports/masks.txt: $(ECO)/final.gds $(ECO_BASE)/final.gds scripts/gds_layers.py
+	@python3 scripts/gds_layers.py $(ECO_BASE)/final.gds $(ECO)/final.gds --allow $(MASK_LAYERS) > $@.new 2>&1 \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+masks: $(ECO)/reports/masks.txt
+	@cat $<
 
 # The wiring check must fail on the ECO's layout with one untouched net's wire moved by a track.
 wiring-check-test: $(ECO)/final.odb
@@ -394,7 +398,7 @@ metal-spares-test: $(ECO)/patch.tcl $(ECO_BASE)/final.odb
 metal-equiv-refute-test: $(ECO)/final.odb
 	@mkdir -p $(ECO)/check_test
 	@python3 tests/cases/equiv/spare_gate.py $(ECO)/final_functional.v $(ECO)/reports/spares_used.txt \
-	  eco_cone_225 OA22x1 $(ECO)/check_test/read_back.v
+	  eco_cone_225 OA22x2 $(ECO)/check_test/read_back.v
 	@DESIGN_FILES="$(call eco_design,files)" SYNTH_OUT=$(ECO) EQUIV_EXPECT_POINT="ahb_hrdata[8]" \
 	  $(EQUIVALENCE_MUST_REFUTE) $(ECO)/check_test/read_back $(ECO)/check_test/read_back.v
 	@python3 tests/cases/equiv/spare_gate.py $(ECO)/final_functional.v $(ECO)/reports/spares_used.txt \

@@ -31,9 +31,9 @@ $(call handoff_dir,$(1))/$(DESIGN_TOP)_spares.txt: $(HANDOFF_FROM_$(1))/final.od
 	@mkdir -p $$(@D)
 	python3 scripts/spare_list.py $(HANDOFF_FROM_$(1))/final.def --chains $(HANDOFF_FROM_$(1))/reports/scan_chains.txt --out $$@
 
-$(call handoff_dir,$(1))/$(DESIGN_TOP)_masks.txt: $(HANDOFF_FROM_$(1))/final.gds
+$(call handoff_dir,$(1))/$(DESIGN_TOP)_masks.txt: $(HANDOFF_FROM_$(1))/reports/masks.txt
 	@mkdir -p $$(@D)
-	cp $(HANDOFF_FROM_$(1))/reports/masks.txt $$@
+	cp $$< $$@
 
 $(call handoff_dir,$(1))/$(DESIGN_TOP).gds: $(HANDOFF_FROM_$(1))/final.gds
 	@mkdir -p $$(@D)
