@@ -865,6 +865,88 @@ placement check holds against the grade's chain record, and
 ``scan_chains.txt`` of ``build/fast/eco/reports`` gives the new order. The
 views are in ``build/handoff/fast/eco``.
 
+The ECO-ready base and the metal-only ECO
+-----------------------------------------
+
+The ECO-ready base (``ocarina_frc-spare``) is the base revision laid out again
+with the 64 key-bit registers kept and 2,072 spare cells, so that the
+edge-order change can go in by metal masks alone. At its ports and registers it
+is the base: ``CONTROL`` bit 8 reads 0, and the kept registers are read by
+nothing but their scan chains. The metal-only ECO (``ocarina_frc-metal-eco``)
+is that change made on the spares, and at its ports and registers it is the
+ECO revision (see Revisions and Setting the edge order). Both have release
+1.0's pins, outline, LEF, macros and bump feed points, and the metal-only
+ECO has the ECO-ready base's clock tree and every cell of it in place. Their
+views are in ``build/handoff/spare`` and ``build/handoff/spare/eco``.
+
+Their figures come from their record runs (r26) and the views built from the
+same layouts. They are estimates where they involve the SRAMs.
+
+.. list-table:: Clocks, ports and slack
+   :header-rows: 1
+
+   * - Figure
+     - ECO-ready base, SS and FF
+     - Metal-only ECO, SS and FF
+   * - ``core_clk`` insertion, latest register or macro clock pin (``check-clock``)
+     - 240.2 ps, 165.5 ps
+     - 240.2 ps, 165.5 ps
+   * - ``core_clk`` skew (the same check)
+     - 20.5 ps, 22.9 ps
+     - 20.4 ps, 22.9 ps
+   * - ``core_clk`` mean arrival at the registers (hand-off SDC)
+     - 227.8 ps, 150.5 ps
+     - 227.9 ps, 150.6 ps
+   * - ``core_clk`` earliest and latest sink in the Liberty view
+     - 205.3 and 235.0 ps, 133.6 and 161.8 ps
+     - 205.3 and 235.0 ps, 133.7 and 161.9 ps
+   * - ``fabric_clk`` earliest and latest sink in the Liberty view
+     - 125.9 and 134.3 ps, 86.8 and 94.9 ps
+     - 126.0 and 135.2 ps, 86.9 and 95.0 ps
+   * - Setup slack, ``func``
+     - +119.8 ps, +368.6 ps
+     - +107.1 ps, +355.6 ps
+   * - Setup slack, ``shift``
+     - +7,087.7 ps, +7,242.5 ps
+     - +7,087.8 ps, +7,242.6 ps
+   * - Hold slack, both modes
+     - +30.1 ps, +12.1 ps
+     - +30.2 ps, +12.1 ps
+
+.. list-table:: Power, IR drop, cells and masks
+   :header-rows: 1
+
+   * - Figure
+     - ECO-ready base
+     - Metal-only ECO
+   * - Power on the workload at SS
+     - 133.7 mW, 107.0 mW (80%) of it in the macros
+     - 133.7 mW, 107.0 mW (80%) of it in the macros
+   * - Static IR drop at SS, fed at the bumps
+     - ``VDD`` 1.43% (9.04 mV), ``VSS`` 1.49% (9.37 mV), at the placement stack macro
+     - ``VDD`` 1.43% (9.04 mV), ``VSS`` 1.49% (9.37 mV), at the placement stack macro
+   * - SLVT share (``check-vt``)
+     - 1.4% (1,586 of 113,864 cells)
+     - the same cells
+   * - Scan chains
+     - 16: chains 0 to 14 on ``core_clk`` with 1,493 or 1,494 registers, spares included, chain 15 on ``fabric_clk`` with 241
+     - the ECO-ready base's chains, by name and order
+   * - Masks that differ from the ECO-ready base
+     - none
+     - V1, M2, V2, M3, V3, M4, V4 and M5 (``ocarina_frc_masks.txt``)
+
+The spare list (``ocarina_frc_spares.txt`` in both folders) gives each spare's
+instance, cell, place and orientation, its tie cell, and for a flop its clock
+leaf and its chain with the position in it (``chain:position/length``). In the
+metal-only ECO's list the 121 spares that the change took read ``used`` in
+place of a tie cell. A later metal change at chip level takes free spares from
+that list: it must move a gate's inputs off the tie and its output onto the new
+net, and a flop's D pin off the tie, and leave every flop's clock and chain as
+they are. No spare flop ends a chain, so any of them may become a
+synchronizer's first stage. The mask list gives, for each changed layer, the
+area drawn only in the ECO-ready base and only in the ECO; these are the masks
+that a metal-only change is made on.
+
 Views
 -----
 

@@ -55,3 +55,31 @@ ocarina_frc-fast-eco,setup_slack_ns,0.036993
 ocarina_frc-fast-eco,synth_cells,88081
 ocarina_frc-fast-eco,timed_endpoints,94960
 ocarina_frc-fast-eco,wire_length_um,912123
+ocarina_frc-metal-eco,bench_lane_scanline_cycles,265
+ocarina_frc-metal-eco,cell_area_um2,17260.9
+ocarina_frc-metal-eco,core_area_um2,71261.1
+ocarina_frc-metal-eco,die_area_um2,73633.3
+ocarina_frc-metal-eco,excepted_endpoints,782
+ocarina_frc-metal-eco,exceptions,18
+ocarina_frc-metal-eco,hold_slack_ns,0.012109
+ocarina_frc-metal-eco,max_delays_ns,26.5
+ocarina_frc-metal-eco,period_ns,1.25
+ocarina_frc-metal-eco,power_mw,133.734
+ocarina_frc-metal-eco,setup_slack_ns,0.107086
+ocarina_frc-metal-eco,synth_cells,117524
+ocarina_frc-metal-eco,timed_endpoints,95088
+ocarina_frc-metal-eco,wire_length_um,934070
+ocarina_frc-spare,bench_lane_scanline_cycles,265
+ocarina_frc-spare,cell_area_um2,17260.9
+ocarina_frc-spare,core_area_um2,71261.1
+ocarina_frc-spare,die_area_um2,73633.3
+ocarina_frc-spare,excepted_endpoints,778
+ocarina_frc-spare,exceptions,18
+ocarina_frc-spare,hold_slack_ns,0.012095
+ocarina_frc-spare,max_delays_ns,26.5
+ocarina_frc-spare,period_ns,1.25
+ocarina_frc-spare,power_mw,133.721
+ocarina_frc-spare,setup_slack_ns,0.119803
+ocarina_frc-spare,synth_cells,96033
+ocarina_frc-spare,timed_endpoints,95080
+ocarina_frc-spare,wire_length_um,929265
