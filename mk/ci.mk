@@ -6,7 +6,7 @@ ci-flow: check-floorplan check-floorplan-test
 
 # Equivalence of the stitched, globally placed netlist with the RTL
 # Both sides lose the scan outputs, and scan_en and test_mode are held low, so the proof covers functional mode.
-EQUIV_BUILD := $(if $(filter fast,$(GRADE)),build/fast/equiv,build/equiv)
+EQUIV_BUILD := $(if $(filter fast spare,$(GRADE)),$(BUILD)/equiv,build/equiv)
 EQUIV_NETLIST := $(EQUIV_BUILD)/scan_stitch_functional.v
 export EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN)"))["clocks"]))')
 export EQUIV_HOLD := scan_en=0 test_mode=0

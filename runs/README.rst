@@ -242,6 +242,36 @@ clock tree is at FF without hold repair.
      - 0
      - 110,064 base, 110,354 ECO, 104,116 grade, 104,377 grade's ECO placed
      - 16,812 base, 16,859 ECO, 16,458 grade, 16,503 grade's ECO
+   * - r24
+     - base RTL with the key-bit registers kept, spares after global placement
+     - routed ECO-ready base, spare plan checked against the change
+     - +146.9 (flow's extraction, an earlier plan), +110.0 (final plan)
+     - 0
+     - +12.2 (FF, final plan)
+     - 0
+     - 0
+     - 96,050 after synthesis, 113,864 placed with 2,072 spares and 407 ties
+     -
+   * - r25
+     - ECO RTL on the ECO-ready base's spares
+     - metal-only ECO routed on M2 to M5, frozen and routing checks
+     - +134.7 (first), +109.8 (repair at 240 ps), +84.6 (wiring above M5 kept, flow's extraction)
+     - 0
+     - +12.3 (FF)
+     - 0 router violations (1 and 16 on two tries)
+     - 0
+     - 113,864 placed, none added
+     -
+   * - r26
+     - ECO-ready base and metal-only ECO
+     - whole sign-off of each with ``--record``, SIGNOFF PASS
+     - +119.8 ECO-ready base, +107.1 metal-only ECO
+     - 0
+     - +12.1 both (FF)
+     - 0
+     - 0
+     - 96,033 and 117,524 after synthesis, 113,864 placed
+     - 17,261 both
 
 Records
 -------
@@ -269,3 +299,6 @@ Records
 - ``r21_fast_eco_layout.rst``: the ECO's three layouts on the grade, their worst paths and fixes.
 - ``r22_fast_eco_record.rst``: the grade's ECO signed off with its record row, and the table of the grade against its ECO.
 - ``r23_release.rst``: the release run of release 1.2, four configurations with the release bars and the hand-off.
+- ``r24_spare_plan.rst``: what the edge-order change needs once the key-bit registers are kept, and the spare plan derived from it.
+- ``r25_metal_eco_layouts.rst``: the metal-only ECO's layouts, their misses (clock-blind flops, slew after routing, lost M6 and M7 wiring) and fixes.
+- ``r26_spare_records.rst``: the ECO-ready base and the metal-only ECO signed off with their record rows, and the before-and-after tables.
