@@ -119,5 +119,5 @@ The all-layer ECO against the metal-only ECO
      - 1.43%, 1.49%
 
 The 909 nets of the all-layer ECO count every net whose wiring its global and
-detailed routing touched, neighbours included; we counted them with
+detailed routing touched, neighbours included, as counted by
 ``def_wiring.py diff`` between the two released DEFs.
