@@ -954,9 +954,9 @@ netlist as a whole came out at 96,050 cells against the base's 93,071, because
 synthesis mapped the rest differently with the list (run r24).
 
 Second, spare cells go in after global placement, sized from the change
-itself. We listed what the change still needs once the key registers are kept
-(115 cells and 6 repair buffers, r24), and placed groups where those cells want
-to sit, plus general islands for changes nobody knows yet:
+itself. What the change still needs once the key registers are kept (115
+cells and 6 repair buffers, r24) sets the groups, placed where those cells want
+to sit, plus general islands for changes not known yet:
 
 - a group at the centre of each of the 24 compare sites' kept arrival parts
   (majority, NOR2 and OR2 cells, inverters, an AO22 and two buffers);

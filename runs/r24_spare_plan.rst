@@ -4,8 +4,8 @@ r24: the spare plan of the ECO-ready base
 Release 1.0's base cannot take the edge-order change in metal: it has no spare
 cells, and synthesis dropped the 64 key-bit registers (bit 8 of the lane keys,
 the leaving bit) because no base logic reads them. Before laying out an
-ECO-ready base we listed what the change still needs once those registers are
-kept, and sized the spares from that list. Figures are from commit b65427d
+ECO-ready base, the cells that the change still needs once those registers are
+kept were listed, and the spares sized from that list. Figures are from commit b65427d
 (``make GRADE=spare``, build folder ``build/spare``).
 
 Keeping the key-bit registers
@@ -44,7 +44,7 @@ The 64 registers and their data gates account for about 210 cells (the
 all-layer ECO copied 2.3 gates a register on average). The other 2,770 cells
 come from how synthesis mapped the rest of the block once the list was given:
 its estimate moved from −63.0 ns to −7.1 ns of total negative slack for 1.1%
-more area. We did not isolate the cause; the layout meets every target with
+more area. The cause was not isolated; the layout meets every target with
 this netlist (r25).
 
 What the change still needs
