@@ -148,7 +148,7 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - high
      - In a metal-only change no cell is created, so ``CONTROL[8]``, the synchronizer's two stages and the header copy are spare instances under spare names, which the proof cannot pair and a crossing entry by RTL name does not match.
      - The four spares keep their spare names. The proof's copy of the netlist renames them by the register map of the stage (``reports/register_map.txt``), and the crossing entry names the spare that took ``CONTROL[8]``. The clock tree, chains and base layers then compare by name with nothing excepted.
-     - ``make GRADE=spare eco-equiv`` and ``make GRADE=spare metal-equiv-refute-test`` (the read-back spare at ``read_data[8]`` changed is refuted at ``ahb_hrdata[8]``; one tie term's NOR2 spare made a NAND2 is not passed, but ends undecided, so it shows only that; r28 ran it for refutation with 30 minutes and again from the reset state, both undecided); the sign-off's crossings, frozen and placement checks
+     - ``make GRADE=spare eco-equiv`` and ``make GRADE=spare metal-equiv-refute-test`` (the read-back spare at ``read_data[8]`` changed is refuted at ``ahb_hrdata[8]``; one tie term's NOR2 spare made a NAND2 is not passed, but ends undecided, so it shows only that; r28 ran it for refutation with 30 minutes, from the reset state and register by register, all undecided); the sign-off's crossings, frozen and placement checks
    * - M5
      - high
      - A pending row of the metal-only ECO cannot hold back the ECO-ready base, although that base exists only to take the change in metal.

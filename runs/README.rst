@@ -302,4 +302,4 @@ Records
 - ``r24_spare_plan.rst``: what the edge-order change needs once the key-bit registers are kept, and the spare plan derived from it.
 - ``r25_metal_eco_layouts.rst``: the metal-only ECO's layouts, their misses (clock-blind flops, slew after routing, lost M6 and M7 wiring) and fixes.
 - ``r26_spare_records.rst``: the ECO-ready base and the metal-only ECO signed off with their record rows, and the before-and-after tables.
-- ``r28_tie_term_proof.rst``: two further attempts to refute the metal-only ECO's proof with one tie-term spare changed, both undecided.
+- ``r28_tie_term_proof.rst``: three further attempts to refute the metal-only ECO's proof with one tie-term spare changed, all undecided.
