@@ -20,12 +20,13 @@ unchanged. What differs at the ports and registers is given under Revisions.
 The 1 GHz grade is the base revision laid out again with the core clock at
 1.0 ns on the same outline and pins, and it has an ECO revision of its own,
 the same patch on the grade's routed layout. Both are described under their
-own headings below, and everything else here is of the 800 MHz revisions.
+own headings below, as are the ECO-ready base and the metal-only ECO on it,
+and everything else here is of the two 800 MHz revisions.
 
 The figures of the 800 MHz revisions are those of release 1.0's run (r13),
 one ``make signoff`` from a fresh clone that rebuilt both revisions. Release
-1.1's run (r19) and release 1.2's (r23) rebuilt the same layouts and gave the
-same sign-off figures.
+1.1's run (r19), release 1.2's (r23) and release 1.3's (r27) rebuilt the same
+layouts and gave the same sign-off figures.
 Its base layout is the one first routed in r08, rebuilt byte for byte, so
 earlier records of that layout still apply to it. A figure marked *estimate* rests on the SRAMs' timing model,
 which the kit gives for the typical corner only.
@@ -880,7 +881,9 @@ ECO has the ECO-ready base's clock tree and every cell of it in place. Their
 views are in ``build/handoff/spare`` and ``build/handoff/spare/eco``.
 
 Their figures come from their record runs (r26) and the views built from the
-same layouts. They are estimates where they involve the SRAMs.
+same layouts. The release run of 1.3 (r27) rebuilt both to the same final DEFs
+and gave the same sign-off figures, and the views in these folders are the
+ones it wrote. They are estimates where they involve the SRAMs.
 
 .. list-table:: Clocks, ports and slack
    :header-rows: 1

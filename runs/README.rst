@@ -272,6 +272,16 @@ clock tree is at FF without hold repair.
      - 0
      - 96,033 and 117,524 after synthesis, 113,864 placed
      - 17,261 both
+   * - r27
+     - frozen RTL, six configurations, release 1.3
+     - release run from a fresh clone beside the lock folder, six SIGNOFF PASS with the release bars
+     - +115.3 base and ECO, +39.6 grade, +37.0 grade's ECO, +119.8 ECO-ready base, +107.1 metal-only ECO
+     - 0
+     - +12.0 base, +11.7 ECO, +12.3 grade, +12.1 grade's ECO, +12.1 ECO-ready base and metal-only ECO (FF)
+     - 0
+     - 0
+     - 110,064 base, 110,354 ECO, 104,116 grade, 104,377 grade's ECO, 113,864 ECO-ready base and metal-only ECO placed
+     - 16,812 base, 16,859 ECO, 16,458 grade, 16,503 grade's ECO, 17,261 ECO-ready base and metal-only ECO
 
 Records
 -------
@@ -302,4 +312,5 @@ Records
 - ``r24_spare_plan.rst``: what the edge-order change needs once the key-bit registers are kept, and the spare plan derived from it.
 - ``r25_metal_eco_layouts.rst``: the metal-only ECO's layouts, their misses (clock-blind flops, slew after routing, lost M6 and M7 wiring) and fixes.
 - ``r26_spare_records.rst``: the ECO-ready base and the metal-only ECO signed off with their record rows, and the before-and-after tables.
+- ``r27_release.rst``: the release run of release 1.3, six configurations with the release bars and the hand-off.
 - ``r28_tie_term_proof.rst``: three further attempts to refute the metal-only ECO's proof with one tie-term spare changed, all undecided.
