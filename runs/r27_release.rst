@@ -95,4 +95,4 @@ Every figure equals that of the configuration's earlier release or record run
 The run took 4 h 9 min, 1 h 42 min more than r23, for the two new sign-offs
 (about 36 minutes each) and their layouts; its memory peak was 18.8 GB against
 r23's 18.1 GB. A continuous-integration run (21 min 7 s) and three proof runs
-(r28) ran beside it in its first 1 h 45 min.
+(r28) ran beside it in its first two hours.
