@@ -950,8 +950,11 @@ First, synthesis keeps the 64 key-bit registers that the change reads
 them, and a metal change cannot add a register with its data gates. Their
 next-state logic is the same in the base and ECO RTL, since a key loads with
 its entry, so they cost 64 flops and their data gates (about 150 cells). The
-netlist as a whole came out at 96,050 cells against the base's 93,071, because
-synthesis mapped the rest differently with the list (run r24).
+netlist as a whole came out at 96,050 cells against the base's 93,071. The
+difference is the draw of the order in which synthesis takes the gates, which
+any change to its input draws anew: one name of a register that is kept
+anyway gave 97,412 cells, and the full list with another seed 92,130 (run
+r30).
 
 Second, spare cells go in after global placement, sized from the change
 itself. What the change still needs once the key registers are kept (115

@@ -44,8 +44,9 @@ The 64 registers and their data gates account for about 210 cells (the
 all-layer ECO copied 2.3 gates a register on average). The other 2,770 cells
 come from how synthesis mapped the rest of the block once the list was given:
 its estimate moved from −63.0 ns to −7.1 ns of total negative slack for 1.1%
-more area. The cause was not isolated; the layout meets every target with
-this netlist (r25).
+more area. Run r30 later traced it to the order in which synthesis takes the
+gates, which any change to its input draws anew, and not to the kept
+registers. The layout meets every target with this netlist (r25).
 
 What the change still needs
 ---------------------------
