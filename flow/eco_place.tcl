@@ -270,12 +270,14 @@ puts "New cells placed: [llength $created]"
 # stage fails if it adds more cells than the limit leaves.
 set budget [expr {$eco_cell_limit - [llength $created] - [llength $eco_removed]}]
 estimate_parasitics -placement
+# Setup margin (ps) that the settings may give the repair; none by default
+set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
 set misses {}
 foreach corner $corners {
   foreach side {max min} {
     set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
     set slack [get_property [lindex $ends 0] slack]
-    if {$slack < 0} { lappend misses "$corner $side [format %.1f $slack] ps" }
+    if {$slack < ($side eq "max" ? $setup_margin : 0)} { lappend misses "$corner $side [format %.1f $slack] ps" }
   }
 }
 set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : ""}]
@@ -306,8 +308,10 @@ if {![llength $misses] && $slew_margin eq ""} {
   if {$slew_margin ne ""} {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   }
+  # Repair takes out none of the patch's buffers. With a setup margin it removed the port buffer and two lanes'
+  # edge-order buffers, which left the port without its buffer and the list of new cells naming deleted ones.
   if {[llength $misses]} {
-    repair_timing -setup -hold -skip_gate_cloning
+    repair_timing -setup -hold -skip_gate_cloning -skip_buffer_removal -setup_margin $setup_margin
   }
   unset_dont_touch [get_cells $held_cells]
   unset_dont_touch [get_nets [lsort -unique $held_nets]]

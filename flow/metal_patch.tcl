@@ -458,9 +458,16 @@ foreach pin $new_pins {
   if {[[$inst getMaster] isSequential] && $pin_name eq "D"} { lappend endpoints [$inst getName]/D }
 }
 foreach move $eco_moves { lappend endpoints [lindex $move 0]/[lindex $move 1] }
+# Hold margins (ps) that the settings may give single patch nets at their endpoints, as net and margin pairs;
+# none by default
+set hold_margins [expr {[info exists metal_hold_margins] ? $metal_hold_margins : {}}]
+set slack_max [tcl::mathfunc::max 0 {*}[dict values $hold_margins]]
 foreach corner $corners {
-  foreach path [find_timing_paths -path_delay min -scenes $corner -to [get_pins $endpoints] -group_path_count 1000 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -to [get_pins $endpoints] -group_path_count 1000 -slack_max $slack_max] {
     set pin [get_property $path endpoint]
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    set margin [expr {[dict exists $hold_margins $net_name] ? [dict get $hold_margins $net_name] : 0}]
+    if {[get_property $path slack] > $margin} continue
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     lassign [center $inst] x y
