@@ -13,6 +13,8 @@ ROOT = Path(__file__).resolve().parents[3]
 OLD_RESET = "      swath_records <= '0;\n    end else begin\n"
 OLD_TAKE = "        swath_records <= swath_records + 16'd1;\n"
 OLD_END = "      if (take_end) begin\n        swath_records <= '0;\n      end\n"
+GATED_ENABLE = "    .enable      (rst || take_lane || take_end),\n"
+NARROWED_ENABLE = "    .enable      (take_lane || take_end),\n"
 GATED = """
   logic records_clock;
 
@@ -55,6 +57,21 @@ def main():
 
     merge = out / "rtl" / "frc_trap_merge.sv"
     text = merge.read_text()
+
+    # The power-recovered RTL already gates the register: its enable loses the reset, and the copy loses the
+    # assertion that compares it with an ungated shadow, so that the bench itself must see the stale count.
+    if GATED_ENABLE in text:
+        assertion_start = text.find("  records_gate_exact: assert property")
+        assertion_end = text.find(");\n", text.find("else $error", assertion_start))
+        if text.count(GATED_ENABLE) != 1 or assertion_start < 0 or assertion_end < 0:
+            print(f"{merge}: the count register's gate is not as expected")
+            return 1
+        text = text[:assertion_start] + text[assertion_end + 3:]
+        merge.write_text(text.replace(GATED_ENABLE, NARROWED_ENABLE))
+        (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+        print(f"{merge.relative_to(ROOT)}: swath_records gate enabled on take_lane or take_end alone")
+        return 0
+
     for old in (OLD_RESET, OLD_TAKE, OLD_END):
         if text.count(old) != 1:
             print(f"{merge}: the count register's code is not as expected ({old.strip()!r})")
