@@ -517,39 +517,146 @@ def run_bench(design, build, test, seed, count):
     return counts, float(span[0][1]), float(span[0][2])
 
 
-# Report
+# Built clock gates
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--design", default="design.json")
-    parser.add_argument("--build", default="build/duty")
-    parser.add_argument("--test", default="workload")
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--calibration", help="per-instance power table of a sign-off power run (instances.tsv)")
-    args = parser.parse_args()
+def gate_cells(module):
+    """Every gate cell of the flat netlist, by the path of the instance that holds it."""
+    return {name.rsplit(".", 1)[0]: cell for name, cell in module["cells"].items() if cell["type"] == GATE_CELL}
 
-    design = json.loads((ROOT / args.design).read_text())
-    build = ROOT / args.build
-    build.mkdir(parents=True, exist_ok=True)
-    period_ns = design["clocks"][0]["period_ns"]
 
-    module, instances = elaborate(design, build)
-    names = Names(module, instances)
-    groups, ungated = register_groups(module, names)
-    macros = macro_enables(module, names)
+def gated_loads(module, gclk):
+    """What a gate output clocks: macro instances, flop count and the flops' output bits."""
+    macros = []
+    flops = 0
+    outputs = []
+    for name, cell in module["cells"].items():
+        for port, connected in cell["connections"].items():
+            if gclk not in connected:
+                continue
+            kind = cell["type"]
+            if kind == GATE_CELL and port == "GCLK":
+                continue
+            if kind.startswith(("fakeram", "fakeregfile")) and port == "clk":
+                macros.append((name, cell))
+            elif "dff" in kind and port == "CLK":
+                flops += int(cell["parameters"]["WIDTH"], 2)
+                outputs += cell["connections"]["Q"]
+            else:
+                fail(f"gated clock drives {kind} {name} pin {port}, which the prediction does not cover")
+    return macros, flops, outputs
 
-    # probes: clock edges, then macro select, enable, select outside enable, then group conditions
-    clocks = sorted({g["clock_text"] for g in groups} | {names.net(design["clocks"][0]["port"])})
-    probes = [{"clock": c, "condition": "1'b1"} for c in clocks]
+
+def built_gates(module, names, base_module):
+    known = set(gate_cells(base_module))
+    gates = []
+    for path, cell in sorted(gate_cells(module).items()):
+        if path in known:
+            continue
+        ports = cell["connections"]
+        macros, flops, bits = gated_loads(module, ports["GCLK"][0])
+        if macros and flops:
+            fail(f"{path} clocks a macro and {flops} flops")
+        if len(macros) > 1:
+            fail(f"{path} clocks {len(macros)} macros")
+        if not macros and not flops:
+            fail(f"{path} clocks nothing")
+        gate = {"instance": path, "clock": names.label(ports["CLK"][0], None, 0),
+                "clock_text": names.text(ports["CLK"][0]),
+                "open": f"{names.text(ports['ENA'][0])} || {names.text(ports['SE'][0])}",
+                "gclk_text": names.text(ports["GCLK"][0]), "enable": names.label(ports["ENA"][0], None, 1),
+                "flops": flops, "macro": None}
+        registers = defaultdict(int)
+        for bit in bits:
+            found = names.name(bit)
+            registers[found[0] if found else "?"] += 1
+        gate["registers"] = ", ".join(f"{name}[{count}]" for name, count in sorted(registers.items()))
+        if macros:
+            gate["macro"] = macros[0][0]
+            gate["master"] = macros[0][1]["type"]
+            gate["select"] = names.text(macros[0][1]["connections"]["ce_in"][0])
+        gates.append(gate)
+    if not gates:
+        fail("no clock gate that the base design does not have")
+    return gates
+
+
+def predict_built(args, design, build, module, names):
+    base = json.loads((ROOT / args.base).read_text())
+    (build / "base").mkdir(exist_ok=True)
+    base_module, _ = elaborate(base, build / "base")
+    gates = built_gates(module, names, base_module)
+
+    # probes: edges of every gate clock, then per gate its open edges, the edges its output really
+    # passes (the two must agree) and, for a macro, selected edges that it blocks
+    clocks = sorted({g["clock_text"] for g in gates} | {names.net(design["clocks"][0]["port"])})
     core = names.net(design["clocks"][0]["port"])
-    for macro in macros:
-        macro["probes"] = len(probes)
-        probes += [{"clock": core, "condition": macro["select"]},
-                   {"clock": core, "condition": macro["enable"]},
-                   {"clock": core, "condition": f"({macro['select']}) && !({macro['enable']})"}]
-    for group in groups:
-        group["probe"] = len(probes)
-        probes.append({"clock": group["clock_text"], "condition": group["condition"]})
+    probes = [{"clock": c, "condition": "1'b1"} for c in clocks]
+    for gate in gates:
+        gate["probe"] = len(probes)
+        probes.append({"clock": gate["clock_text"], "condition": gate["open"]})
+        probes.append({"clock": gate["gclk_text"], "condition": "1'b1"})
+        if gate["macro"]:
+            probes.append({"clock": gate["clock_text"], "condition": f"({gate['select']}) && !({gate['open']})"})
+    first, core_cycles, span_from, span_to, span_s = measure(args, design, build, probes, clocks, core)
+    energy = energies(args, design["clocks"][0]["period_ns"])
+
+    macro_total = 0.0
+    bank_total = 0.0
+    for gate in gates:
+        edges = first[clocks.index(gate["clock_text"])]
+        opened = first[gate["probe"]]
+        passed = first[gate["probe"] + 1]
+        if passed[1] != opened[1]:
+            fail(f"{gate['instance']} passes {passed[1]} edges with its enable high on {opened[1]}")
+        gate["edges"] = edges
+        gate["opened"] = opened
+        gate["blocked"] = edges[1] - opened[1]
+        gate_w = energy["gate_fj"] * 1e-15 * edges[1] / span_s + energy["gate_leak_w"]
+        if gate["macro"]:
+            outside = first[gate["probe"] + 2]
+            if outside[0]:
+                fail(f"{gate['instance']} blocks {outside[0]} edges on which its macro is selected")
+            pin_pj, pin_ff = macro_clock_energy(gate["master"])
+            buffer_fj = buffer_energy(energy["buffer_library"], pin_ff, energy["volts"])
+            own_w = max(energy["buffer_w"] or 0.0, buffer_fj * 1e-15 / (energy["period_ns"] * 1e-9))
+            gate["cost_w"] = gate_w + own_w
+            gate["saving_w"] = pin_pj * 1e-12 * gate["blocked"] / span_s - gate["cost_w"]
+            macro_total += gate["saving_w"]
+        else:
+            gate["cost_w"] = gate_w
+            gate["saving_w"] = gate["flops"] * energy["flop_used_fj"] * 1e-15 * gate["blocked"] / span_s - gate_w
+            bank_total += gate["saving_w"]
+
+    macro_gates = [g for g in gates if g["macro"]]
+    bank_gates = [g for g in gates if not g["macro"]]
+    out = [f"run +test={args.test}, core cycles whole {core_cycles[0]}, span {core_cycles[1]} "
+           f"(from {span_from:.3f} ns to {span_to:.3f} ns)"]
+    out += energy_lines(energy, macro_gates[0]["master"] if macro_gates else None)
+    out.append("")
+    out.append("gate\tkind\tclocks\tclock\tedges_span\topen_span\topen_duty\tblocked\tgate_uW\tsaving_uW\tenable")
+    for gate in macro_gates + bank_gates:
+        load = gate["macro"].rsplit(".", 1)[0] if gate["macro"] else f"{gate['flops']} flops"
+        out.append(f"{gate['instance']}\t{'macro' if gate['macro'] else 'bank'}\t{load}\t{gate['clock']}"
+                   f"\t{gate['edges'][1]}\t{gate['opened'][1]}\t{gate['opened'][1] / gate['edges'][1]:.4f}"
+                   f"\t{gate['blocked']}\t{gate['cost_w'] * 1e6:.2f}\t{gate['saving_w'] * 1e6:.1f}\t{gate['enable']}")
+    out.append("")
+    out.append(f"new gates: {len(gates)}, base gates left out: {len(gate_cells(base_module))}")
+    out.append(f"macro gates {len(macro_gates)}, saving {macro_total * 1e3:.3f} mW")
+    out.append(f"bank gates {len(bank_gates)} on {sum(g['flops'] for g in bank_gates)} flops, "
+               f"saving {bank_total * 1e3:.3f} mW")
+    out.append(f"predicted total for the gates built {(macro_total + bank_total) * 1e3:.3f} mW")
+    (build / "built.txt").write_text("\n".join(out) + "\n")
+    with open(build / "built_banks.tsv", "w") as handle:
+        handle.write("gate\tflops\tregisters\n")
+        for gate in bank_gates:
+            handle.write(f"{gate['instance']}\t{gate['flops']}\t{gate['registers']}\n")
+    print("\n".join(out[:1] + out[-4:]))
+    return 0
+
+
+# Shared steps
+
+def measure(args, design, build, probes, clocks, core):
     add_probes(build, design, probes)
     build_bench(design, build, args.threads)
 
@@ -569,13 +676,14 @@ def main():
     span_s = (span_to - span_from) * 1e-9
     if span_s <= 0:
         fail("empty span after reset release")
+    return first, core_cycles, span_from, span_to, span_s
 
-    # energies
+
+def energies(args, period_ns):
     seq_library = read_text(SEQ_LIB)
     volts = float(re.search(r"nom_voltage\s*:\s*([\d.]+)", seq_library).group(1))
     flops = flop_clock_energy(seq_library)
     flop_cell = min(flops, key=lambda c: flops[c][0])
-    flop_fj = flops[flop_cell][0]
     gate_fj, gate_pin_ff, gate_leak_w = gate_energy(seq_library, volts)
     calibration = None
     buffer_w = None
@@ -587,15 +695,86 @@ def main():
             fail(f"no back-end flops or macro clock buffers in {args.calibration}")
         calibration = min(quiet) * period_ns * 1e-9 * 1e15
         buffer_w = max(buffers)
-    flop_used_fj = min(flop_fj, calibration) if calibration else flop_fj
+    flop_fj = flops[flop_cell][0]
+    return {"volts": volts, "period_ns": period_ns, "flops": flops, "flop_cell": flop_cell, "flop_fj": flop_fj,
+            "calibration": calibration, "flop_used_fj": min(flop_fj, calibration) if calibration else flop_fj,
+            "gate_fj": gate_fj, "gate_pin_ff": gate_pin_ff, "gate_leak_w": gate_leak_w, "buffer_w": buffer_w,
+            "buffer_library": read_text(BUF_LIB)}
+
+
+def energy_lines(energy, master):
+    flops = energy["flops"]
+    flop_cell = energy["flop_cell"]
+    out = [f"flop clock pin {energy['flop_fj']:.4f} fJ ({flop_cell}, CLK, when {flops[flop_cell][1]}, rise + fall, "
+           f"VDD + VSS groups, smallest entry up to {SLEW_CAP_PS:.0f} ps)"]
+    if energy["calibration"]:
+        out.append(f"flop clock pin from the sign-off's quietest back-end SDFHx1: {energy['calibration']:.4f} fJ")
+    out.append(f"flop clock pin used {energy['flop_used_fj']:.4f} fJ a cycle")
+    out.append(f"gate {GATE_CELL} {energy['gate_fj']:.4f} fJ a cycle (CLK and GCLK internal, largest entry, worse "
+               f"of enabled and disabled, plus CLK pin {energy['gate_pin_ff']:.4f} fF at {energy['volts']} V), "
+               f"leakage {energy['gate_leak_w'] * 1e6:.4f} uW")
+    if master:
+        buffer_fj = buffer_energy(energy["buffer_library"], macro_clock_energy(master)[1], energy["volts"])
+        out.append(f"macro clock buffer {MACRO_BUFFER} {buffer_fj * 1e-15 / (energy['period_ns'] * 1e-9) * 1e6:.2f} "
+                   f"uW (Y internal, largest entry at the macro pin load, plus pin and load capacitance)")
+        if energy["buffer_w"]:
+            out.append(f"macro clock buffer from the sign-off's largest sram_clkbuf total: "
+                       f"{energy['buffer_w'] * 1e6:.2f} uW; the larger figure is charged")
+    return out
+
+
+# Report
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--build", default="build/duty")
+    parser.add_argument("--test", default="workload")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--calibration", help="per-instance power table of a sign-off power run (instances.tsv)")
+    parser.add_argument("--built", action="store_true",
+                        help="predict the saving of the clock gates that the design has and the base has not")
+    parser.add_argument("--base", default="design.json", help="with --built, the design whose gates are not new")
+    args = parser.parse_args()
+
+    design = json.loads((ROOT / args.design).read_text())
+    build = ROOT / args.build
+    build.mkdir(parents=True, exist_ok=True)
+    period_ns = design["clocks"][0]["period_ns"]
+
+    module, instances = elaborate(design, build)
+    names = Names(module, instances)
+    if args.built:
+        return predict_built(args, design, build, module, names)
+    groups, ungated = register_groups(module, names)
+    macros = macro_enables(module, names)
+
+    # probes: clock edges, then macro select, enable, select outside enable, then group conditions
+    clocks = sorted({g["clock_text"] for g in groups} | {names.net(design["clocks"][0]["port"])})
+    probes = [{"clock": c, "condition": "1'b1"} for c in clocks]
+    core = names.net(design["clocks"][0]["port"])
+    for macro in macros:
+        macro["probes"] = len(probes)
+        probes += [{"clock": core, "condition": macro["select"]},
+                   {"clock": core, "condition": macro["enable"]},
+                   {"clock": core, "condition": f"({macro['select']}) && !({macro['enable']})"}]
+    for group in groups:
+        group["probe"] = len(probes)
+        probes.append({"clock": group["clock_text"], "condition": group["condition"]})
+    first, core_cycles, span_from, span_to, span_s = measure(args, design, build, probes, clocks, core)
+
+    # energies
+    energy = energies(args, period_ns)
+    flop_used_fj = energy["flop_used_fj"]
+    gate_fj = energy["gate_fj"]
+    gate_leak_w = energy["gate_leak_w"]
 
     rows = []
     macro_total = 0.0
-    buffer_library = read_text(BUF_LIB)
     for macro in macros:
         pin_pj, pin_ff = macro_clock_energy(macro["master"])
-        buffer_fj = buffer_energy(buffer_library, pin_ff, volts)
-        own_w = max(buffer_w or 0.0, buffer_fj * 1e-15 / (period_ns * 1e-9))
+        buffer_fj = buffer_energy(energy["buffer_library"], pin_ff, energy["volts"])
+        own_w = max(energy["buffer_w"] or 0.0, buffer_fj * 1e-15 / (period_ns * 1e-9))
         base = macro["probes"]
         select, enable, outside = first[base], first[base + 1], first[base + 2]
         if outside[0]:
@@ -631,19 +810,7 @@ def main():
     out = []
     out.append(f"run +test={args.test}, core cycles whole {core_cycles[0]}, span {core_cycles[1]} "
                f"(from {span_from:.3f} ns to {span_to:.3f} ns)")
-    out.append(f"flop clock pin {flop_fj:.4f} fJ ({flop_cell}, CLK, when {flops[flop_cell][1]}, rise + fall, "
-               f"VDD + VSS groups, smallest entry up to {SLEW_CAP_PS:.0f} ps)")
-    if calibration:
-        out.append(f"flop clock pin from the sign-off's quietest back-end SDFHx1: {calibration:.4f} fJ")
-    out.append(f"flop clock pin used {flop_used_fj:.4f} fJ a cycle")
-    out.append(f"gate {GATE_CELL} {gate_fj:.4f} fJ a cycle (CLK and GCLK internal, largest entry, worse of "
-               f"enabled and disabled, plus CLK pin {gate_pin_ff:.4f} fF at {volts} V), leakage {gate_leak_w * 1e6:.4f} uW")
-    buffer_liberty_w = buffer_energy(buffer_library, macro_clock_energy(macros[0]["master"])[1], volts) * 1e-15 / (period_ns * 1e-9)
-    out.append(f"macro clock buffer {MACRO_BUFFER} {buffer_liberty_w * 1e6:.2f} uW (Y internal, largest entry at the "
-               f"macro pin load, plus pin and load capacitance)")
-    if buffer_w:
-        out.append(f"macro clock buffer from the sign-off's largest sram_clkbuf total: {buffer_w * 1e6:.2f} uW; "
-                   f"the larger figure is charged")
+    out += energy_lines(energy, macros[0]["master"])
     out.append("")
     out.append("macro\tmaster\tce_whole\tce_span\tenable_whole\tenable_span\tce_duty_whole\tce_duty_span"
                "\tenable_duty_whole\tenable_duty_span\tclock_pJ_cycle\tidle_cycles\tgate_uW\tsaving_uW\tenable")
