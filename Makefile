@@ -27,6 +27,25 @@ METAL_TOP_LAYER := M5
 METAL_KEEP_ABOVE := M5
 ECO_PATCH_FLAGS := --spares 'spare_*'
 SIGNOFF_CONFIG := signoff/ocarina_frc.toml
+else ifeq ($(GRADE),lp)
+# The power-recovered revision: the base RTL with eco/low_power.patch applied to a copy, laid out as an ECO-ready
+# base with its macro and register-bank clock gates
+BUILD := $(or $(LP_BUILD),build/lp)
+LP_PATCH ?= eco/low_power.patch
+LP_RTL := $(shell python3 scripts/eco_design.py --patch $(LP_PATCH) --revision '' --out $(BUILD) >&2 || echo failed)
+$(if $(LP_RTL),$(error $(LP_PATCH) does not apply))
+DESIGN := $(BUILD)/design.json
+ECO_PATCHES := --patch $(LP_PATCH) --patch eco/edge_order.patch
+FUNC_SDC := constraints/func.sdc
+export FLOW_SETTINGS := flow/config_lp
+GRADE_FILES := flow/pins_release_1_0.tcl flow/spares.tcl flow/config_spare
+export RECURRENCE_SHARE := 0.25
+export SYNTH_KEEP_REGISTERS := eco/key_registers.txt
+SYNTH_CELLS := $(shell sed -n '/^set spare_patch_types {/,/}/p' flow/config_spare | tr -d '{}\n' | sed 's/set spare_patch_types//')
+METAL_TOP_LAYER := M5
+METAL_KEEP_ABOVE := M5
+ECO_PATCH_FLAGS := --spares 'spare_*'
+SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 else
 BUILD := build/flow
 DESIGN ?= design.json
@@ -37,9 +56,11 @@ SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 endif
 FIGURES := doc/figures
 # The ECO revision of each grade, in a folder of its own, and its name in checks, hand-off and sign-off
-ECO := $(if $(filter fast spare,$(GRADE)),$(BUILD)/eco,build/eco)
-ECO_NAME := $(if $(filter fast,$(GRADE)),fast-eco,$(if $(filter spare,$(GRADE)),metal-eco,eco))
-GRADE_SUFFIX := $(if $(filter fast spare,$(GRADE)),_$(GRADE))
+ECO := $(if $(filter fast spare lp,$(GRADE)),$(BUILD)/eco,build/eco)
+ECO_NAME := $(if $(filter fast,$(GRADE)),fast-eco,$(if $(filter spare,$(GRADE)),metal-eco,$(if $(filter lp,$(GRADE)),lp-metal-eco,eco)))
+GRADE_SUFFIX := $(if $(filter fast spare lp,$(GRADE)),_$(GRADE))
+# Spare cells and the metal-only ECO on them
+METAL_GRADES := spare lp
 
 # The kit's folder: the one place that names it. Every script and tool step reads it from the environment.
 export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -135,7 +156,7 @@ bench:
 # ECO revision: the patch applied to a copy of the RTL, and its testbench runs
 .PHONY: eco-rtl eco-bench
 eco-rtl:
-	python3 scripts/eco_design.py --design $(DESIGN) --out $(ECO)
+	python3 scripts/eco_design.py --design $(DESIGN) --out $(ECO) $(ECO_PATCHES)
 
 eco-bench: eco-rtl
 	python3 scripts/run_bench.py --design $(ECO)/design.json --build $(ECO)/bench
@@ -239,7 +260,9 @@ check-reset-test: $(BUILD)/final.odb
 # as the check does. The base's floorplan check reads the legalized placement, the ECO's its final DEF.
 CHECKS := build/checks
 # A grade's ECO keeps its results in a folder under the grade's (fast-eco in build/checks/fast/eco).
-check_folder = $(CHECKS)/$(subst metal/,spare/,$(subst -,/,$(1)))
+# The ECO-ready bases' metal-only ECOs keep theirs under their base's (metal-eco in spare/eco, lp-metal-eco in lp/eco).
+revision_folder = $(subst metal/,spare/,$(subst lp/metal/,lp/,$(subst -,/,$(1))))
+check_folder = $(CHECKS)/$(call revision_folder,$(1))
 # A check whose log holds none of its summary lines fails, whatever its exit status.
 define own_check
 @mkdir -p $(call check_folder,$(1))
@@ -330,7 +353,7 @@ $(ECO)/$(3).odb: $(2) flow/$(1).tcl $(LAYOUT_COMMON)
 	/usr/bin/time -f "$(1) %e s %M kB" -o $(ECO)/logs/$(1).time $(ECO_LAYOUT) flow/$(1).tcl > $(ECO)/logs/$(1).log 2>&1 \
 	  || (grep -h "FLOW FAIL\|rror" $(ECO)/logs/$(1).log | tail -20; exit 1)
 endef
-ifeq ($(GRADE),spare)
+ifneq ($(filter $(METAL_GRADES),$(GRADE)),)
 # The metal-only ECO: the patch on free spares, then the touched nets routed on M2 to M5 in a session where
 # every other net is held as special wiring, and their wires spliced into the patched layout
 DEF_WIRING = python3 scripts/def_wiring.py
@@ -450,7 +473,7 @@ site-slack: $(BUILD)/final.odb
 	@grep -v "^FF" $(BUILD)/reports/site_slack.txt
 
 site-slack-eco: $(ECO)/final.odb
-	$(call site_slack,$(ECO),$(ECO)/$(if $(filter spare,$(GRADE)),metal_final,eco_route).spef)
+	$(call site_slack,$(ECO),$(ECO)/$(if $(filter $(METAL_GRADES),$(GRADE)),metal_final,eco_route).spef)
 	@grep -v "^FF" $(ECO)/reports/site_slack.txt
 
 # The ECO stage must fail where its repair would add more cells than the limit leaves: with a limit of 268, one
@@ -467,7 +490,7 @@ eco-repair-test: $(ECO)/patch.tcl $(ECO_BASE)/final.odb
 	@grep -q "FLOW FAIL: repair added 2 cells, 1 left under the ECO's limit" $(ECO)/repair_test/logs/eco_place.log
 	@echo "the ECO stage refuses a repair beyond its cell limit: as expected"
 
-include mk/ci.mk mk/handoff.mk mk/repair_tests.mk mk/reset_gate.mk
+include mk/ci.mk mk/handoff.mk mk/repair_tests.mk mk/reset_gate.mk mk/macro_gates.mk
 
 $(eval $(call revision_checks,$(GRADE),$(BUILD),$(BUILD)/detail_place.def))
 $(eval $(call revision_checks,$(ECO_NAME),$(ECO),$(ECO)/final.def,CHECK_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt))
@@ -534,7 +557,7 @@ gds-layers-test: build/flow/final.gds build/eco/final.gds
 
 # Proofs of the RTL: the loop restructurings and the placed netlist, and for the ECO its layout's netlist and
 # disturbance. The 1 GHz grade keeps its proof of the placed netlist with its own checks.
-GRADE_CHECKS := $(if $(filter fast spare,$(GRADE)),$(GRADE),.)
+GRADE_CHECKS := $(if $(filter fast $(METAL_GRADES),$(GRADE)),$(GRADE),.)
 .PHONY: proof-sec proof-equiv checks-eco-proofs
 proof-sec:
 	$(call own_check,.,sec,$(MAKE) --no-print-directory sec,^SEC |passed$(comma))
@@ -545,7 +568,7 @@ proof-equiv: $(BUILD)/scan_stitch.odb
 checks-eco-proofs: $(ECO)/final.odb
 	$(call own_check,$(ECO_NAME),eco_equiv,$(MAKE) --no-print-directory eco-equiv,^EQUIVALENCE)
 	$(call own_check,$(ECO_NAME),eco_check,$(MAKE) --no-print-directory eco-check,^(MISS|PASS|DISTURBANCE)|total)
-ifeq ($(GRADE),spare)
+ifneq ($(filter $(METAL_GRADES),$(GRADE)),)
 	$(call own_check,$(ECO_NAME),wiring,$(WIRING_CHECK) $(ECO)/final.def $(ECO)/changed_nets.txt,^(MISS|WIRING))
 	$(call own_check,$(ECO_NAME),masks,$(MAKE) --no-print-directory masks,^(MISS|MASKS|Changed|[MV][0-9]))
 endif
@@ -589,14 +612,25 @@ release-bars-test:
 	@echo "the release bars follow each configuration's own rows: as expected"
 
 .PHONY: signoff signoff-steps signoff-base signoff-eco signoff-grade signoff-fast signoff-fast-eco grade-layout \
-  grade-signoff spare-layout signoff-spare-grade signoff-spare signoff-metal-eco spare-signoff
-SIGNOFF_NAMES := base eco fast fast-eco spare metal-eco
+  grade-signoff spare-layout signoff-spare-grade signoff-spare signoff-metal-eco spare-signoff lp-layout signoff-lp-grade \
+  signoff-lp signoff-lp-metal-eco lp-signoff released released-base released-fast released-spare
+# SIGNOFF_RELEASED=compare rebuilds the six released configurations and compares their final DEFs with their
+# releases' (runs/released_defs.sha256) instead of signing them off again.
+SIGNOFF_RELEASED ?= signoff
+RELEASED_NAMES := base eco fast fast-eco spare metal-eco
+SIGNOFF_NAMES := $(if $(filter compare,$(SIGNOFF_RELEASED)),,$(RELEASED_NAMES)) lp lp-metal-eco
+SIGNOFF_PROOFS := $(if $(filter compare,$(SIGNOFF_RELEASED)),sec released,sec equiv handoff handoff_records)
 signoff:
-	@rm -rf $(CHECKS) $(foreach name,$(SIGNOFF_NAMES),build/signoff/$(DESIGN_TOP)-$(name))
+	@rm -rf $(CHECKS) $(foreach name,$(RELEASED_NAMES) lp lp-metal-eco,build/signoff/$(DESIGN_TOP)-$(name))
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps; status=$$?; \
-	  python3 scripts/signoff_summary.py --checks $(CHECKS) --top $(DESIGN_TOP) --revisions $(SIGNOFF_NAMES); exit $$status
+	  python3 scripts/signoff_summary.py --checks $(CHECKS) --top $(DESIGN_TOP) --revisions $(SIGNOFF_NAMES) \
+	    --proofs $(SIGNOFF_PROOFS); exit $$status
 
-signoff-steps: signoff-handoff signoff-grade signoff-spare-grade
+ifeq ($(SIGNOFF_RELEASED),compare)
+signoff-steps: proof-sec released signoff-lp-grade
+else
+signoff-steps: signoff-handoff signoff-grade signoff-spare-grade signoff-lp-grade
+endif
 
 # The 1 GHz grade and its ECO, in makes of their own: the grade's layout, the ECO on it, their own checks,
 # proofs and views, then their sign-offs one after the other and their records
@@ -642,6 +676,20 @@ signoff-spare: gds signoff-metal-eco
 
 spare-signoff: signoff-metal-eco signoff-spare
 	$(call own_check,spare,handoff_records,$(MAKE) --no-print-directory handoff-records,RECORDS|^MISS)
+else ifeq ($(GRADE),lp)
+lp-layout: gds checks-lp proof-equiv eco-layout checks-lp-metal-eco checks-eco-proofs
+	$(call own_check,lp,handoff,$(MAKE) --no-print-directory handoff,CHECK|^MISS)
+
+# As for the ECO-ready base, the power-recovered base is released only together with its metal-only ECO.
+RELEASE_WITH_lp := --with $(DESIGN_TOP)-lp-metal-eco
+signoff-lp-metal-eco: eco-layout
+	$(call signoff_run,lp-metal-eco,-D variant=lp-metal-eco)
+
+signoff-lp: gds signoff-lp-metal-eco
+	$(call signoff_run,lp,-D variant=lp)
+
+lp-signoff: signoff-lp-metal-eco signoff-lp
+	$(call own_check,lp,handoff_records,$(MAKE) --no-print-directory handoff-records,RECORDS|^MISS)
 else
 grade-layout:
 	@$(FAST) grade-layout
@@ -655,6 +703,28 @@ spare-layout:
 
 signoff-spare-grade: spare-layout signoff-grade
 	@$(SPARE) spare-signoff
+
+# The power-recovered base and its metal-only ECO (GRADE=lp), signed off last
+LP := $(MAKE) --no-print-directory GRADE=lp
+lp-layout:
+	@$(LP) lp-layout
+
+signoff-lp-grade: lp-layout $(if $(filter compare,$(SIGNOFF_RELEASED)),,signoff-spare-grade)
+	@$(LP) lp-signoff
+
+# The six released configurations rebuilt to GDS, each with its ECO, and their final DEFs compared with their
+# releases'
+released-base:
+	@$(MAKE) --no-print-directory gds eco-layout
+
+released-fast:
+	@$(FAST) gds eco-layout
+
+released-spare:
+	@$(SPARE) gds eco-layout
+
+released: released-base released-fast released-spare
+	$(call own_check,.,released,sha256sum -c runs/released_defs.sha256,: (OK|FAILED))
 endif
 
 # An own check must fail where its log holds no summary line, although its command passed.

@@ -1046,3 +1046,339 @@ register map (``reports/register_map.txt``). The crossing entry of
      - 25 gates
    * - Slew repair
      - 6 BUFx4
+
+Power-recovered revision
+------------------------
+
+The power-recovered revision (``ocarina_frc-lp``, ``make GRADE=lp``, in
+``build/lp``) is the base RTL with ``eco/low_power.patch`` applied to a copy,
+laid out as an ECO-ready base at 800 MHz: the 64 key-bit registers are kept,
+the spares follow the ECO-ready base's plan, and the outline, macros, 387 pins
+and feed points are release 1.0's. It gates the clock of every macro and of
+every register bank of 16 flops or more whose next-state condition is false on
+at least a quarter of the workload's cycles. Its ports behave exactly as the
+base's, cycle for cycle. The edge-order change goes onto its spares as a
+metal-only ECO (``ocarina_frc-lp-metal-eco``, in ``build/lp/eco``), by the
+stages of the ECO-ready base's, from the ECO RTL with both patches applied
+(``eco/low_power.patch``, then ``eco/edge_order.patch``).
+
+Gates are placed by measurement. Run r29 measured each macro's select duty and
+each register group's next-state duty on the workload before any layout, and
+run r32 measured the gates as built: 17 macro gates and 42 bank gates on 2,169
+flops, with a predicted saving of 30.10 mW on the workload (28.82 mW from the
+macros' clock pins, 1.28 mW from the registers' clock pins, less the gates' own
+power and the macro clock buffers).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+In the power-recovered revision every SRAM wrapper gates its own macro's
+clock. The wrapper keeps its name, ports and macro instance ``u_macro``, and
+gains two inputs, ``clock_enable`` and ``test_enable``. Its gate
+``u_clock_gate`` is the kit's ICGx1 behind ``frc_clock_gate``, and the clock
+tree puts the macro's BUFx16f between the gate and ``u_macro``. The test
+enable is ``scan_en``, so every macro clocks in ``shift`` as before.
+
+The per-cycle select stays on the macro's ``ce_in``. The gate enable only has
+to be high on every edge where the select is high, and it is built from
+registers alone: state registers, registered selects and pointers. Where
+they are registers of the insertion select or the ordering window (a table's
+``table_done`` and ``window_empty``), the paths into the gate's enable start
+at a recurrence's registers, so they are in every margin list that the
+recurrences have, and the routed layout's site report judges them. Where a
+select is itself a decode of registers, as in the vertex staging, the select
+serves as the enable.
+
+A gated macro keeps its read data over a closed edge, while an ungated one
+drives X after a deselected edge in the simulation model. Read data is only
+used under flags that a selected read sets, so the ports do not see the
+difference.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+
+   * - Macro
+     - Gate
+     - Enable
+     - Why every selected edge is enabled
+   * - Lane bucket
+     - ``g_lane[n].u_lane.u_bucket.u_clock_gate``
+     - ``ST_LOAD`` with ``load_valid``, or ``ST_SORT`` with the sort's bucket
+       read or write select, or the prefetch queue's read
+     - A load writes only in ``ST_LOAD`` with ``load_valid``. The sort selects
+       the bucket only through its registered ``read_select`` and
+       ``write_select``. Outside load and sort the select is the queue's read,
+       which decodes its fill level, its reads in flight and its read pointer.
+   * - Lane table A
+     - ``g_lane[n].u_lane.u_table_a.u_clock_gate``
+     - in a pass, ``!table_done`` while A is read and ``!window_empty`` while
+       A is written; in ``ST_SORT``, the sort's read or write select of A
+     - The insertion select reads only in the pass's first cycle or while its
+       stream runs, and ``table_done`` is low in both. The window writes only
+       an entry it holds, and its high slot is never valid without its low
+       slot (``window_empty`` is the low slot's valid, inverted).
+   * - Lane table B
+     - ``g_lane[n].u_lane.u_table_b.u_clock_gate``
+     - as table A, with the read and write roles swapped by ``read_b``
+     - as table A
+   * - Output buffer bank k
+     - ``u_trap_merge.g_bank[k].u_buffer.u_clock_gate``
+     - ``stage_valid`` with the write pointer on bank k, or a queue that is
+       not empty with the read pointer on bank k
+     - A write needs a valid staging register and goes to the write pointer's
+       bank. A read needs a queue that is not empty and goes to the read
+       pointer's bank.
+   * - Vertex staging k
+     - ``u_xform.g_stage[k].u_stage.u_clock_gate``
+     - the macro's select, a write from ``t2`` or a read by the edge builder's
+       slot reader
+     - The enable is the select.
+   * - Placement stack
+     - ``u_expander.u_stack.u_clock_gate``
+     - a valid place item, or a valid pop item in its first step, while the
+       expander is not stopped
+     - A push and a pop's read are selected only under these conditions, and
+       then only when the depth neither overflows nor underflows.
+
+Each wrapper asserts the rule on every rising edge of its clock
+(``selected_edge_clocked``: ``ce`` implies ``clock_enable`` or
+``test_enable``), and the testbench runs with assertions on.
+
+Duty
+^^^^
+
+On the workload run (40,352 core cycles from reset to the end of the run,
+3 swaths) the duties of the 17 enables add up to 3.45, so on an average cycle
+
+Register-bank clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank gate is a ``frc_clock_gate`` named ``u_<bank>_gate``, with its
+output ``<bank>_clock`` and ``scan_en`` on its test enable, so scan shift and
+capture clock every flop as before. The bank's registers sit in an
+``always_ff`` on that clock with their statements unchanged. The enable is the
+bank's whole next-state condition, reset included, so a gated register takes
+exactly the values of the ungated one on every cycle. For example, the output
+merge's ``swath_records`` count is enabled by ``rst || take_lane || take_end``.
+Without ``rst`` a core reset in a cycle with no take would leave the count of
+the cut swath in the next end record.
+
+Duty is the share of clock edges with the enable high on the workload run, counted from the release of the reset
+(40,327 core_clk and 10,082 fabric_clk edges). Lane gates list lanes 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 6 14 26 22 12
+
+   * - Bank
+     - Registers
+     - Width
+     - Gate
+     - Enable
+     - Reason
+     - Duty (%)
+   * - lane row
+     - ``row``, ``read_row``, ``winding``
+     - 38
+     - ``u_row_gate``
+     - ``state == ST_IDLE && row_start``
+     - loads once a scanline
+     - 0.73 each
+   * - lane previous key
+     - ``previous_key``
+     - 24
+     - ``u_previous_key_gate``
+     - ``written_valid``
+     - loads on a written entry
+     - 14.5, 48.9, 13.7, 9.2
+   * - emitter event
+     - ``event_left``, ``event_continues``, ``event_arrival``, ``event_link``, ``event_top_x``, ``event_bottom_x``
+     - 48
+     - ``u_event_gate``
+     - ``take``
+     - loads on a read side (recurrence enable)
+     - 14.5, 48.9, 13.7, 9.2
+   * - emitter partner
+     - ``partner_top_x``, ``partner_bottom_x``, ``partner_top_row``
+     - 38
+     - ``u_partner_gate``
+     - ``event_valid && right_boundary_pair``
+     - loads on the right boundary's pair
+     - 0.19, 0.02, 0, 0
+   * - insertion held head
+     - ``held_key``, ``held_discard``
+     - 25
+     - ``u_held_gate``
+     - ``captured_head``
+     - loads on a captured head (recurrence enable)
+     - 15.6, 50.0, 14.9, 9.9
+   * - sort merge output
+     - ``out_entry``
+     - 128
+     - ``u_out_entry_gate``
+     - ``take_a || take_b``
+     - loads on a merge take in the sort (recurrence enable)
+     - 12.1, 13.4, 12.2, 8.1
+   * - swath row
+     - ``row_y``, ``winding_q``
+     - 49
+     - ``u_row_gate``
+     - ``lanes_reported && !sweep_stop``
+     - loads once a scanline
+     - 0.73
+   * - scanline timer
+     - ``scanline_cycles``
+     - 32
+     - ``u_scanline_gate``
+     - ``rst || row_start || (state == SWEEP)``
+     - counts in the sweep only
+     - 60.2
+   * - longest scanline
+     - ``stat_longest_scanline``
+     - 32
+     - ``u_longest_gate``
+     - ``rst || ((row_start || sweep_end_q) && timing && (scanline_cycles > stat_longest_scanline))``
+     - loads on a new maximum
+     - 0.10
+   * - trapezoid count
+     - ``stat_trapezoids``
+     - 32
+     - ``u_trapezoids_gate``
+     - ``rst || sent_trapezoid``
+     - counts sent records
+     - 4.02
+   * - swath count
+     - ``stat_swaths``
+     - 32
+     - ``u_swaths_gate``
+     - ``rst || sent_end``
+     - counts end records
+     - 0.01
+   * - end location
+     - ``end_where``
+     - 16
+     - ``u_end_where_gate``
+     - ``overflow_wins || front_wins || headerless || (lanes_reported && row_failed) || (swath_start && (state == IDLE))``
+     - loads on an error or a swath start
+     - 0.01
+   * - end number
+     - ``end_number``
+     - 16
+     - ``u_end_number_gate``
+     - ``(swath_start && (state == IDLE)) || headerless``
+     - loads on a swath start
+     - 0.01
+   * - merge staging
+     - ``stage_data``
+     - 128
+     - ``u_stage_gate``
+     - ``take_lane || take_end``
+     - loads on a take
+     - 4.02
+   * - merge record count
+     - ``swath_records``
+     - 16
+     - ``u_records_gate``
+     - ``rst || take_lane || take_end``
+     - counts takes
+     - 4.03
+   * - merge capture
+     - ``capture_data``
+     - 128
+     - ``u_capture_gate``
+     - ``read_pending``
+     - loads on a buffer read
+     - 4.02
+   * - sent end record
+     - ``sent_code``, ``sent_where``
+     - 20
+     - ``u_sent_gate``
+     - ``trap_last``
+     - loads on an end record
+     - 0.01
+   * - placement offset
+     - ``offset_x``, ``offset_y``
+     - 60
+     - ``u_offset_gate``
+     - ``rst || swath_clear || do_push || pop_load``
+     - loads on a place or pop
+     - 2.29
+   * - beat index
+     - ``beat_index``
+     - 16
+     - ``u_beat_gate``
+     - ``rst || take``
+     - counts input beats
+     - 7.55
+   * - AHB read data
+     - ``read_data`` (``hrdata``)
+     - 32
+     - ``u_read_gate``
+     - ``!rst_n || read_start``
+     - loads on a read (fabric_clk)
+     - 0.10
+   * - status hold
+     - ``hold``
+     - 163
+     - ``u_hold_gate``
+     - ``link_rst | (launch & ~core_rst)``
+     - loads on a transfer launch
+     - 8.34
+   * - end record hold
+     - ``hold_code``, ``hold_where``
+     - 20
+     - ``u_end_hold_gate``
+     - ``launch``
+     - loads on a transfer launch
+     - 8.33
+   * - end record pending
+     - ``pending_code``, ``pending_where``
+     - 20
+     - ``u_end_pending_gate``
+     - ``(reclaim & hold_error) | (~launch & ~pending_error & end_error)``
+     - loads on an error that waits
+     - 0
+   * - status snapshot
+     - ``snapshot``
+     - 163
+     - ``u_snapshot_gate``
+     - ``fabric_rst | capture``
+     - loads on a capture (fabric_clk)
+     - 33.3
+
+The whole ``hold`` and ``snapshot`` bundles are gated, their error and phase bits included. ``pending_code`` shares
+the always block and the condition of ``pending_where``, so it is gated with it.
+
+Three bank gates in each lane take their enable from an ordering recurrence:
+``u_event_gate`` (``take`` decodes the insertion select's new-piece compare),
+``u_held_gate`` (``captured_head``, a register of ``u_insert``) and
+``u_out_entry_gate`` (``take_a || take_b`` decodes the sort merge's head
+compare). Their paths start at the recurrences' registers, so they are in every
+margin list, and the routed layout's site report judges every lane gate's
+enable beside the compare sites. The gates of ``previous_key`` and the held
+head also clock key-bit registers (``previous_key[8]``, ``held_key[8]``),
+whose D logic is unchanged. The register block's ``error_where`` is not gated,
+because its condition includes a core-domain signal and a gate on
+``fabric_clk`` takes its enable from that domain only.
+
+The testbench compares four gated banks with ungated copies of their registers
+on every edge (``swath_records``, ``hold``, ``previous_key`` and the held
+head), and an enable narrowed by one term fails it. The reset bench
+(``tb/reset_gate``) asserts the core reset with records waiting and a header
+offered in the first cycle after, and fails on a count register whose gate
+leaves the reset out.
+
+Clock tree
+~~~~~~~~~~
+
+An ICGx1 cannot drive a macro clock pin (25 fF, 60 ps clock slew limit). The
+tree step therefore takes each gated macro's gate off the tree with the macro's
+clock pin, and after the register tree is built places the gate just outside
+the macro's halo with the macro's BUFx16f beside it, gate to buffer to macro.
+The gate's clock input hangs on the input net of one of the three leaf buffers
+nearest it whose arrival lies near the median leaf, or of the buffer above that
+leaf, whichever lands the macro pin nearest the median after the measured
+delay of gate and buffer. This branch is taken only where the settings set
+``sram_clock_gates`` (``flow/config_lp``), so the released layouts rebuild
+unchanged. ``scripts/macro_gates.tcl`` checks that every macro clock pin
+traces back through buffers to its own wrapper's gate.

@@ -9,9 +9,31 @@ set dbu [$block getDbUnitsPerMicron]
 # The builder would put the macros on a tree of their own, clocked well before the registers that capture
 # their read data. They are left out here and joined to the register tree below.
 set sram_clocks {}
+# With gated SRAMs the gate's clock input comes off the tree too, and both are hung on it again after the tree.
+set gated_srams [expr {[info exists sram_clock_gates] && $sram_clock_gates}]
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
+  if {$gated_srams} {
+    set gated_net [$pin getNet]
+    set gate ""
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate ne ""} {
+      if {[llength [$gated_net getITerms]] != 2 || [llength [$gated_net getBTerms]]} {
+        fail "clock gate [$gate getName] drives more than [$inst getName]"
+      }
+      set gate_clock [$gate findITerm CLK]
+      lappend sram_gates $pin $gated_net $gate_clock [$gate_clock getNet]
+      $gate_clock disconnect
+      $pin disconnect
+      continue
+    }
+  }
   lappend sram_clocks $pin [$pin getNet]
   $pin disconnect
 }
@@ -122,6 +144,112 @@ foreach {pin clock_net} $sram_clocks {
   puts [format "SRAM clock: %s on the leaf of %s, %.1f um away, leaf at %.1f ps against a median of %.1f ps" \
     [[$pin getInst] getName] [$nearest getName] [expr {double($distance) / $dbu}] $nearest_arrival $middle]
   incr index
+}
+
+# Gated SRAMs behind their own gates
+# Each gate is placed just outside its macro's halo, with the macro's clock buffer between them. Its clock input
+# first hangs on the input net of the nearest leaf buffer near the median, which measures the delay through
+# gate and buffer. It then moves to the input net of one of the nearest such leaf buffers, or of the buffer
+# above it, whichever lands the macro pin nearest the median. A far tree net is never taken, because the long
+# wire to the gate would slow every register below that net.
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc net_distance {net x y} {
+  set distance 1e18
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    set distance [expr {min($distance, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return $distance
+}
+
+set hung {}
+foreach {pin gated_net gate_clock clock_net} $sram_gates {
+  set gate [$gate_clock getInst]
+  set own [lsearch -all -inline -index 1 -exact $leaves [$clock_net getName]]
+  if {![llength $own]} { fail "no leaf of [$clock_net getName] for [[$pin getInst] getName]" }
+  set middle [median [lmap leaf $own { lindex $leaf 2 }]]
+
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set macro_box [[$pin getInst] getBBox]
+  set step [expr {round(($macro_halo + 0.5) * $dbu)}]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - $step - [$master getWidth]}]
+    set gate_x [expr {$x - [[$gate getMaster] getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $step}]
+    set gate_x [expr {$x + [$master getWidth]}]
+  }
+  set y [expr {$pin_y - [$master getHeight] / 2}]
+  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation $gate_x $y
+  $gate setPlacementStatus PLACED
+
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  $gated_net setSigType CLOCK
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  set nearby {}
+  foreach leaf $own {
+    lassign $leaf leaf_buffer root arrival
+    if {abs($arrival - $middle) > $sram_leaf_window} continue
+    if {[driver_of [[$leaf_buffer findITerm A] getNet]] eq "NULL"} continue
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    lappend nearby [list $leaf_buffer [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $y)}]]
+  }
+  if {![llength $nearby]} { fail "no leaf of [$clock_net getName] near its median arrival" }
+  set nearby [lrange [lsort -real -index 1 $nearby] 0 [expr {$sram_gate_leaves - 1}]]
+  $gate_clock connect [[[lindex $nearby 0 0] findITerm A] getNet]
+  lappend hung [list $pin $gate_clock $middle [lmap leaf $nearby { lindex $leaf 0 }]]
+  incr index
+}
+
+# Input nets of the nearest leaf buffers, and one level further up
+if {[llength $hung]} {
+  estimate_parasitics -placement
+  set placed {}
+  foreach entry $hung {
+    lassign $entry pin gate_clock middle nearby
+    set delay [expr {[pin_arrival $pin] - [pin_arrival [driver_of [$gate_clock getNet]]]}]
+    set candidates {}
+    foreach leaf_buffer $nearby {
+      set net [[$leaf_buffer findITerm A] getNet]
+      lappend candidates $net
+      set parent [[driver_of $net] getInst]
+      if {![[$parent getMaster] isCoreAutoPlaceable] || [$parent findITerm A] eq "NULL"} continue
+      set above [[$parent findITerm A] getNet]
+      if {$above ne "NULL" && [driver_of $above] ne "NULL"} { lappend candidates $above }
+    }
+    set gap 1e18
+    foreach net $candidates {
+      set landing [expr {[pin_arrival [driver_of $net]] + $delay}]
+      if {abs($landing - $middle) < $gap} {
+        set gap [expr {abs($landing - $middle)}]
+        set best $net
+      }
+    }
+    $gate_clock disconnect
+    lassign [$gate_clock getAvgXY] found gate_x gate_y
+    lappend placed [list $pin $gate_clock $middle $delay [net_distance $best $gate_x $gate_y]]
+    $gate_clock connect $best
+  }
+
+  estimate_parasitics -placement
+  foreach entry $placed {
+    lassign $entry pin gate_clock middle delay distance
+    set driver [driver_of [$gate_clock getNet]]
+    puts [format "SRAM clock: %s behind %s on the net of %s, %.1f um away, gate and buffer %.1f ps,\
+      pin at %.1f ps against a median of %.1f ps" [[$pin getInst] getName] [[$gate_clock getInst] getName] \
+      [[$driver getInst] getName] [expr {double($distance) / $dbu}] $delay [pin_arrival $pin] $middle]
+  }
 }
 global_connect
 detailed_placement

@@ -46,10 +46,13 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+# The settings may also name spares that the router could not reach beside the held wiring.
+set skipped_spares [expr {[info exists metal_spare_skip] ? $metal_spare_skip : {}}]
 set ties {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match $spare_pattern $name]} continue
+  if {$name in $skipped_spares} continue
   set master [[$inst getMaster] getName]
   if {[string match $spare_tie_cell* $master]} {
     lappend ties $inst

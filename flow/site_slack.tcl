@@ -95,6 +95,26 @@ foreach corner $corners {
     }
   }
 }
+
+# Clock gates of the lanes
+# On the power-recovered layouts several gate enables in a lane decode registers of the insertion select, the
+# ordering window or the sort merge (the tables', the event and held registers' and the merge output's), so the
+# worst path into every lane gate's enable is judged with the compare sites.
+set gate_pins [get_pins -quiet {u_back_end.g_lane*.u_lane.*u_icg/ENA}]
+foreach corner $corners {
+  foreach pin $gate_pins {
+    set name [get_full_name $pin]
+    regexp {g_lane\[([0-9])\]\.u_lane\.(.*)\.u_icg/ENA} $name -> lane gate
+    set ends [find_timing_paths -to $pin -path_delay max -scenes $corner -group_path_count 1]
+    if {![llength $ends]} { fail "no timed path into $name" }
+    set end [lindex $ends 0]
+    set slack [sta::time_sta_ui [$end slack]]
+    set path "[get_full_name [get_property $end startpoint]] -> $name"
+    puts $report [format "%-6s %-5d %-17s %-26s %10.1f %10s  %s" $corner $lane gate_enable $gate $slack "" \
+      [string map [list "u_back_end.g_lane\[$lane\].u_lane." ""] $path]]
+  }
+}
 close $report
 if {$found != 2 * 24} { fail "found $found compare sites at two corners, expected 48" }
+if {[llength $gate_pins] && [llength $gate_pins] % 4} { fail "found [llength $gate_pins] lane clock gates, not the same in every lane" }
 puts [exec cat $::env(SITE_REPORT)]

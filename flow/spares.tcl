@@ -182,9 +182,14 @@ foreach lane [lsort [array names lane_places]] {
 
 # Register block, synchronizer, header and ports
 # A group goes beside the base register that does the same job, or beside a port's pin.
+# A layout's settings may instead give a group the place (um) where its change wants the group's cells.
 foreach {group anchor} $spare_anchors {
   set bterm [$block findBTerm $anchor]
-  if {$bterm ne "NULL"} {
+  if {[info exists spare_places] && [dict exists $spare_places $group]} {
+    lassign [dict get $spare_places $group] x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+  } elseif {$bterm ne "NULL"} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [$box xMin]
     set y [$box yMin]

@@ -6,7 +6,7 @@ ci-flow: check-floorplan check-floorplan-test
 
 # Equivalence of the stitched, globally placed netlist with the RTL
 # Both sides lose the scan outputs, and scan_en and test_mode are held low, so the proof covers functional mode.
-EQUIV_BUILD := $(if $(filter fast spare,$(GRADE)),$(BUILD)/equiv,build/equiv)
+EQUIV_BUILD := $(if $(filter fast spare lp,$(GRADE)),$(BUILD)/equiv,build/equiv)
 EQUIV_NETLIST := $(EQUIV_BUILD)/scan_stitch_functional.v
 export EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN)"))["clocks"]))')
 export EQUIV_HOLD := scan_en=0 test_mode=0
@@ -40,17 +40,18 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff-ci
 
 signoff-early: $(BUILD)/scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) $(if $(filter spare,$(GRADE)),-D variant=spare) --early $(BUILD)/scan_stitch.def -j $(THREADS) \
-	  --out build/signoff-early$(if $(filter fast spare,$(GRADE)),-$(GRADE))
+	signoff run $(SIGNOFF_CONFIG) $(if $(filter spare lp,$(GRADE)),-D variant=$(GRADE)) --early $(BUILD)/scan_stitch.def -j $(THREADS) \
+	  --out build/signoff-early$(if $(filter fast spare lp,$(GRADE)),-$(GRADE))
 
 # The 1 GHz grade through global placement, with its floorplan and pin checks and early sign-off, then the
-# ECO-ready base with its spares through global placement, with its floorplan check and early sign-off
-.PHONY: ci-grade-flow ci-spare-flow
+# power-recovered base with its clock gates and spares through global placement, with its floorplan check, the
+# proof of its netlist and early sign-off. The ECO-ready base runs the same scripts and is left to make signoff.
+.PHONY: ci-grade-flow ci-lp-flow
 ci-grade-flow:
 	@$(MAKE) --no-print-directory GRADE=fast check-floorplan check-pins-test signoff-early
 
-ci-spare-flow:
-	@$(MAKE) --no-print-directory GRADE=spare check-floorplan signoff-early
+ci-lp-flow:
+	@$(MAKE) --no-print-directory GRADE=lp check-floorplan ci-equiv signoff-early
 
 # Parts of the run, side by side
 # Their threads add up to 15: sec runs its three proofs at once with one thread each, the sign-off checks, the
@@ -60,7 +61,7 @@ CI_LOGS := build/ci
 ci_steps_proofs := test-model signoff-summary-test release-bars-test own-check-test sec
 ci_steps_signoff := signoff-bench
 ci_steps_layout := ci-flow ci-equiv ci-equiv-test signoff-early
-ci_steps_grade := ci-grade-flow ci-spare-flow
+ci_steps_grade := ci-grade-flow ci-lp-flow
 ci_threads_proofs := 3
 ci_threads_signoff := 4
 ci_threads_layout := 4

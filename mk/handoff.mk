@@ -3,15 +3,17 @@
 # HANDOFF_FROM_base, HANDOFF_FROM_eco, HANDOFF_FROM_fast and HANDOFF_FROM_fast-eco may name other folders that
 # hold final.odb, final.v and final.gds, for example copies kept while the layout is rebuilt.
 HANDOFF ?= build/handoff
-HANDOFF_REVISIONS := $(if $(filter fast,$(GRADE)),fast fast-eco,$(if $(filter spare,$(GRADE)),spare metal-eco,base eco))
+HANDOFF_REVISIONS := $(if $(filter fast,$(GRADE)),fast fast-eco,$(if $(filter spare,$(GRADE)),spare metal-eco,$(if $(filter lp,$(GRADE)),lp lp-metal-eco,base eco)))
 HANDOFF_FROM_base ?= $(BUILD)
 HANDOFF_FROM_eco ?= $(ECO)
 HANDOFF_FROM_fast ?= $(BUILD)
 HANDOFF_FROM_fast-eco ?= $(ECO)
 HANDOFF_FROM_spare ?= $(BUILD)
 HANDOFF_FROM_metal-eco ?= $(ECO)
-# The metal-only ECO's views go under the ECO-ready base's (spare/eco).
-handoff_dir = $(HANDOFF)/$(subst metal/,spare/,$(subst -,/,$(1)))
+HANDOFF_FROM_lp ?= $(BUILD)
+HANDOFF_FROM_lp-metal-eco ?= $(ECO)
+# A metal-only ECO's views go under its ECO-ready base's (spare/eco, lp/eco).
+handoff_dir = $(HANDOFF)/$(call revision_folder,$(1))
 HANDOFF_CORNERS := $(shell sed -n 's/^set corners {\(.*\)}$$/\1/p' flow/config)
 HANDOFF_MODES := $(basename $(notdir $(wildcard constraints/*.sdc)))
 HANDOFF_VIEWS := $(addprefix $(DESIGN_TOP),.gds .lef .v _pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -24,6 +26,8 @@ handoff_failed = (grep -h "FLOW FAIL\|rror" $(1) | tail -20; exit 1)
 # The ECO-ready base and its metal-only ECO also hand off their spare lists, and the ECO its mask list.
 HANDOFF_EXTRA_spare := $(DESIGN_TOP)_spares.txt
 HANDOFF_EXTRA_metal-eco := $(DESIGN_TOP)_spares.txt $(DESIGN_TOP)_masks.txt
+HANDOFF_EXTRA_lp := $(HANDOFF_EXTRA_spare)
+HANDOFF_EXTRA_lp-metal-eco := $(HANDOFF_EXTRA_metal-eco)
 
 # One revision's views, every session on that revision's final database
 define handoff_revision
@@ -91,11 +95,13 @@ HANDOFF_OWN_CHECKS_fast := $(HANDOFF_OWN_CHECKS_base)
 HANDOFF_OWN_CHECKS_fast-eco := $(HANDOFF_OWN_CHECKS_eco)
 HANDOFF_OWN_CHECKS_spare := $(HANDOFF_OWN_CHECKS_base)
 HANDOFF_OWN_CHECKS_metal-eco := $(HANDOFF_OWN_CHECKS_eco) wiring masks
+HANDOFF_OWN_CHECKS_lp := $(HANDOFF_OWN_CHECKS_base) macro_gates
+HANDOFF_OWN_CHECKS_lp-metal-eco := $(HANDOFF_OWN_CHECKS_metal-eco) macro_gates
 handoff_records = python3 scripts/handoff_records.py --dir $(2) --signoff $(3)/signoff/$(DESIGN_TOP)-$(1)/report.json \
   --tie $(2)/$(DESIGN_TOP).gds=$(HANDOFF_FROM_$(1))/final.gds --tie $(HANDOFF_FROM_$(1))/final.def \
   --record sec.txt=$(3)/checks/sec.txt \
-  --record equiv.txt=$(3)/checks/$(if $(filter fast%,$(1)),fast/,$(if $(filter spare metal-eco,$(1)),spare/))equiv.txt \
-  $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(3)/checks/$(subst metal/,spare/,$(subst -,/,$(1)))/$(check).txt) \
+  --record equiv.txt=$(3)/checks/$(if $(filter fast%,$(1)),fast/,$(if $(filter spare metal-eco,$(1)),spare/,$(if $(filter lp%,$(1)),lp/)))equiv.txt \
+  $(foreach check,$(HANDOFF_OWN_CHECKS_$(1)),--record checks/$(check).txt=$(3)/checks/$(call revision_folder,$(1))/$(check).txt) \
   $(if $(filter %eco,$(1)),--record eco_equiv_proof.json=$(HANDOFF_FROM_$(1))/proof/report.json \
     --record disturbance.txt=$(HANDOFF_FROM_$(1))/reports/disturbance.txt)
 

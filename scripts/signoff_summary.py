@@ -50,9 +50,13 @@ def main():
     parser.add_argument("--eco-own", nargs="+", default=["eco_equiv", "eco_check"])
     parser.add_argument("--grade-own", nargs="+", default=["equiv", "handoff", "handoff_records"],
                         help="a grade's proof, views and records, beside its layout checks")
-    parser.add_argument("--grades", nargs="+", default=["fast", "spare"])
+    parser.add_argument("--grades", nargs="+", default=["fast", "spare", "lp"])
     parser.add_argument("--metal-own", nargs="+", default=["wiring", "masks"],
                         help="the metal-only ECO's wiring and mask checks, beside an ECO's own")
+    parser.add_argument("--lp-own", nargs="+", default=["macro_gates"],
+                        help="the power-recovered configurations' clock-gate checks")
+    parser.add_argument("--lp-proofs", nargs="+", default=["lp_equiv", "lp_wrappers"],
+                        help="the power-recovered base's proofs against the released RTL")
     args = parser.parse_args()
 
     checks = Path(args.checks)
@@ -64,11 +68,13 @@ def main():
         print(f"  {state:8s} {proof:14s} {detail}")
     for revision in args.revisions:
         names = args.own + (args.eco_own if revision.split("-")[-1] == "eco" else []) \
-            + (args.metal_own if revision == "metal-eco" else []) \
-            + (args.grade_own if revision in args.grades else [])
-        # A grade's ECO keeps its checks in a folder under the grade's (fast-eco in fast/eco), and the metal-only
-        # ECO under the ECO-ready base's (spare/eco).
-        folder = checks.joinpath(*revision.replace("metal-eco", "spare-eco").split("-"))
+            + (args.metal_own if revision.endswith("metal-eco") else []) \
+            + (args.grade_own if revision in args.grades else []) \
+            + (args.lp_own if revision.startswith("lp") else []) \
+            + (args.lp_proofs if revision == "lp" else [])
+        # A grade's ECO keeps its checks in a folder under the grade's (fast-eco in fast/eco), and a metal-only
+        # ECO under its ECO-ready base's (metal-eco in spare/eco, lp-metal-eco in lp/eco).
+        folder = checks.joinpath(*revision.replace("lp-metal-eco", "lp-eco").replace("metal-eco", "spare-eco").split("-"))
         print(f"{revision}:")
         for name in names:
             state, detail = check_result(folder / f"{name}.txt")
