@@ -10,6 +10,7 @@ threads=${THREADS:-4}
 top=${DESIGN_TOP:?}
 read -r -a drop_ports <<< "${EQUIV_DROP_PORTS:-}"
 read -r -a held <<< "${EQUIV_HOLD:-}"
+read -r -a resets <<< "${EQUIV_RESET:-}"
 read -r -a clocks <<< "${EQUIV_CLOCKS:?}"
 
 case $mode in
@@ -81,6 +82,15 @@ for pair in "${held[@]}"; do constants+="${constants:+, }${pair%%=*}: ${pair#*=}
   # Several clocks: glitches and crossings are left to the crossing checks of sign-off.
   echo "control_rule: off"
   if [ -n "$constants" ]; then echo "constants: {$constants}"; fi
+  # A proof from reset holds the named resets for four cycles first. Registers without a reset may then take
+  # any value that serves.
+  if [ ${#resets[@]} -gt 0 ]; then
+    pairs=""
+    for pair in "${resets[@]}"; do pairs+="${pairs:+, }${pair%%=*}: ${pair#*=}"; done
+    echo "reset: {$pairs}"
+    echo "reset_cycles: 4"
+    echo "unset_registers: chosen_after_reset"
+  fi
   echo "hints: ['in/stages']"
   echo "threads: $threads"
   echo "budget_wall_s: $budget"
