@@ -490,7 +490,7 @@ eco-repair-test: $(ECO)/patch.tcl $(ECO_BASE)/final.odb
 	@grep -q "FLOW FAIL: repair added 2 cells, 1 left under the ECO's limit" $(ECO)/repair_test/logs/eco_place.log
 	@echo "the ECO stage refuses a repair beyond its cell limit: as expected"
 
-include mk/ci.mk mk/handoff.mk mk/repair_tests.mk mk/reset_gate.mk mk/macro_gates.mk
+include mk/ci.mk mk/handoff.mk mk/repair_tests.mk mk/reset_gate.mk mk/macro_gates.mk mk/lp_proofs.mk
 
 $(eval $(call revision_checks,$(GRADE),$(BUILD),$(BUILD)/detail_place.def))
 $(eval $(call revision_checks,$(ECO_NAME),$(ECO),$(ECO)/final.def,CHECK_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt))
@@ -677,8 +677,14 @@ signoff-spare: gds signoff-metal-eco
 spare-signoff: signoff-metal-eco signoff-spare
 	$(call own_check,spare,handoff_records,$(MAKE) --no-print-directory handoff-records,RECORDS|^MISS)
 else ifeq ($(GRADE),lp)
-lp-layout: gds checks-lp proof-equiv eco-layout checks-lp-metal-eco checks-eco-proofs
+lp-layout: gds checks-lp proof-equiv proofs-lp eco-layout checks-lp-metal-eco checks-eco-proofs
 	$(call own_check,lp,handoff,$(MAKE) --no-print-directory handoff,CHECK|^MISS)
+
+# Proofs against the released RTL: the block cut at the SRAM wrappers, and each gated wrapper on its own
+.PHONY: proofs-lp
+proofs-lp: $(BUILD)/scan_stitch.odb
+	$(call own_check,lp,lp_equiv,$(MAKE) --no-print-directory lp-equiv,^EQUIVALENCE)
+	$(call own_check,lp,lp_wrappers,$(MAKE) --no-print-directory lp-wrapper-proofs,^WRAPPER PROOF|wrapper proofs as expected)
 
 # As for the ECO-ready base, the power-recovered base is released only together with its metal-only ECO.
 RELEASE_WITH_lp := --with $(DESIGN_TOP)-lp-metal-eco
