@@ -7,7 +7,7 @@ banks. Its ports must stay cycle-exact with the released RTL from reset in
 functional mode. A plain netlist proof against the released RTL cannot show
 this, because the equivalence checker compares macros at their pins and the
 gated macros' clock pins differ from the released ones on every cycle with the
-select low. We saw that on the structural prototype (wrapper gates only): the
+select low. The structural prototype showed it (wrapper gates only): the
 proof ended not equivalent at ``u_front_end.u_expander.u_stack.u_macro.clk`` in
 frame 1, with all 17 macro clock pins failing.
 

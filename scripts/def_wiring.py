@@ -217,6 +217,7 @@ class Technology:
         self.units = design.units()
         self.widths = {}
         self.extensions = {}
+        self.areas = {}
         self.routing = set()
         self.order = []
         self.vias = {}
@@ -268,6 +269,8 @@ class Technology:
                     self.widths[block[1]] = round(float(statement[1]) * self.units)
                 elif len(statement) == 2 and statement[0] == "WIREEXTENSION":
                     self.extensions[block[1]] = round(float(statement[1]) * self.units)
+                elif len(statement) == 2 and statement[0] == "AREA":
+                    self.areas[block[1]] = round(float(statement[1]) * self.units * self.units)
             elif block and block[0] == "VIA" and len(statement) == 2 and statement[0] == "LAYER":
                 layers.append(statement[1])
             elif block and block[0] == "VIA" and len(statement) == 5 and statement[0] == "RECT" and layers:
@@ -661,17 +664,20 @@ def other_layer(after_via, technology, where):
 # A touched net keeps its wires above the split layer and the vias that reach them, so that the masks up there
 # stay as they were. Its wiring on the split layer and below is routed again, to the kept vias' landings.
 
-def split_wiring(net, technology, split, bridge_ends=frozenset()):
+def split_wiring(net, technology, split, bridge_ends=None):
     """Runs of a net's regular wiring above the split layer, as path texts, with each kept element, the places
-    where a kept via lands on the split layer, and the wires on the split layer between two such places
-    (bridge_ends), which stay too."""
+    where a kept via lands on the split layer, the wires on the split layer between two such places, and the
+    patches on the split layer that widen the via at such a place, with their path texts. bridge_ends maps each
+    landing place to its via."""
     where = net.where()
     tokens = net.wiring_tokens()
     limit = technology.level(split)
+    bridge_ends = bridge_ends or {}
     runs = []
     elements = []
     landings = []
     bridges = []
+    patches = []
     index = 0
     count = len(tokens)
 
@@ -720,14 +726,18 @@ def split_wiring(net, technology, split, bridge_ends=frozenset()):
                 current = following
                 index = end
             elif word == "RECT":
+                dx1, dy1, dx2, dy2 = (int(value) for value in tokens[index + 2:index + 6])
+                x, y = current[0], current[1]
+                box = (x + min(dx1, dx2), y + min(dy1, dy2), x + max(dx1, dx2), y + max(dy1, dy2))
+                landing = bridge_ends.get(current[:2])
                 if upper_layer(layer):
                     if run is None:
                         run = [on_layer(layer, technology, where), *taper, text(current)]
                     run.extend(tokens[index:index + 7])
-                    dx1, dy1, dx2, dy2 = (int(value) for value in tokens[index + 2:index + 6])
-                    x, y = current[0], current[1]
-                    elements.append(("patch", on_layer(layer, technology, where),
-                                     (x + min(dx1, dx2), y + min(dy1, dy2), x + max(dx1, dx2), y + max(dy1, dy2))))
+                    elements.append(("patch", on_layer(layer, technology, where), box))
+                elif (landing and on_layer(layer, technology, where) == split
+                      and joins_landing(box, technology, landing, current[:2], split)):
+                    patches.append((current[:2], box, " ".join([split, text(current), *tokens[index:index + 7]])))
                 index += 7
             elif word in ("VIRTUAL", "MASK"):
                 raise WiringError(f"{where}: {word} in the wiring of a touched net is not supported")
@@ -761,23 +771,87 @@ def split_wiring(net, technology, split, bridge_ends=frozenset()):
                 index = end
         if run is not None:
             runs.append(run)
-    return [" ".join(run) for run in runs], elements, landings, bridges
+    return [" ".join(run) for run in runs], elements, landings, bridges, patches
 
 
 def kept_wiring(net, technology, split):
-    """split_wiring with the bridges between the net's own landings kept."""
-    _, _, landings, _ = split_wiring(net, technology, split)
-    return split_wiring(net, technology, split, frozenset(place for _, place in landings))
+    """split_wiring with the bridges and patches at the net's own landings kept."""
+    _, _, landings, _, _ = split_wiring(net, technology, split)
+    return split_wiring(net, technology, split, {place: via for via, place in landings})
+
+
+def via_box(technology, via, place, layer, name):
+    """Shape of a placed via on one layer."""
+    rect = technology.via_rects.get(via, {}).get(layer)
+    if rect is None:
+        raise WiringError(f"{name}: no {layer} shape of via {via} in the technology LEF")
+    x, y = place
+    return (x + rect[0], y + rect[1], x + rect[2], y + rect[3])
+
+
+def joins_landing(box, technology, via, place, split):
+    """Whether a patch and the via's shape on the split layer together form one rectangle."""
+    landing = via_box(technology, via, place, split, via)
+    return inside(box, landing) or inside(landing, box) or joins(box, landing)
+
+
+def inside(box, outer):
+    return box[0] >= outer[0] and box[1] >= outer[1] and box[2] <= outer[2] and box[3] <= outer[3]
+
+
+def joins(box, other):
+    """Whether two rectangles of the same width or height touch end to end or overlap, forming one rectangle."""
+    same_columns = box[0] == other[0] and box[2] == other[2] and box[1] <= other[3] and box[3] >= other[1]
+    same_rows = box[1] == other[1] and box[3] == other[3] and box[0] <= other[2] and box[2] >= other[0]
+    return same_columns or same_rows
+
+
+def area_patch(net, technology, split, box, places, rule):
+    """The landing's shape on the split layer, lengthened to the layer's minimum area along a wire of the net
+    that left the landing in the base, with the landing place it is drawn from. None where the shape is large
+    enough."""
+    need = technology.areas.get(split, 0)
+    if (box[2] - box[0]) * (box[3] - box[1]) >= need:
+        return None
+    where = net.where()
+    for element in walk_net_wiring(net.wiring_tokens(), where):
+        if element[0] != "wire" or on_layer(element[1], technology, where) != split:
+            continue
+        _, _, taper, start, end = element
+        half, extension = technology.width(split, rule, taper)
+        for near, far in ((start, end), (end, start)):
+            if near[:2] not in places or near[:2] == far[:2]:
+                continue
+            reach = extension if far[2] is None else far[2]
+            if near[0] == far[0] and (box[0], box[2]) == (near[0] - half, near[0] + half):
+                length = -(-need // (box[2] - box[0]))
+                if far[1] < near[1]:
+                    patch = (box[0], min(box[1], box[3] - length), box[2], box[3])
+                    fits = patch[1] >= far[1] - reach
+                else:
+                    patch = (box[0], box[1], box[2], max(box[3], box[1] + length))
+                    fits = patch[3] <= far[1] + reach
+            elif near[1] == far[1] and (box[1], box[3]) == (near[1] - half, near[1] + half):
+                length = -(-need // (box[3] - box[1]))
+                if far[0] < near[0]:
+                    patch = (min(box[0], box[2] - length), box[1], box[2], box[3])
+                    fits = patch[0] >= far[0] - reach
+                else:
+                    patch = (box[0], box[1], max(box[2], box[0] + length), box[3])
+                    fits = patch[2] <= far[0] + reach
+            else:
+                continue
+            if fits:
+                return patch, near[:2]
+    raise WiringError(f"{where}: its landing at {sorted(places)[0]} gets no pin, is smaller than the {split} "
+                      f"minimum area and had no wire of its own on {split} long enough to widen it along")
 
 
 def landing_groups(landings, bridges, technology, split, rule, name):
     """One rectangle on the split layer for each set of landings that kept bridges join."""
     rects = []
-    for via, (x, y) in landings:
-        rect = technology.via_rects.get(via, {}).get(split)
-        if rect is None:
-            raise WiringError(f"{name}: no {split} shape of via {via} in the technology LEF")
-        rects.append([(x + rect[0], y + rect[1], x + rect[2], y + rect[3]), {(x, y)}])
+    for via, place in landings:
+        rects.append([via_box(technology, via, place, split, name), {place}])
     for layer, start, end in bridges:
         half, extension = technology.width(layer, rule, None)
         (x1, y1, e1), (x2, y2, e2) = start, end
@@ -844,10 +918,19 @@ def kept_components(groups, elements, bridges):
     return list(components.values())
 
 
-def held_elements_statement(name, elements, technology, rule):
-    """A SPECIALNETS statement that covers the given wiring elements."""
+def held_elements_statement(name, elements, landings, technology, rule, split, extra=()):
+    """A SPECIALNETS statement that covers the given wiring elements, the landing vias above the split layer
+    and the extra rectangles on it."""
     paths = []
-    rects = []
+    rects = [f"+ RECT {split} ( {x1} {y1} ) ( {x2} {y2} )" for x1, y1, x2, y2 in extra]
+    # The via's own pad above the split layer often reaches past the wire end that it sits on, and the base's
+    # neighbours were routed against that pad, so it is held as a rectangle.
+    for via, place in landings:
+        layers = [layer for layer in technology.via_rects.get(via, {}) if layer in technology.routing]
+        for layer in sorted(layers, key=technology.level):
+            if technology.level(layer) > technology.level(split):
+                x1, y1, x2, y2 = via_box(technology, via, place, layer, name)
+                rects.append(f"+ RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
     for element in elements:
         if element[0] == "via":
             _, via, _, layer, (x, y) = element
@@ -943,12 +1026,11 @@ def command_hold(args):
         if net.name in touched:
             text = without_wiring(net)[0]
             if args.keep_above and wiring:
-                _, elements, landings, bridges = kept_wiring(net, technology, args.keep_above)
+                _, elements, landings, bridges, patches = kept_wiring(net, technology, args.keep_above)
                 rule = net.attribute("NONDEFAULTRULE")
                 rule = rule[0] if rule else None
-                if elements:
-                    held.append(held_elements_statement(f"{LANDING}held_{len(held)}", elements, technology, rule))
                 names = []
+                extra = []
                 # Each piece of kept wiring is reached wherever it lands outside a macro, where the split layer's
                 # lower neighbour is free. A piece that lands only over macros is joined through its other pieces.
                 groups = landing_groups(landings, bridges, technology, args.keep_above, rule, net.name)
@@ -959,9 +1041,29 @@ def command_hold(args):
                     if not free:
                         raise WiringError(f"{net.where()}: a piece of its kept wiring lands only over macros")
                     for box in free:
+                        # The base's patches at a landing join its pin, because the base router put them there to
+                        # clear a spacing rule at that corner. A landing over a macro gets no pin and no patch.
+                        for _, patch, _ in patches if args.landing_patches else ():
+                            if inside(patch, box) or joins(patch, box):
+                                box = (min(box[0], patch[0]), min(box[1], patch[1]),
+                                       max(box[2], patch[2]), max(box[3], patch[3]))
                         name, statement = landing_pin(net.name, len(pins), box, args.keep_above)
                         names.append(name)
                         pins.append(statement)
+                    # A landing without a pin keeps only its via's pad, unless the router passes by. Where that
+                    # pad is under the minimum area it is lengthened along the net's old wire there, and held
+                    # so that no new wire comes near.
+                    for box, places in groups if args.landing_patches else ():
+                        if box in boxes and box not in free:
+                            found = area_patch(net, technology, args.keep_above, box, places, rule)
+                            if found:
+                                extra.append(found[0])
+                if args.landing_patches and (elements or landings):
+                    held.append(held_elements_statement(f"{LANDING}held_{len(held)}", elements, landings,
+                                                        technology, rule, args.keep_above, extra))
+                elif elements:
+                    held.append(held_elements_statement(f"{LANDING}held_{len(held)}", elements, [],
+                                                        technology, rule, args.keep_above))
                 if names:
                     at = text.index(net.name) + len(net.name)
                     text = text[:at] + "".join(f" ( PIN {name} )" for name in names) + text[at:]
@@ -1013,6 +1115,7 @@ def command_splice(args):
     touched = read_touched(args.touched)
     patched_nets = {net.name: net for net in patched.nets("NETS")}
     routed_nets = {net.name: net for net in routed.nets("NETS")}
+    landings = landing_pins(routed, args.keep_above) if args.keep_above and args.landing_patches else {}
     replacements = {}
     for name in touched:
         if name not in patched_nets:
@@ -1030,7 +1133,19 @@ def command_splice(args):
             raise WiringError(f"{name} has no wiring in {args.routed}")
         wiring = "".join(source.text[start:end] for start, end in spans)
         if args.keep_above and target.parts()[2]:
-            runs, _, _, _ = kept_wiring(target, technology, args.keep_above)
+            runs, elements, places, bridges, patches = kept_wiring(target, technology, args.keep_above)
+            if args.landing_patches:
+                pins = landings.get(name, [])
+                runs += [run for _, patch, run in patches if any(inside(patch, pin) for pin in pins)]
+                rule = target.attribute("NONDEFAULTRULE")
+                rule = rule[0] if rule else None
+                for box, group in landing_groups(places, bridges, technology, args.keep_above, rule, name):
+                    if any(inside(box, pin) for pin in pins):
+                        continue
+                    found = area_patch(target, technology, args.keep_above, box, group, rule)
+                    if found:
+                        (x1, y1, x2, y2), (x, y) = found
+                        runs.append(f"{args.keep_above} ( {x} {y} ) RECT ( {x1 - x} {y1 - y} {x2 - x} {y2 - y} )")
             for run in runs:
                 wiring += ("\n      NEW " if wiring else " + ROUTED ") + run
         text, insert = without_wiring(target)
@@ -1038,6 +1153,26 @@ def command_splice(args):
     write_lines(args.output, replaced(patched.lines, replacements))
     print(f"Spliced the wiring of {len(replacements)} nets from {args.routed}")
     return 0
+
+
+def landing_pins(design, split):
+    """Boxes of the landing pins of each net in a DEF, on the split layer."""
+    start, end = design.section("PINS")
+    pins = {}
+    for statement in "".join(design.lines[start + 1:end]).split(";"):
+        words = statement.split()
+        if len(words) < 2 or not words[1].startswith(LANDING):
+            continue
+        found = re.search(r"\+ NET (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+                          r"\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N\s*$", " ".join(words))
+        if not found:
+            raise WiringError(f"{design.path}: cannot parse the landing pin {words[1]}")
+        net, layer = found.group(1), found.group(2)
+        x1, y1, x2, y2, x, y = (int(value) for value in found.groups()[2:])
+        if layer != split:
+            raise WiringError(f"{design.path}: landing pin {words[1]} on {layer}, not on {split}")
+        pins.setdefault(net, []).append((x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2)))
+    return pins
 
 
 def layer_of(shape):
@@ -1120,6 +1255,9 @@ def main():
     hold.add_argument("--keep-above", metavar="LAYER",
                       help="touched nets keep their wiring above LAYER, and land on it through block pins")
     hold.add_argument("--macro-lef", action="append", help="LEF of the macros, over which no landing is taken")
+    hold.add_argument("--landing-patches", action="store_true",
+                      help="hold the landing vias' upper pads, widen landing pins by the base's patches at them "
+                           "and give landings without a pin the minimum area")
     hold.set_defaults(run=command_hold)
 
     splice = commands.add_parser("splice", help="take the touched nets' wiring from the routed DEF")
@@ -1129,6 +1267,8 @@ def main():
     splice.add_argument("output")
     splice.add_argument("--keep-above", metavar="LAYER", help="as for hold: the touched nets' wiring above LAYER stays")
     splice.add_argument("--tech-lef", action="append", help="technology LEF, with --keep-above")
+    splice.add_argument("--landing-patches", action="store_true",
+                        help="as for hold: keep the base's patches inside landing pins, and the area patches")
     splice.set_defaults(run=command_splice)
 
     diff = commands.add_parser("diff", help="nets whose wiring differs, against the touched list")
