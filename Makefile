@@ -24,7 +24,7 @@ SYNTH_CELLS := $(shell sed -n '/^set spare_patch_types {/,/}/p' flow/config_spar
 METAL_TOP_LAYER := M5
 # A touched net keeps its wires above M5 and the M5 jogs between two of its kept vias: over a macro, where M4 is
 # blocked, no new wire could join two such vias (lane 3's window compare on the first metal-only layout).
-METAL_KEEP_ABOVE := M5
+export METAL_KEEP_ABOVE := M5
 ECO_PATCH_FLAGS := --spares 'spare_*'
 SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 else ifeq ($(GRADE),lp)
@@ -43,7 +43,10 @@ export RECURRENCE_SHARE := 0.25
 export SYNTH_KEEP_REGISTERS := eco/key_registers.txt
 SYNTH_CELLS := $(shell sed -n '/^set spare_patch_types {/,/}/p' flow/config_spare | tr -d '{}\n' | sed 's/set spare_patch_types//')
 METAL_TOP_LAYER := M5
-METAL_KEEP_ABOVE := M5
+export METAL_KEEP_ABOVE := M5
+# On this base the router met line ends beside landing pads above M5 that were not held, and landings without a
+# pin were left under the M5 minimum area (r34).
+METAL_HOLD_FLAGS := --landing-patches
 ECO_PATCH_FLAGS := --spares 'spare_*'
 SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 else
@@ -359,7 +362,7 @@ ifneq ($(filter $(METAL_GRADES),$(GRADE)),)
 DEF_WIRING = python3 scripts/def_wiring.py
 $(eval $(call eco_stage,metal_patch,$(ECO)/patch.tcl $(ECO_BASE)/final.odb,metal_patch))
 $(ECO)/held.def: $(ECO)/metal_patch.odb scripts/def_wiring.py
-	$(DEF_WIRING) hold $(ECO)/patched.def $(ECO)/touched.txt $@ --tech-lef $(TECH_LEF) --keep-above $(METAL_KEEP_ABOVE) \
+	$(DEF_WIRING) hold $(ECO)/patched.def $(ECO)/touched.txt $@ --tech-lef $(TECH_LEF) --keep-above $(METAL_KEEP_ABOVE) $(METAL_HOLD_FLAGS) \
 	  $(addprefix --macro-lef ,$(MACRO_LEFS)) \
 	  > $(ECO)/logs/hold.log 2>&1 \
 	  || (tail -5 $(ECO)/logs/hold.log; exit 1)
@@ -368,7 +371,7 @@ $(ECO)/routed.def: $(ECO)/held.def flow/metal_route.tcl $(LAYOUT_COMMON)
 	  /usr/bin/time -f "metal_route %e s %M kB" -o $(ECO)/logs/metal_route.time $(LAYOUT) flow/metal_route.tcl \
 	  > $(ECO)/logs/metal_route.log 2>&1 || (grep -h "FLOW FAIL\|rror" $(ECO)/logs/metal_route.log | tail -20; exit 1)
 $(ECO)/spliced.def: $(ECO)/routed.def scripts/def_wiring.py
-	$(DEF_WIRING) splice $(ECO)/patched.def $< $(ECO)/touched.txt $@ --tech-lef $(TECH_LEF) --keep-above $(METAL_KEEP_ABOVE) \
+	$(DEF_WIRING) splice $(ECO)/patched.def $< $(ECO)/touched.txt $@ --tech-lef $(TECH_LEF) --keep-above $(METAL_KEEP_ABOVE) $(METAL_HOLD_FLAGS) \
 	  > $(ECO)/logs/splice.log 2>&1 \
 	  || (tail -5 $(ECO)/logs/splice.log; exit 1)
 $(eval $(call eco_stage,metal_final,$(ECO)/spliced.def,final))

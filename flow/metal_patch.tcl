@@ -352,6 +352,7 @@ foreach entry $eco_moves {
 
 # Gates that the change takes out stay in place, with their inputs tied low by the nearest spare tie and their
 # outputs open.
+set taken_outputs {}
 foreach name $eco_removed {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { fail "no cell $name to take out" }
@@ -374,25 +375,61 @@ foreach name $eco_removed {
       reconnect $iterm $low
     } elseif {[$iterm isOutputSignal]} {
       lappend touched [$net getName]
+      dict lappend taken_outputs [$net getName] $iterm
       $iterm disconnect
     }
   }
   puts [format "Taken out: %s, inputs on %s" [plain $name] [$low getName]]
 }
 
-# Nets that lost every pin go with their wires.
+proc wiring_top_level {net} {
+  set top 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    set top [expr {max($top, [$layer getRoutingLevel])}]
+  }
+  return $top
+}
+
+# Nets that lost every pin go with their wires. A net whose wires reach above the kept layer stays instead,
+# on the output of its taken-out gate, because those masks must not change. Its wiring below is routed again.
+if {![info exists ::env(METAL_KEEP_ABOVE)]} { fail "METAL_KEEP_ABOVE is not set" }
+set kept_level [[[ord::get_db_tech] findLayer $::env(METAL_KEEP_ABOVE)] getRoutingLevel]
 set dropped {}
+set kept_nets {}
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    if {[wiring_top_level $net] > $kept_level} {
+      if {![dict exists $taken_outputs $name]} {
+        fail "net [plain $name] lost every pin and has wiring above $::env(METAL_KEEP_ABOVE)"
+      }
+      set output [lindex [dict get $taken_outputs $name] 0]
+      $output connect $net
+      lappend kept_nets $name
+      puts "Kept net [plain $name] on [plain [[$output getInst] getName]] [[$output getMTerm] getName]:\
+        its wiring reaches above $::env(METAL_KEEP_ABOVE)"
+      continue
+    }
     odb::dbNet_destroy $net
     lappend dropped $name
   }
 }
 check_supply_pins
 puts "Patch on spares: [llength $eco_cells] gates, [llength $eco_flops] flops, [llength $eco_moves] pins moved,\
-  [llength $eco_removed] gates taken out, [llength $dropped] nets dropped"
+  [llength $eco_removed] gates taken out, [llength $dropped] nets dropped, [llength $kept_nets] kept on a taken-out gate"
 
 # Repair on spare buffers
 # A patch connection that breaks the slew or capacitance limit on estimated wires gets a spare buffer halfway

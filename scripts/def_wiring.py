@@ -1050,9 +1050,9 @@ def command_hold(args):
                         name, statement = landing_pin(net.name, len(pins), box, args.keep_above)
                         names.append(name)
                         pins.append(statement)
-                    # A landing without a pin keeps only its via's pad, unless the router passes by. Where that
-                    # pad is under the minimum area it is lengthened along the net's old wire there, and held
-                    # so that no new wire comes near.
+                    # A landing without a pin keeps only its via's pad on the split layer. Where that pad is under
+                    # the minimum area, it is lengthened along the net's base wire there and held, so that no new
+                    # wire comes near it.
                     for box, places in groups if args.landing_patches else ():
                         if box in boxes and box not in free:
                             found = area_patch(net, technology, args.keep_above, box, places, rule)
