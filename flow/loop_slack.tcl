@@ -76,6 +76,18 @@ for {set lane 0} {$lane < 8} {incr lane} {
     puts $loop_report [format "%-5d %-17s %9.1f  %s%s" $lane $label $slack $path $mark]
     if {$loop_worst eq "" || $slack < $loop_worst} { set loop_worst $slack }
   }
+
+  # Clock gates of the power-recovered lanes, whose enables may decode a recurrence, count with the recurrences.
+  set gate_pins [get_pins -quiet "$timing_base.*u_icg/ENA"]
+  if {[llength $gate_pins]} {
+    set end [worst_path_of [list [list -to $gate_pins]]]
+    set slack [sta::time_sta_ui [$end slack]]
+    set path [string map [list "$timing_base." ""] \
+      "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"]
+    set mark [expr {$slack < $loop_target ? "  (short)" : ""}]
+    puts $loop_report [format "%-5d %-17s %9.1f  %s%s" $lane gate_enables $slack $path $mark]
+    if {$slack < $loop_worst} { set loop_worst $slack }
+  }
 }
 puts $loop_report [format "Worst %.1f ps against a target of %.1f ps" $loop_worst $loop_target]
 close $loop_report
