@@ -251,6 +251,56 @@ if {[llength $hung]} {
       [[$driver getInst] getName] [expr {double($distance) / $dbu}] $delay [pin_arrival $pin] $middle]
   }
 }
+# Test enables of the clock gates
+# With gated SRAMs the gates' test enables reached scan_en through buffers that placement's repair put on the
+# port's net before the scan_en tree was built, and the gates beside the macros now lie far from them: after
+# routing, a BUFx2 drove lane 0's gates over more than 150 um of wire at 322 ps of slew. Each gate's test enable
+# joins the nearest leaf buffer of the scan_en tree instead, and buffers left without a load go.
+if {$gated_srams} {
+  set scan_leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_en_buffer_0_* [$inst getName]]} { lappend scan_leaves $inst }
+  }
+  if {![llength $scan_leaves]} { fail "no leaf buffer of the scan_en tree" }
+  set left {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set distance 1e18
+    foreach leaf $scan_leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$here < $distance} {
+        set distance $here
+        set nearest $leaf
+      }
+    }
+    set leaf_net [[$nearest findITerm Y] getNet]
+    if {[$test_enable getNet] eq $leaf_net} continue
+    lappend left [[$test_enable getNet] getName]
+    $test_enable disconnect
+    $test_enable connect $leaf_net
+    incr moved
+  }
+  set removed 0
+  while {[llength $left]} {
+    set net [$block findNet [lindex $left 0]]
+    set left [lrange $left 1 end]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] || $driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    lappend left [[[$buffer findITerm A] getNet] getName]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "Clock gate test enables: $moved moved to the nearest scan_en leaf, $removed buffers left without a load removed"
+}
 global_connect
 detailed_placement
 
