@@ -55,6 +55,20 @@ ocarina_frc-fast-eco,setup_slack_ns,0.036993
 ocarina_frc-fast-eco,synth_cells,88081
 ocarina_frc-fast-eco,timed_endpoints,94960
 ocarina_frc-fast-eco,wire_length_um,912123
+ocarina_frc-lp,bench_lane_scanline_cycles,265
+ocarina_frc-lp,cell_area_um2,17181.3
+ocarina_frc-lp,core_area_um2,71261.1
+ocarina_frc-lp,die_area_um2,73633.3
+ocarina_frc-lp,excepted_endpoints,778
+ocarina_frc-lp,exceptions,18
+ocarina_frc-lp,hold_slack_ns,0.012227
+ocarina_frc-lp,max_delays_ns,26.5
+ocarina_frc-lp,period_ns,1.25
+ocarina_frc-lp,power_mw,102.399
+ocarina_frc-lp,setup_slack_ns,0.134725
+ocarina_frc-lp,synth_cells,93822
+ocarina_frc-lp,timed_endpoints,95198
+ocarina_frc-lp,wire_length_um,946866
 ocarina_frc-metal-eco,bench_lane_scanline_cycles,265
 ocarina_frc-metal-eco,cell_area_um2,17260.9
 ocarina_frc-metal-eco,core_area_um2,71261.1
