@@ -4,7 +4,10 @@ Design review
 The plan was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The first review
 gave R1 to R11, the second gave S1 to S5, S6 comes from the first workload run of
-the lane, and S7 from planning the ECO on the flat netlist. Every finding below was accepted, and
+the lane, and S7 from planning the ECO on the flat netlist. Later work that
+changed the architecture was reviewed the same way: E1 to E4 for the 1 GHz
+grade's ECO, M1 to M5 for the ECO-ready base and its metal-only ECO, and P1 to
+P6 for the power-recovered revision. Every finding below was accepted, and
 the specification carries its fix. The last column names the test or run that
 must show that the fix works. Testbench runs are named as in ``tb/README.rst``
 (``test=basic`` and so on), and a case inside a run by its swath in
@@ -154,3 +157,33 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - A pending row of the metal-only ECO cannot hold back the ECO-ready base, although that base exists only to take the change in metal.
      - The ECO-ready base signs off after the metal-only ECO and depends on it in ``make signoff``, and takes the release bars only where no row holds the ECO open (``scripts/release_bars.py --with``).
      - ``make release-bars-test`` (a row of the metal-only ECO takes the bars from the ECO-ready base and from no other configuration) and the release run
+   * - P1
+     - high
+     - The tree step rehangs every macro clock pin through a BUFx16f on a register leaf whose root is the pin's net. Behind a wrapper's gate no leaf has that root, so the stage stops; rehung on a plain leaf the gate drives nothing, and left on the ICGx1 alone the pin sees about 268 ps of rising transition at SS and arrives about 134 ps late.
+     - Each gate is placed beside its macro with the macro's BUFx16f between them, and its clock input hangs on the input net of a near-median leaf buffer, or the buffer above it, whichever lands the macro pin nearest the median after the measured delay of gate and buffer. The branch is taken only where the settings set ``sram_clock_gates``. Each gate's test enable then hangs on the nearest ``scan_en`` leaf.
+     - ``make GRADE=lp check-macro_gates-lp`` (seen failing in ``check-macro-gates-test`` with one macro on a plain leaf); ``check-clock`` at both corners with macro pins (r34); the ECO-ready base rebuilt to its released final DEF with the branch in place
+   * - P2
+     - high
+     - The lane tables' selects are outputs of the ordering recurrences, so gates enabled from them end those paths at an enable whose clock arrives earlier, and no margin list names it.
+     - Every macro gate is enabled from registered state known a cycle ahead, and the select stays on ``ce_in``. Where a gate enable decodes a recurrence's registers (the tables' ``table_done`` and ``window_empty``, three bank gates a lane), its paths start at the recurrences' registers and so sit in every margin list, and the placement report and the routed site report judge every lane gate's enable.
+     - ``reports/loop_slack.txt`` after placement (gate enables 431.1 ps against 312.5 ps) and ``make GRADE=lp site-slack`` and ``site-slack-eco`` after routing (r34)
+   * - P3
+     - high
+     - Compared at their pins, the gated macros' clock pins differ from the base's on every deselected cycle, so the proof ends not equivalent, and a gate enabled a cycle late is refuted at the same pins as a good one.
+     - The block proof cuts at the SRAM wrappers on both sides: in the proof view each macro runs on the ungated clock and each bank gate becomes an enable of its flops. Each gated wrapper is proved against the released one on its own, with read data after a deselected edge left free. A gate open on every selected edge is asserted in every wrapper; its proof from reset is undecided and listed.
+     - ``make lp-equiv``, ``make lp-wrapper-proofs`` and ``make lp-equiv-refute-test`` (a late macro gate refuted at read data, a late bank gate at ``ahb_hrdata[0]``), run r33; ``make lp-equiv-gates`` undecided, in ``signoff/pending``
+   * - P4
+     - medium
+     - A bank gated by its load enable alone gets no clock during a core reset in a cycle without a load, keeps its value, and the next end record carries a wrong count.
+     - Every bank gate's enable is its whole next-state condition, reset included, and the duties were measured that way.
+     - ``tb/reset_gate`` (``make reset-gate-bench``, ``reset-gate-netlist``; a count register gated on a take alone fails in ``make reset-gate-test``); four banks compared with ungated copies on every edge in the testbench
+   * - P5
+     - medium
+     - CI already takes about 21 minutes with all cores pinned, and another flow, proof and bench run does not fit.
+     - The power-recovered base's flow, its netlist proof and its early sign-off take the ECO-ready base's place in CI; ``make signoff`` still rebuilds the ECO-ready base.
+     - CI's time in the README (26 min 9 s beside a whole sign-off run; not measured on an idle machine)
+   * - P6
+     - medium
+     - The ECO-ready base's 2,770 unexplained cells belong to the base RTL's synthesis with the keep list; a cause found on the power-recovered synthesis would say nothing about them.
+     - Isolated on the base RTL: synthesis with the keep list, without it, with halves and kinds of it, with one name and with three seeds, cells compared by module and type.
+     - Run r30 (the draw of synthesis's gate order, not the kept registers)

@@ -950,6 +950,91 @@ synchronizer's first stage. The mask list gives, for each changed layer, the
 area drawn only in the ECO-ready base and only in the ECO; these are the masks
 that a metal-only change is made on.
 
+The power-recovered base and its metal-only ECO
+-----------------------------------------------
+
+The power-recovered base (``ocarina_frc-lp``) is the ECO-ready base with a
+clock gate in front of every macro and of 42 register banks (see the
+specification's section "Power-recovered revision"). At its ports, registers
+and pins it is the base revision, and its metal-only ECO
+(``ocarina_frc-lp-metal-eco``) is the ECO revision, so the sections above hold
+for both. What differs for the chip is power, and the macros' clock, which now
+arrives through each macro's own gate beside it. Both are built and checked;
+they are not yet released. Their views are written to ``build/handoff/lp`` and
+``build/handoff/lp/eco`` by ``make GRADE=lp handoff``, with a spare list and a
+mask list as for the ECO-ready base.
+
+Power by component
+~~~~~~~~~~~~~~~~~~
+
+The figures are the sign-off's, on the workload at SS in ``func``, from the
+release run of 1.3 (r27) for the ECO-ready base and from the record run of the
+power-recovered base (r35). The macro figures rest on the typical-only SRAM
+model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Component
+     - ECO-ready base (r27)
+     - Power-recovered base (r35)
+   * - Fixed macro power, 4 mW a macro
+     - 68.0 mW
+     - 68.0 mW
+   * - Macro clock pins and macro leakage (the macros' Liberty views)
+     - 39.0 mW
+     - 9.9 mW
+   * - Registers, clock pins and data (sequential cells)
+     - 16.5 mW
+     - 14.9 mW
+   * - Clock tree
+     - 7.1 mW
+     - 6.6 mW
+   * - Other cells (combinational)
+     - 3.1 mW
+     - 3.0 mW
+   * - Total
+     - 133.7 mW
+     - 102.4 mW
+   * - Of the total, leakage of the cells
+     - 3.8 mW
+     - 4.0 mW
+
+The drop of 31.3 mW is 104% of the 30.10 mW that the gates as built were
+predicted to save before layout (r32: 28.82 mW from the macros' clock pins,
+1.28 mW from the registers' clock pins, less the gates' own power). The macros'
+2.2 mW of leakage stays, so their clock pins draw about 7.7 mW against 36.8 mW.
+The register figure holds the registers' data power too; the gates take
+1.57 mW off it, against 1.28 mW predicted for their clock pins alone.
+
+Clock of the macros
+~~~~~~~~~~~~~~~~~~~
+
+Each macro's clock passes its gate and a BUFx16f beside it. The gate is open
+whenever the macro is selected and in ``shift`` (its test enable is
+``scan_en``), so scan and the macros' timing at the ports are as before. At SS
+the macro clock pins arrive at 217 to 235 ps against a median register arrival
+near 245 ps, so up to 30 ps early, within the tree's skew of 29.7 ps at SS and
+28.2 ps at FF (``check-clock``), and their clock slew is at most 22 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Power-recovered base, SS and FF
+   * - ``core_clk`` insertion, latest register or macro clock pin
+     - 246.7 ps, 167.1 ps
+   * - ``core_clk`` skew
+     - 29.7 ps, 28.2 ps
+   * - Setup slack, ``func``
+     - +134.7 ps, +350.2 ps
+   * - Hold slack, both modes
+     - +26.2 ps, +12.2 ps
+   * - Static IR drop at SS, fed at the bumps
+     - ``VDD`` 0.97% (6.09 mV), ``VSS`` 1.00% (6.30 mV), at the placement stack macro
+   * - SLVT share
+     - 3.3% (3,716 of 112,677 cells)
+
 Views
 -----
 

@@ -1380,5 +1380,14 @@ nearest it whose arrival lies near the median leaf, or of the buffer above that
 leaf, whichever lands the macro pin nearest the median after the measured
 delay of gate and buffer. This branch is taken only where the settings set
 ``sram_clock_gates`` (``flow/config_lp``), so the released layouts rebuild
-unchanged. ``scripts/macro_gates.tcl`` checks that every macro clock pin
-traces back through buffers to its own wrapper's gate.
+unchanged. Once the gates are placed, every gate's test enable hangs on the
+nearest leaf buffer of the ``scan_en`` tree, because the buffers that
+placement's repair had put between the port and the gates were left far from
+gates beside the macros. ``scripts/macro_gates.tcl`` checks that every macro
+clock pin traces back through buffers to its own wrapper's gate.
+
+The layout keeps the ECO-ready base's spare plan, with two groups placed for
+this netlist: the read-back group at (212, 196) um, where the change's
+read-back gates want to sit, and four AND2, two OR2 and two NOR2 more in the
+group at ``ahb_hwdata[8]`` for the change's CONTROL write decode
+(``flow/config_lp``, run r34).
