@@ -282,6 +282,26 @@ clock tree is at FF without hold repair.
      - 0
      - 110,064 base, 110,354 ECO, 104,116 grade, 104,377 grade's ECO, 113,864 ECO-ready base and metal-only ECO placed
      - 16,812 base, 16,859 ECO, 16,458 grade, 16,503 grade's ECO, 17,261 ECO-ready base and metal-only ECO
+   * - r34
+     - power-recovered RTL (commit 0a2161c), base and metal-only ECO
+     - routed; first record run failed the electrical check (scan_en slew 322 ps at lane 0's gates), fixed
+     - +94.8 (first layout), +134.7 (final)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 112,840 (first), 112,677 (final) placed
+     - 17,205 (first), 17,181 (final)
+   * - r35
+     - power-recovered RTL, commit 994db9b
+     - record runs: power-recovered base SIGNOFF PASS, its metal-only ECO SIGNOFF PASS
+     - +134.7
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 112,677 placed
+     - 17,181
 
 Records
 -------
@@ -314,3 +334,10 @@ Records
 - ``r26_spare_records.rst``: the ECO-ready base and the metal-only ECO signed off with their record rows, and the before-and-after tables.
 - ``r27_release.rst``: the release run of release 1.3, six configurations with the release bars and the hand-off.
 - ``r28_tie_term_proof.rst``: three further attempts to refute the metal-only ECO's proof with one tie-term spare changed, all undecided.
+- ``r29_power_start.rst``: macro select and register-bank duties on the workload before any layout, and the first prediction of the saving.
+- ``r30_synthesis_excess.rst``: the ECO-ready base's 2,770 extra synthesis cells traced to the draw of synthesis's gate order.
+- ``r31_repair_branches.rst``: the metal-only stage's hold branch and the 1 GHz ECO's repair branch each given a miss to repair.
+- ``r32_built_prediction.rst``: the predicted saving of the clock gates as built.
+- ``r33_lp_proofs.rst``: the power-recovered netlist against the released RTL, the gated wrappers, the refute cases and the undecided gate proof.
+- ``r34_lp_layouts.rst``: the power-recovered base and its metal-only ECO laid out: the macro gates on the tree, spares where the change wants them, the metal-only router, slew after routing.
+- ``r35_lp_records.rst``: the record runs of the power-recovered base and its metal-only ECO.
