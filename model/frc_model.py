@@ -110,8 +110,13 @@ def trapezoid_record(lane, top, bottom, left_top, right_top, left_bottom, right_
     data |= (bottom & 0x1FFF) << 95
     data |= (left_top & 0x7FFF) << 80
     data |= (right_top & 0x7FFF) << 65
+    # Bottom corners are 17-bit two's complement, bits 14:0 in their fields and bits 16:15 at 34:33 and 32:31.
+    for corner in (left_bottom, right_bottom):
+        assert -(1 << 16) <= corner < (1 << 16), corner
     data |= (left_bottom & 0x7FFF) << 50
     data |= (right_bottom & 0x7FFF) << 35
+    data |= ((left_bottom >> 15) & 3) << 33
+    data |= ((right_bottom >> 15) & 3) << 31
     return data
 
 
@@ -131,9 +136,13 @@ def decode_trapezoid(data):
         "bottom": (data >> 95) & 0x1FFF,
         "left_top": (data >> 80) & 0x7FFF,
         "right_top": (data >> 65) & 0x7FFF,
-        "left_bottom": (data >> 50) & 0x7FFF,
-        "right_bottom": (data >> 35) & 0x7FFF,
+        "left_bottom": signed17(((data >> 33) & 3) << 15 | (data >> 50) & 0x7FFF),
+        "right_bottom": signed17(((data >> 31) & 3) << 15 | (data >> 35) & 0x7FFF),
     }
+
+
+def signed17(value):
+    return value - (1 << 17) if value >> 16 else value
 
 
 def decode_end(data):
@@ -482,14 +491,8 @@ def has_descent(stream):
     return any(stream[i] > stream[i + 1] for i in range(len(stream) - 1))
 
 
-def sweep(pieces, lanes=LANES, edge_order=0, pending_rule="pieces"):
-    """Pair the sides of every lane scanline by scanline and close trapezoids in order.
-
-    pending_rule selects what counts toward the eight unpaired sides:
-    "pieces" counts pieces only, "boundaries" also counts a left boundary met
-    without its partner, "unbounded" never counts a piece whose partner is a
-    boundary.
-    """
+def sweep(pieces, lanes=LANES, edge_order=0):
+    """Pair the sides of every lane scanline by scanline and close trapezoids in order."""
     bounds = strip_bounds(lanes)
     result = SweepResult(lane_records=[[] for _ in range(lanes)],
                          lane_stats=[LaneStats() for _ in range(lanes)])
@@ -539,6 +542,17 @@ def sweep(pieces, lanes=LANES, edge_order=0, pending_rule="pieces"):
                 piece = order[position[side]]
                 return min(max(piece.key_x(y), left_clip), right_clip)
 
+            # A bottom corner off the strip, or limited at the swath's edge, is the edge's own x there, so
+            # that the side drawn between the corners follows the edge on every scanline it covers.
+            def bottom_x(side):
+                if side in (LEFT_BOUNDARY, RIGHT_BOUNDARY):
+                    return side_x(side)
+                piece = order[position[side]]
+                x = piece.key_x(y)
+                if piece.west or (strip_of(x, bounds) == k and x == piece.x_at(y)):
+                    return side_x(side)
+                return piece.x_at(y)
+
             winding = boundary_winding[k]
             spans = []
             walk = []
@@ -576,12 +590,12 @@ def sweep(pieces, lanes=LANES, edge_order=0, pending_rule="pieces"):
                     continue
                 at = max(close_position(sides[0]), close_position(sides[1]))
                 record = trapezoid_record(k, top, y, left_top, right_top,
-                                          side_x(sides[0]), side_x(sides[1]))
+                                          bottom_x(sides[0]), bottom_x(sides[1]))
                 closing.append((at, record))
             closing.sort()
 
             # unpaired sides
-            cut, pending_peak = pending_walk(previous, order, k, pending_rule)
+            cut, pending_peak = pending_walk(previous, order, k)
             stats.max_pending = max(stats.max_pending, pending_peak)
             if cut is not None:
                 failed = True
@@ -606,28 +620,26 @@ def sweep(pieces, lanes=LANES, edge_order=0, pending_rule="pieces"):
     return result
 
 
-def pending_walk(previous, order, lane, pending_rule):
-    """Walk one scanline in key order and find the ninth unpaired side, if any."""
+def pending_walk(previous, order, lane):
+    """Walk one scanline in key order and find the ninth unpaired side, if any.
+
+    A side counts while its partner has not been met. The boundary sides, and the pieces whose partner
+    is a boundary, never count.
+    """
     partner = {}
     for left, right in previous:
         partner[left] = right
         partner[right] = left
     pending = 0
-    if pending_rule == "boundaries" and LEFT_BOUNDARY in partner:
-        pending = 1
-    peak = pending
+    peak = 0
     met = set()
     for i, p in enumerate(order):
         arrival = p.arrival[lane]
         if arrival not in partner:
             continue
         other = partner[arrival]
-        if other == LEFT_BOUNDARY:
-            if pending_rule == "boundaries":
-                pending -= 1
-        elif other == RIGHT_BOUNDARY:
-            if pending_rule != "unbounded":
-                pending += 1
+        if other in (LEFT_BOUNDARY, RIGHT_BOUNDARY):
+            pass
         elif other in met:
             pending -= 1
         else:
@@ -735,7 +747,7 @@ def sort_cycles(count):
     return passes * count
 
 
-def run_swath(packet, edge_order=0, lanes=LANES, pending_rule="pieces"):
+def run_swath(packet, edge_order=0, lanes=LANES):
     loaded = load_swath(packet, lanes)
     lane_records = [[] for _ in range(lanes)]
     error, where = loaded.error, loaded.where
@@ -743,7 +755,7 @@ def run_swath(packet, edge_order=0, lanes=LANES, pending_rule="pieces"):
     sweep_cycles = 0
     scanlines = 0
     if not error:
-        swept = sweep(loaded.pieces, lanes, edge_order, pending_rule)
+        swept = sweep(loaded.pieces, lanes, edge_order)
         lane_records = swept.lane_records
         error, where = swept.error, swept.where
         stats = swept.lane_stats
@@ -767,7 +779,7 @@ def run_swath(packet, edge_order=0, lanes=LANES, pending_rule="pieces"):
     )
 
 
-def run(beats, edge_order=0, lanes=LANES, pending_rule="pieces"):
+def run(beats, edge_order=0, lanes=LANES):
     """Model a stream of swaths; records come lane by lane, then the end record."""
-    swaths = [run_swath(packet, edge_order, lanes, pending_rule) for packet in split_packets(beats)]
+    swaths = [run_swath(packet, edge_order, lanes) for packet in split_packets(beats)]
     return StreamResult(swaths)

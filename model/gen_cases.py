@@ -12,7 +12,6 @@ import frc_model as m  # noqa: E402
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 CYCLE_BUDGET = 150_000
-PENDING_RULES = ("pieces", "boundaries", "unbounded")
 
 
 # Shapes
@@ -541,10 +540,6 @@ def swath_moves(base, eco, index):
 
 
 def check_common(name, beats, base, eco):
-    for edge_order, reference in ((0, base), (1, eco)):
-        for rule in PENDING_RULES[1:]:
-            other = m.run(beats, edge_order, pending_rule=rule)
-            assert other.records == reference.records, f"{name}: unpaired-side count depends on boundaries"
     assert base.stats[:2] == eco.stats[:2] and base.stats[3] == eco.stats[3], name
     assert base.cycles < CYCLE_BUDGET and eco.cycles < CYCLE_BUDGET, f"{name}: {base.cycles} cycles"
 
