@@ -286,9 +286,9 @@ module frc_front_piece_queue #(
     end
   end
 
-  // Entry with xlim, arrival, role and top_x zero and link at the start
-  assign edge_entry = {3'd0, out_link, 13'd0, 2'd0, 8'd0, out_winding, out_last, out_dy, out_s, out_r,
-                       out_q, 1'b0, out_x};
+  // Entry with xlim, arrival, role and top_x zero, link at the start and x sign-extended to 17 bits
+  assign edge_entry = {1'b0, {2{out_x[14]}}, out_link, 13'd0, 2'd0, 8'd0, out_winding, out_last, out_dy, out_s,
+                       out_r, out_q, 1'b0, out_x};
 
   // Tokens
   logic [2:0] error_code;

@@ -1,9 +1,10 @@
 // Insertion select at the read side of a lane pass.
 // Each cycle the captured table entry is advanced to the written scanline and compared with the
-// bucket's next new piece, and the smaller goes on to the window. The next read address follows in
-// the same cycle: the same entry again when the new piece went first, else the following one.
-// Both possible carries of the advance are keyed and compared in parallel, and the three address
-// candidates are prepared from registers, so that only the select reaches the read address.
+// bucket's next new piece, and the smaller goes on to the window. When the new piece goes first, the
+// lane keeps the entry in its capture register and the following entry is read again, so a lone new
+// piece costs one cycle. Both possible carries of the advance are keyed and compared in parallel, and
+// the three address candidates are prepared from registers, so that only the select reaches the read
+// address and the capture enable.
 module frc_insert_select
   import frc_lane_pkg::*;
 (
@@ -23,6 +24,7 @@ module frc_insert_select
   output logic               take_table,
   output logic               pass_table,
   output logic               take_new,
+  output logic               keep_head,
   output logic               table_done,
   output logic [ENTRY_W-1:0] advanced,
   output logic [KEY_W-1:0]   advanced_key
@@ -32,9 +34,6 @@ module frc_insert_select
   logic [8:0] issued;
   logic issued_valid;
   logic captured_head;
-  logic held_valid;
-  logic held_discard;
-  logic [KEY_W-1:0] held_key;
   logic running;
 
   // entry fields
@@ -82,9 +81,13 @@ module frc_insert_select
   assign key_x0 = limited0 ? key_x_limit : key_sum0[14:0];
   assign key_x1 = limited1 ? key_x_limit : key_sum1[14:0];
 
+  // exact x for a bottom corner off the strip
+  logic [16:0] x_step;
+
+  assign x_step = {table_entry[X_HIGH_LSB +: 2], x} + {q[15], q} + {16'd0, carry};
+
   logic new_first0;
   logic new_first1;
-  logic new_first_held;
 
   frc_key_compare u_new_vs_carry0 (
     .a(new_key),
@@ -100,19 +103,13 @@ module frc_insert_select
     .a_first(new_first1)
   );
 
-  frc_key_compare u_new_vs_held (
-    .a(new_key),
-    .b(held_key),
-    .edge_order(edge_order),
-    .a_first(new_first_held)
-  );
-
   // advanced entry
   always_comb begin
     advanced = table_entry;
     advanced_key = entry_key(table_entry);
     if (sweep) begin
-      advanced[14:0] = x + q[14:0] + {14'd0, carry};
+      advanced[14:0] = x_step[14:0];
+      advanced[X_HIGH_LSB +: 2] = x_step[16:15];
       advanced[XLIM_BIT] = carry ? limited1 : limited0;
       advanced[R_LSB +: 15] = carry ? r_less : r_step[14:0];
       advanced_key = {carry ? key_x1 : key_x0, tail};
@@ -125,20 +122,17 @@ module frc_insert_select
 
   // select
   logic table_left;
-  logic head_known;
-  logic head_discard;
   logic new_first;
 
   assign table_left = head != count;
-  assign head_known = captured_head || held_valid;
-  assign head_discard = captured_head ? discard : held_discard;
-  assign new_first = captured_head ? (carry ? new_first1 : new_first0) : new_first_held;
+  assign new_first = carry ? new_first1 : new_first0;
 
   // A new piece never goes ahead of an ended entry, because its place is only known against the
   // next live one. Taking the ended entry's cycle instead could move it past any number of entries.
-  assign take_new = !start && sweep && new_valid && (!table_left || (head_known && !head_discard && new_first));
+  assign take_new = !start && sweep && new_valid && (!table_left || (captured_head && !discard && new_first));
   assign take_table = !start && captured_head && !hold && !take_new;
   assign pass_table = take_table && !discard;
+  assign keep_head = !start && captured_head && !take_table;
 
   // address candidates
   logic [8:0] head_plus1;
@@ -164,11 +158,17 @@ module frc_insert_select
   assign open0 = head != count;
   assign open1 = head_plus1 != count;
 
+  // A kept head stays captured, and the entry after it is read again, since its first read arrives
+  // while the capture register is held.
   always_comb begin
     if (take_table) begin
       match = issued_at_plus1;
       next_address = issued_at_plus1 ? head_plus2 : head_plus1;
       next_below = issued_at_plus1 ? below2 : below1;
+    end else if (captured_head) begin
+      match = 1'b1;
+      next_address = head_plus1;
+      next_below = below1;
     end else begin
       match = issued_at_head;
       next_address = issued_at_head ? head_plus1 : head;
@@ -185,29 +185,22 @@ module frc_insert_select
       head <= '0;
       issued_valid <= 1'b0;
       captured_head <= 1'b0;
-      held_valid <= 1'b0;
       running <= 1'b0;
     end else if (start) begin
       head <= '0;
       issued_valid <= count != 9'd0;
       captured_head <= 1'b0;
-      held_valid <= 1'b0;
       running <= count != 9'd0;
     end else begin
       head <= take_table ? head_plus1 : head;
       issued_valid <= read_enable;
       captured_head <= match;
-      held_valid <= captured_head ? !take_table : held_valid;
       running <= running && (take_table ? open1 : open0);
     end
   end
 
   always_ff @(posedge clk) begin
     issued <= start ? 9'd0 : next_address;
-    if (captured_head) begin
-      held_key <= advanced_key;
-      held_discard <= discard;
-    end
   end
 
 endmodule

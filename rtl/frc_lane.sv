@@ -105,14 +105,18 @@ module frc_lane
   );
 
   // read data is registered before any logic
+  // A table entry that the insertion select keeps stays in its register.
   logic [ENTRY_W-1:0] bucket_captured;
   logic [ENTRY_W-1:0] table_a_captured;
   logic [ENTRY_W-1:0] table_b_captured;
+  logic keep_head;
 
   always_ff @(posedge clk) begin
     bucket_captured <= bucket_rdata;
-    table_a_captured <= table_a_rdata;
-    table_b_captured <= table_b_rdata;
+    if (!keep_head) begin
+      table_a_captured <= table_a_rdata;
+      table_b_captured <= table_b_rdata;
+    end
   end
 
   // load
@@ -227,6 +231,7 @@ module frc_lane
     .take_table(take_table),
     .pass_table(pass_table),
     .take_new(take_new),
+    .keep_head(keep_head),
     .table_done(table_done),
     .advanced(advanced),
     .advanced_key(advanced_key)

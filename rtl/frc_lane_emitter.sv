@@ -39,6 +39,8 @@ module frc_lane_emitter
   localparam logic [14:0] KEY_X_LO = 15'(STRIP_LO + 1);
   localparam logic [14:0] KEY_X_HI = 15'(STRIP_HI + 1);
   localparam logic [14:0] X_CLIP = 15'(CLIP);
+  localparam logic [16:0] X_LEFT = 17'(CLIP);
+  localparam logic [16:0] X_RIGHT = 17'(STRIP_HI);
   localparam int PENDING = 8;
   localparam int QUEUE = 4;
 
@@ -66,7 +68,7 @@ module frc_lane_emitter
   logic [7:0] right_boundary_partner;
   logic partner_met;
   logic [12:0] partner_top_x;
-  logic [12:0] partner_bottom_x;
+  logic [16:0] partner_bottom_x;
   logic [11:0] partner_top_row;
   logic failed;
   logic end_done;
@@ -84,6 +86,7 @@ module frc_lane_emitter
   logic is_left;
   logic is_right;
   logic [12:0] here_x;
+  logic [16:0] bottom_x;
 
   assign key_now = key_x(entry);
   assign last = entry[LAST_LSB +: 12];
@@ -97,6 +100,11 @@ module frc_lane_emitter
   assign is_left = side_ok && winding_now == 12'sd0;
   assign is_right = side_ok && winding_now + step == 12'sd0;
   assign here_x = strip_x(key_now);
+
+  // A bottom corner off the strip, or limited at the swath's edge, is the piece's own x, so that the side
+  // drawn between the corners follows its edge.
+  assign bottom_x = in_strip && !entry[XLIM_BIT] ? X_LEFT + {4'd0, here_x}
+                                                 : {entry[X_HIGH_LSB +: 2], entry[14:0]};
 
   // a left side whose trapezoid opened on the previous scanline gets its top back by one backward step
   logic restarting;
@@ -132,7 +140,7 @@ module frc_lane_emitter
   logic [7:0] event_arrival;
   logic [11:0] event_link;
   logic [12:0] event_top_x;
-  logic [12:0] event_bottom_x;
+  logic [16:0] event_bottom_x;
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
@@ -149,7 +157,7 @@ module frc_lane_emitter
       event_arrival <= arrival;
       event_link <= link_old;
       event_top_x <= top_x_old;
-      event_bottom_x <= here_x;
+      event_bottom_x <= bottom_x;
     end
   end
 
@@ -158,7 +166,7 @@ module frc_lane_emitter
   logic [PENDING-1:0] pending_left;
   logic [7:0] pending_key [PENDING];
   logic [12:0] pending_top_x [PENDING];
-  logic [12:0] pending_bottom_x [PENDING];
+  logic [16:0] pending_bottom_x [PENDING];
   logic [11:0] pending_top_row [PENDING];
 
   logic [7:0] pair_key;
@@ -198,7 +206,7 @@ module frc_lane_emitter
   assign close_pair = event_valid && found && (event_left || !event_continues);
 
   logic [12:0] other_top_x;
-  logic [12:0] other_bottom_x;
+  logic [16:0] other_bottom_x;
   logic [11:0] other_top_row;
 
   always_comb begin
@@ -251,20 +259,20 @@ module frc_lane_emitter
   logic [12:0] record_top;
   logic [12:0] record_left_top;
   logic [12:0] record_right_top;
-  logic [12:0] record_left_bottom;
-  logic [12:0] record_right_bottom;
+  logic [16:0] record_left_bottom;
+  logic [16:0] record_right_bottom;
 
   always_comb begin
     if (close_right_boundary) begin
       record_top = {1'b0, right_boundary_with_left ? left_boundary_top : partner_top_row};
       record_left_top = right_boundary_with_left ? 13'd0 : partner_top_x;
-      record_left_bottom = right_boundary_with_left ? 13'd0 : partner_bottom_x;
+      record_left_bottom = right_boundary_with_left ? X_LEFT : partner_bottom_x;
       record_right_top = WIDTH;
-      record_right_bottom = WIDTH;
+      record_right_bottom = X_RIGHT;
     end else if (close_left_boundary) begin
       record_top = {1'b0, left_boundary_top};
       record_left_top = 13'd0;
-      record_left_bottom = 13'd0;
+      record_left_bottom = X_LEFT;
       record_right_top = event_top_x;
       record_right_bottom = event_bottom_x;
     end else if (event_left) begin
@@ -285,7 +293,7 @@ module frc_lane_emitter
   assign push = (close_right_boundary || close_left_boundary || close_pair) && !failed && !overflow;
 
   // record queue, head at 0
-  localparam int RECORD_W = 86;
+  localparam int RECORD_W = 90;
 
   logic [RECORD_W-1:0] queue [QUEUE];
   logic [QUEUE-1:0] queue_valid;
@@ -294,7 +302,8 @@ module frc_lane_emitter
   logic [2:0] queue_count;
 
   assign record_in = {record_top, read_row, X_CLIP + {2'b00, record_left_top}, X_CLIP + {2'b00, record_right_top},
-                   X_CLIP + {2'b00, record_left_bottom}, X_CLIP + {2'b00, record_right_bottom}};
+                   record_left_bottom[14:0], record_right_bottom[14:0], record_left_bottom[16:15],
+                   record_right_bottom[16:15]};
   assign pop = queue_valid[0] && rec_ready;
   assign queue_full = queue_valid[QUEUE-1];
 
@@ -334,7 +343,7 @@ module frc_lane_emitter
   end
 
   assign rec_valid = queue_valid[0];
-  assign rec_data = {4'd1, 3'(LANE), queue[0], 35'd0};
+  assign rec_data = {4'd1, 3'(LANE), queue[0], 31'd0};
 
   // restart vector
   // The bits are written a cycle after the take, to keep take off the 256 enables. No entry is

@@ -17,10 +17,14 @@ package frc_lane_pkg;
   localparam int ROLE_LSB = 98;
   localparam int TOP_X_LSB = 100;
   localparam int LINK_LSB = 113;
+  localparam int X_HIGH_LSB = 125;
 
   localparam logic [1:0] ROLE_NONE = 2'd0;
   localparam logic [1:0] ROLE_LEFT = 2'd1;
   localparam logic [1:0] ROLE_RIGHT = 2'd2;
+
+  // x is 17-bit two's complement, bits 14:0 at the bottom of the entry and bits 16:15 at X_HIGH_LSB. Only a
+  // bottom corner off the strip reads the high bits.
 
   // A key carries key x + 1, so that -1 to 16384 fits 15 unsigned bits as 0 to 16385.
   // Key layout: [23:9] key x + 1, [8] leaving, [7:0] arrival.

@@ -18,6 +18,7 @@ module frc_ref_insert_select
   output logic               take_table,
   output logic               pass_table,
   output logic               take_new,
+  output logic               keep_head,
   output logic               table_done,
   output logic [ENTRY_W-1:0] advanced,
   output logic [KEY_W-1:0]   advanced_key
@@ -27,9 +28,6 @@ module frc_ref_insert_select
   logic [8:0] issued;
   logic issued_valid;
   logic captured_head;
-  logic held_valid;
-  logic held_discard;
-  logic [KEY_W-1:0] held_key;
   logic running;
 
   // entry fields
@@ -64,11 +62,19 @@ module frc_ref_insert_select
   assign key_x_next = xlim_next ? (q[15] ? KEY_X_WEST : KEY_X_EAST) : key_sum[14:0];
   assign x_next = x + q[14:0] + {14'd0, carry};
 
+  // exact x for a bottom corner off the strip
+  logic [16:0] x_full;
+  logic [16:0] x_full_next;
+
+  assign x_full = {table_entry[X_HIGH_LSB +: 2], x};
+  assign x_full_next = x_full + {q[15], q} + {16'd0, carry};
+
   always_comb begin
     advanced = table_entry;
     advanced_key = entry_key(table_entry);
     if (sweep) begin
       advanced[14:0] = x_next;
+      advanced[X_HIGH_LSB +: 2] = x_full_next[16:15];
       advanced[XLIM_BIT] = xlim_next;
       advanced[R_LSB +: 15] = r_next;
       advanced_key = {key_x_next, table_entry[W_BIT], table_entry[ARRIVAL_LSB +: 8]};
@@ -82,28 +88,26 @@ module frc_ref_insert_select
 
   // select
   logic table_left;
-  logic head_known;
-  logic head_discard;
-  logic [KEY_W-1:0] head_key;
   logic new_first;
 
   assign table_left = head != count;
-  assign head_known = captured_head || held_valid;
-  assign head_key = captured_head ? advanced_key : held_key;
-  assign head_discard = captured_head ? discard : held_discard;
 
   frc_key_compare u_new_vs_head (
     .a(new_key),
-    .b(head_key),
+    .b(advanced_key),
     .edge_order(edge_order),
     .a_first(new_first)
   );
 
   // A new piece never goes ahead of an ended entry, because its place is only known against the
   // next live one. Taking the ended entry's cycle instead could move it past any number of entries.
-  assign take_new = !start && sweep && new_valid && (!table_left || (head_known && !head_discard && new_first));
+  assign take_new = !start && sweep && new_valid && (!table_left || (captured_head && !discard && new_first));
   assign take_table = !start && captured_head && !hold && !take_new;
   assign pass_table = take_table && !discard;
+
+  // A head that waits stays in the lane's capture register, and the entry after it is read again,
+  // since its first read arrives while the register is held.
+  assign keep_head = !start && captured_head && !take_table;
 
   // next read address
   logic [8:0] head_next;
@@ -111,7 +115,7 @@ module frc_ref_insert_select
   logic [8:0] next_address;
 
   assign head_next = head + {8'd0, take_table};
-  assign match = issued_valid && issued == head_next;
+  assign match = keep_head || (issued_valid && issued == head_next);
   assign next_address = start ? 9'd0 : (match ? head_next + 9'd1 : head_next);
   assign read_enable = start ? count != 9'd0 : running && next_address < count;
   assign read_address = next_address[7:0];
@@ -122,29 +126,22 @@ module frc_ref_insert_select
       head <= '0;
       issued_valid <= 1'b0;
       captured_head <= 1'b0;
-      held_valid <= 1'b0;
       running <= 1'b0;
     end else if (start) begin
       head <= '0;
       issued_valid <= count != 9'd0;
       captured_head <= 1'b0;
-      held_valid <= 1'b0;
       running <= count != 9'd0;
     end else begin
       head <= head_next;
       issued_valid <= read_enable;
       captured_head <= match;
-      held_valid <= captured_head ? !take_table : held_valid;
       running <= running && head_next != count;
     end
   end
 
   always_ff @(posedge clk) begin
     issued <= next_address;
-    if (captured_head) begin
-      held_key <= head_key;
-      held_discard <= head_discard;
-    end
   end
 
 endmodule

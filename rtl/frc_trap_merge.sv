@@ -223,15 +223,23 @@ module frc_trap_merge #(
   // trap_valid before raising trap_ready still gets its record.
   assign output_load = trap_ready || !trap_valid;
 
+  // The registers clear at the first edge in reset, so the port is gated with the reset itself to be low in
+  // the first cycle of the reset too, as shape_tready is.
+  logic output_valid;
+  logic output_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      trap_valid <= 1'b0;
-      trap_last <= 1'b0;
+      output_valid <= 1'b0;
+      output_last <= 1'b0;
     end else if (output_load) begin
-      trap_valid <= next_valid;
-      trap_last <= next_valid && (next_data[127:124] == TYPE_END);
+      output_valid <= next_valid;
+      output_last <= next_valid && (next_data[127:124] == TYPE_END);
     end
   end
+
+  assign trap_valid = output_valid && !rst;
+  assign trap_last = output_last && !rst;
 
   always_ff @(posedge clk) begin
     if (output_load) begin

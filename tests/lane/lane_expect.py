@@ -40,6 +40,7 @@ class Piece:
             s = dx % dy
             r = (((2 * (self.s - ya) + 1) * dx) % (2 * dy)) // 2
         value = (x & 0x7FFF)
+        value |= ((x >> 15) & 3) << 125
         value |= (q & 0xFFFF) << 16
         value |= r << 32
         value |= s << 47
@@ -164,6 +165,16 @@ def expected_records(pieces, lane, lanes, windings, walked, cut_short=False):
             return top_edge
         return clamp(by_id[side].key_x(y))
 
+    # a bottom corner off the strip, or limited at the swath's edge, is the edge's own x
+    def bottom_x(side, y, by_id):
+        if side in ("LB", "RB"):
+            return side_x(side, y, by_id)
+        piece = by_id[side]
+        x = piece.key_x(y)
+        if piece.west or (in_strip(x) and x == piece.x_at(y)):
+            return clamp(x)
+        return piece.x_at(y)
+
     records = []
     open_traps = {}
     for y in walked:
@@ -234,7 +245,7 @@ def expected_records(pieces, lane, lanes, windings, walked, cut_short=False):
             if cut is not None and at >= cut:
                 break
             records.append((lane, top, y, left_top, right_top,
-                            side_x(pair[0], y, by_id), side_x(pair[1], y, by_id)))
+                            bottom_x(pair[0], y, by_id), bottom_x(pair[1], y, by_id)))
         if cut is not None:
             return records, y
 
@@ -257,8 +268,10 @@ def record_word(rec):
     value |= bottom << 95
     value |= lt << 80
     value |= rt << 65
-    value |= lb << 50
-    value |= rb << 35
+    value |= (lb & 0x7FFF) << 50
+    value |= (rb & 0x7FFF) << 35
+    value |= ((lb >> 15) & 3) << 33
+    value |= ((rb >> 15) & 3) << 31
     return value
 
 
