@@ -73,58 +73,6 @@ diff -ruN a/rtl/frc_front_end.sv b/rtl/frc_front_end.sv
      .swath_clear        (swath_clear),
      .origin_x           (origin_x),
      .origin_y           (origin_y),
-diff -ruN a/rtl/frc_insert_select.sv b/rtl/frc_insert_select.sv
---- a/rtl/frc_insert_select.sv
-+++ b/rtl/frc_insert_select.sv
-@@ -9,6 +9,7 @@
- (
-   input  logic               clk,
-   input  logic               rst,
-+  input  logic               scan_en,
-   input  logic               start,
-   input  logic               sweep,
-   input  logic [8:0]         count,
-@@ -204,10 +205,40 @@
- 
-   always_ff @(posedge clk) begin
-     issued <= start ? 9'd0 : next_address;
-+  end
-+
-+  // The enable is the recurrence's own captured_head register.
-+  logic held_clock;
-+
-+  frc_clock_gate u_held_gate (
-+    .clk         (clk),
-+    .enable      (captured_head),
-+    .test_enable (scan_en),
-+    .gclk        (held_clock)
-+  );
-+
-+  always_ff @(posedge held_clock) begin
-     if (captured_head) begin
-       held_key <= advanced_key;
-       held_discard <= discard;
-     end
-   end
- 
-+`ifndef SYNTHESIS
-+  // ungated copy of the held head
-+  logic [KEY_W-1:0] held_key_ungated;
-+  logic held_discard_ungated;
-+
-+  always_ff @(posedge clk) begin
-+    if (captured_head) begin
-+      held_key_ungated <= advanced_key;
-+      held_discard_ungated <= discard;
-+    end
-+  end
-+
-+  held_gate_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-+    held_valid |-> (held_key == held_key_ungated && held_discard == held_discard_ungated))
-+    else $error("%m: held head differs from its ungated copy");
-+`endif
-+
- endmodule
 diff -ruN a/rtl/frc_lane.sv b/rtl/frc_lane.sv
 --- a/rtl/frc_lane.sv
 +++ b/rtl/frc_lane.sv
@@ -171,7 +119,7 @@ diff -ruN a/rtl/frc_lane.sv b/rtl/frc_lane.sv
      .ce(table_b_ce),
      .we(table_b_we),
      .addr(table_b_addr),
-@@ -141,6 +148,7 @@
+@@ -145,6 +152,7 @@
    frc_lane_sort u_sort (
      .clk(clk),
      .rst(rst),
@@ -179,15 +127,7 @@ diff -ruN a/rtl/frc_lane.sv b/rtl/frc_lane.sv
      .start(state == ST_LOAD && sort_start),
      .count(bucket_count),
      .edge_order(edge_order),
-@@ -213,6 +221,7 @@
-   frc_insert_select u_insert (
-     .clk(clk),
-     .rst(rst),
-+    .scan_en(scan_en),
-     .start(pass_start),
-     .sweep(sweep),
-     .count(table_count),
-@@ -248,6 +257,7 @@
+@@ -253,6 +261,7 @@
    ) u_emitter (
      .clk(clk),
      .rst(rst),
@@ -195,7 +135,7 @@ diff -ruN a/rtl/frc_lane.sv b/rtl/frc_lane.sv
      .swath_clear(swath_clear),
      .pass_start(pass_start && sweep),
      .read_row(read_row),
-@@ -358,11 +368,38 @@
+@@ -363,11 +372,38 @@
    // compare. It is used only where written_valid marks it.
    always_ff @(posedge clk) begin
      written_key <= write_key;
@@ -234,7 +174,7 @@ diff -ruN a/rtl/frc_lane.sv b/rtl/frc_lane.sv
    // winding of the strip on the written scanline
    logic stage_live;
    logic stage_in_strip;
-@@ -452,6 +489,24 @@
+@@ -457,6 +493,24 @@
      end
    end
  
@@ -259,7 +199,7 @@ diff -ruN a/rtl/frc_lane.sv b/rtl/frc_lane.sv
    // control
    logic pass_complete;
    logic [7:0] extra_passes;
-@@ -531,12 +586,25 @@
+@@ -536,12 +590,25 @@
      end
    end
  
@@ -297,7 +237,7 @@ diff -ruN a/rtl/frc_lane_emitter.sv b/rtl/frc_lane_emitter.sv
    input  logic               swath_clear,
    input  logic               pass_start,
    input  logic [12:0]        read_row,
-@@ -142,7 +143,18 @@
+@@ -150,7 +151,18 @@
      end
    end
  
@@ -317,7 +257,7 @@ diff -ruN a/rtl/frc_lane_emitter.sv b/rtl/frc_lane_emitter.sv
      if (take) begin
        event_left <= role_old == ROLE_LEFT;
        event_continues <= continues;
-@@ -413,11 +425,6 @@
+@@ -422,11 +434,6 @@
      if (take && is_right && span_left_boundary) begin
        left_boundary_top_next <= continues ? left_boundary_top : read_row[11:0];
      end
@@ -329,7 +269,7 @@ diff -ruN a/rtl/frc_lane_emitter.sv b/rtl/frc_lane_emitter.sv
      if (end_step) begin
        right_boundary_with_left <= span_left_boundary;
        right_boundary_partner <= span_left;
-@@ -425,6 +432,24 @@
+@@ -434,6 +441,24 @@
      end
    end
  
@@ -1080,7 +1020,7 @@ diff -ruN a/rtl/frc_trap_merge.sv b/rtl/frc_trap_merge.sv
      if (read_pending && capture_held) begin
        skid_data[skid_tail] <= capture_data;
      end
-@@ -255,7 +298,16 @@
+@@ -263,7 +306,16 @@
      end
    end
  
@@ -1098,7 +1038,7 @@ diff -ruN a/rtl/frc_trap_merge.sv b/rtl/frc_trap_merge.sv
      if (trap_last) begin
        sent_code <= trap_data[107:104];
        sent_where <= trap_data[103:88];
-@@ -265,6 +317,28 @@
+@@ -273,6 +325,28 @@
    assign sent_trapezoid = output_load_q && valid_q && !last_q;
    assign sent_end = output_load_q && valid_q && last_q;
  
