@@ -128,6 +128,13 @@ during reset. While the core is in reset, ``shape_tready`` and ``trap_valid``
 are low, and any swath in progress is dropped. The registers keep their values
 and stay accessible, and ``STATUS.core_reset`` reads 1.
 
+A ``core_rst_n`` pulse is taken when the synchronizer sees it low at one rising
+edge of ``core_clk``, and a single cycle of reset in the core is enough. The
+shortest pulse that is sure to be taken is therefore one ``core_clk`` period
+(1.25 ns) plus the synchronizer's setup and hold time. ``STATUS.core_reset``
+samples the pin on ``fabric_clk``, so it can miss a pulse shorter than a
+``fabric_clk`` period (5.0 ns).
+
 A core reset restarts both streams. The fetch unit and the rasterizer are
 reset with the core at chip level, so after a core reset the first beat that
 the block accepts is the header of a new swath, and the rasterizer discards a
@@ -349,9 +356,10 @@ boundary sides closes at the same place. Across lanes the order is free.
 
 While it walks a scanline, each lane holds the side pieces of the previous
 scanline's trapezoids that it has met without their partners. The two boundary
-sides are kept apart and do not count. Eight is the limit. A ninth is a crossing overflow (error 6), which can only happen when
-edges of several trapezoids pass each other in a single scanline. The model
-checks the same limit.
+sides are kept apart and do not count. A piece whose partner is a boundary side
+does not count either. Eight is the limit. A ninth is a crossing overflow
+(error 6), which can only happen when edges of several trapezoids pass each
+other in a single scanline. The model checks the same limit.
 
 Trapezoid output
 ----------------
@@ -392,7 +400,7 @@ Trapezoid output
    * - 107:104
      - error code, 0 when the swath completed
    * - 103:88
-     - where: beat index for input errors, scanline for error 6
+     - where: 0 when the swath completed, the beat index modulo 2^16 for input errors, the scanline for error 6
    * - 87:72
      - trapezoid records of this swath, modulo 2^16
    * - 71:0
@@ -438,15 +446,17 @@ the first beat is not a header, the end record carries swath number 0.
 Pieces of polygons completed before the beat at fault are written to the lanes
 and counted. For errors 4 and 5, the pieces of the failing polygon's earlier
 edges are written too, and a piece that overflows one lane is still written to
-the other lanes that take it. Nothing after the fault is written. The block stops processing, accepts and
-discards input up to and including the beat with ``shape_tlast`` (at once if
-the error beat carried it), emits no further trapezoid of that swath and sends
-the end record with the code. Input errors (1 to 5) are found while the swath
-loads, before any trapezoid is sent. Error 6 is found in the sweep, after the
-whole input has been taken. The scanline on which it happens is completed by
-the other lanes, and by the failing lane up to the side that overflowed, and
-their records are sent. No record closes after that side in the failing lane,
-and no later scanline is processed. ``IRQ.error`` is set when the end record is sent.
+the other lanes that take it. Nothing after the fault is written. The block
+stops processing, accepts and discards input up to and including the beat with
+``shape_tlast`` (at once if the error beat carried it) and emits no further
+trapezoid of that swath. Then, once the beat with ``shape_tlast`` has been
+taken, it sends the end record with the code. Input errors (1 to 5) are found
+while the swath loads, before any trapezoid is sent. Error 6 is found in the
+sweep, after the whole input has been taken. The scanline on which it happens
+is completed by the other lanes, and by the failing lane up to the side that
+overflowed, and their records are sent. No record closes after that side in the
+failing lane, and no later scanline is processed. ``IRQ.error`` is set when the
+end record is sent.
 
 Registers
 ---------
@@ -482,7 +492,7 @@ Unmapped words read as zero and ignore writes. Bits not listed read as zero.
    * - 0x010
      - ERROR
      - RO
-     - 3:0 code, 31:16 where, of the first error since ``IRQ.error`` was last cleared
+     - 3:0 code, 31:16 where, of the first error since ``IRQ.error`` was last cleared. From the clear until that error, the old value stays.
    * - 0x014
      - SWATHS
      - RO
@@ -498,7 +508,7 @@ Unmapped words read as zero and ignore writes. Bits not listed read as zero.
    * - 0x020
      - EXTRA_PASSES
      - RO
-     - extra ordering passes since the core reset
+     - extra ordering passes since the core reset, summed over the lanes
    * - 0x024
      - LONGEST_SCANLINE
      - RO
@@ -514,13 +524,23 @@ lag the core by up to 16 fabric cycles, and each read gives a consistent
 snapshot of the core's values. While the core is in reset they keep their last
 values. A core reset clears them in the core, and the register copies follow.
 A fabric reset clears the copies, and they are refilled from the core within
-16 fabric cycles. ``STATUS.core_reset`` comes through a two-flop synchronizer.
+16 fabric cycles. ``IRQ`` and ``ERROR`` are set by the same handshake, within
+16 fabric cycles after the end record is taken at the port.
+``STATUS.core_reset`` comes through a two-flop synchronizer.
 
 The block starts a swath only while ``CONTROL.enable`` is 1. A header waits at
 the input until the enable has been seen as 1 in the core for 4 core cycles,
 so that an ``edge_order`` written in the same write is settled before the
 header copies it. Clearing ``enable`` stops the block taking the next header,
 never a swath in progress.
+
+At the port we count ``core_clk`` rising edges after the ``fabric_clk`` edge
+that ends the write's data phase. The enable's synchronizer takes the new value
+at the first or the second of these edges, so each bound has one edge of
+uncertainty. After a write that sets the enable, a header that is already
+waiting, with the block idle, is taken at the 8th or 9th edge. After a write
+that clears it, a header can still be taken up to the 4th or 5th edge, and
+never later.
 
 Throughput
 ----------
@@ -556,6 +576,10 @@ Where requests meet
      - Takes effect at the next swath header.
    * - Fabric reset during a swath
      - The swath runs to its end with the settings it copied. Its end record is still counted, and ``IRQ`` bits set after the reset ends.
+   * - End record taken just before a core reset
+     - Its ``IRQ`` bits and ``ERROR`` are still set, since a core reset alone does not drop an event on its way to the registers.
+   * - End record taken just before a fabric reset
+     - Its ``IRQ`` bits and ``ERROR`` can be set again after the reset, because a transfer that the reset cut off is sent once more.
    * - Header while disabled
      - Waits at the input with ``shape_tready`` low.
    * - Event and W1C clear in the same cycle
