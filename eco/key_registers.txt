@@ -1,6 +1,5 @@
 u_back_end.g_lane[0].u_lane.previous_key[8]
 u_back_end.g_lane[0].u_lane.stage_key[8]
-u_back_end.g_lane[0].u_lane.u_insert.held_key[8]
 u_back_end.g_lane[0].u_lane.u_new.key[0][8]
 u_back_end.g_lane[0].u_lane.u_new.key[1][8]
 u_back_end.g_lane[0].u_lane.u_new.key[2][8]
@@ -16,7 +15,6 @@ u_back_end.g_lane[0].u_lane.u_window.lo_key[8]
 u_back_end.g_lane[0].u_lane.written_key[8]
 u_back_end.g_lane[1].u_lane.previous_key[8]
 u_back_end.g_lane[1].u_lane.stage_key[8]
-u_back_end.g_lane[1].u_lane.u_insert.held_key[8]
 u_back_end.g_lane[1].u_lane.u_new.key[0][8]
 u_back_end.g_lane[1].u_lane.u_new.key[1][8]
 u_back_end.g_lane[1].u_lane.u_new.key[2][8]
@@ -32,7 +30,6 @@ u_back_end.g_lane[1].u_lane.u_window.lo_key[8]
 u_back_end.g_lane[1].u_lane.written_key[8]
 u_back_end.g_lane[2].u_lane.previous_key[8]
 u_back_end.g_lane[2].u_lane.stage_key[8]
-u_back_end.g_lane[2].u_lane.u_insert.held_key[8]
 u_back_end.g_lane[2].u_lane.u_new.key[0][8]
 u_back_end.g_lane[2].u_lane.u_new.key[1][8]
 u_back_end.g_lane[2].u_lane.u_new.key[2][8]
@@ -48,7 +45,6 @@ u_back_end.g_lane[2].u_lane.u_window.lo_key[8]
 u_back_end.g_lane[2].u_lane.written_key[8]
 u_back_end.g_lane[3].u_lane.previous_key[8]
 u_back_end.g_lane[3].u_lane.stage_key[8]
-u_back_end.g_lane[3].u_lane.u_insert.held_key[8]
 u_back_end.g_lane[3].u_lane.u_new.key[0][8]
 u_back_end.g_lane[3].u_lane.u_new.key[1][8]
 u_back_end.g_lane[3].u_lane.u_new.key[2][8]

@@ -16,7 +16,6 @@ foreach corner $corners {
 set block [ord::get_db_block]
 set sites {
   insertion_select u_insert.u_new_vs_carry*
-  insertion_select u_insert.u_new_vs_held
   ordering_window u_window.u_in_vs_lo
   ordering_window u_window.u_in_vs_hi
   sort_merge u_sort.u_merge.u_heads
@@ -115,6 +114,6 @@ foreach corner $corners {
   }
 }
 close $report
-if {$found != 2 * 24} { fail "found $found compare sites at two corners, expected 48" }
+if {$found != 2 * 20} { fail "found $found compare sites at two corners, expected 40" }
 if {[llength $gate_pins] && [llength $gate_pins] % 4} { fail "found [llength $gate_pins] lane clock gates, not the same in every lane" }
 puts [exec cat $::env(SITE_REPORT)]

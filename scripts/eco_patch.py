@@ -53,7 +53,6 @@ MIRROR_CELLS = 6
 # shared net under either name.
 SITES = [
     ("u_insert.u_new_vs_carry*", "u_new.key[0][8]", "table_entry[89]"),
-    ("u_insert.u_new_vs_held", "u_new.key[0][8]", "u_insert.held_key[8]"),
     ("u_window.u_in_vs_lo", "stage_key[8]", "u_window.lo_key[8]"),
     ("u_window.u_in_vs_hi", "stage_key[8]", "u_window.hi_key[8]"),
     ("u_descent", "written_key[8]", "previous_key[8]"),

@@ -10,12 +10,11 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
-# The ECO adds these 68 flops on existing clock leaves and takes out the four gates of the old read-back of
+# The ECO adds these 64 flops on existing clock leaves and takes out the four gates of the old read-back of
 # CONTROL bit 8 (names from the routed base of run r08).
 except = [
   "u_back_end.g_lane[0].u_lane.previous_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[0].u_lane.stage_key[8]$_DFF_P_",
-  "u_back_end.g_lane[0].u_lane.u_insert.held_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[0].u_lane.u_new.key[0][8]$_DFFE_PP_",
   "u_back_end.g_lane[0].u_lane.u_new.key[1][8]$_DFFE_PP_",
   "u_back_end.g_lane[0].u_lane.u_new.key[2][8]$_DFFE_PP_",
@@ -31,7 +30,6 @@ except = [
   "u_back_end.g_lane[0].u_lane.written_key[8]$_DFF_P_",
   "u_back_end.g_lane[1].u_lane.previous_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[1].u_lane.stage_key[8]$_DFF_P_",
-  "u_back_end.g_lane[1].u_lane.u_insert.held_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[1].u_lane.u_new.key[0][8]$_DFFE_PP_",
   "u_back_end.g_lane[1].u_lane.u_new.key[1][8]$_DFFE_PP_",
   "u_back_end.g_lane[1].u_lane.u_new.key[2][8]$_DFFE_PP_",
@@ -47,7 +45,6 @@ except = [
   "u_back_end.g_lane[1].u_lane.written_key[8]$_DFF_P_",
   "u_back_end.g_lane[2].u_lane.previous_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[2].u_lane.stage_key[8]$_DFF_P_",
-  "u_back_end.g_lane[2].u_lane.u_insert.held_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[2].u_lane.u_new.key[0][8]$_DFFE_PP_",
   "u_back_end.g_lane[2].u_lane.u_new.key[1][8]$_DFFE_PP_",
   "u_back_end.g_lane[2].u_lane.u_new.key[2][8]$_DFFE_PP_",
@@ -63,7 +60,6 @@ except = [
   "u_back_end.g_lane[2].u_lane.written_key[8]$_DFF_P_",
   "u_back_end.g_lane[3].u_lane.previous_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[3].u_lane.stage_key[8]$_DFF_P_",
-  "u_back_end.g_lane[3].u_lane.u_insert.held_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[3].u_lane.u_new.key[0][8]$_DFFE_PP_",
   "u_back_end.g_lane[3].u_lane.u_new.key[1][8]$_DFFE_PP_",
   "u_back_end.g_lane[3].u_lane.u_new.key[2][8]$_DFFE_PP_",

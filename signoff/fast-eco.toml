@@ -9,12 +9,11 @@ gds = "build/fast/eco/final.gds"
 [frozen]
 start = "build/fast/final.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
-# The ECO adds these 68 flops on existing clock leaves and takes out the four gates of the old read-back of
+# The ECO adds these 64 flops on existing clock leaves and takes out the four gates of the old read-back of
 # CONTROL bit 8 (names from the grade's routed layout of run r18).
 except = [
   "u_back_end.g_lane[0].u_lane.previous_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[0].u_lane.stage_key[8]$_DFF_P_",
-  "u_back_end.g_lane[0].u_lane.u_insert.held_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[0].u_lane.u_new.key[0][8]$_DFFE_PP_",
   "u_back_end.g_lane[0].u_lane.u_new.key[1][8]$_DFFE_PP_",
   "u_back_end.g_lane[0].u_lane.u_new.key[2][8]$_DFFE_PP_",
@@ -30,7 +29,6 @@ except = [
   "u_back_end.g_lane[0].u_lane.written_key[8]$_DFF_P_",
   "u_back_end.g_lane[1].u_lane.previous_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[1].u_lane.stage_key[8]$_DFF_P_",
-  "u_back_end.g_lane[1].u_lane.u_insert.held_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[1].u_lane.u_new.key[0][8]$_DFFE_PP_",
   "u_back_end.g_lane[1].u_lane.u_new.key[1][8]$_DFFE_PP_",
   "u_back_end.g_lane[1].u_lane.u_new.key[2][8]$_DFFE_PP_",
@@ -46,7 +44,6 @@ except = [
   "u_back_end.g_lane[1].u_lane.written_key[8]$_DFF_P_",
   "u_back_end.g_lane[2].u_lane.previous_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[2].u_lane.stage_key[8]$_DFF_P_",
-  "u_back_end.g_lane[2].u_lane.u_insert.held_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[2].u_lane.u_new.key[0][8]$_DFFE_PP_",
   "u_back_end.g_lane[2].u_lane.u_new.key[1][8]$_DFFE_PP_",
   "u_back_end.g_lane[2].u_lane.u_new.key[2][8]$_DFFE_PP_",
@@ -62,7 +59,6 @@ except = [
   "u_back_end.g_lane[2].u_lane.written_key[8]$_DFF_P_",
   "u_back_end.g_lane[3].u_lane.previous_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[3].u_lane.stage_key[8]$_DFF_P_",
-  "u_back_end.g_lane[3].u_lane.u_insert.held_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[3].u_lane.u_new.key[0][8]$_DFFE_PP_",
   "u_back_end.g_lane[3].u_lane.u_new.key[1][8]$_DFFE_PP_",
   "u_back_end.g_lane[3].u_lane.u_new.key[2][8]$_DFFE_PP_",
