@@ -6,7 +6,7 @@ flattens cell references, turns every polygon into edges with exact integer
 slopes and emits the filled area of the swath as trapezoid records on a 128-bit
 valid/ready link. This document gives everything that can be seen at the ports
 and registers, in enough detail to build a reference model and a testbench from
-it. The reference model in ``model/frc_model.py`` follows it line by line.
+it. The project's reference model follows it line by line.
 
 Ports
 -----
@@ -341,12 +341,24 @@ y, which becomes its bottom. The sweep runs until every piece has ended, so
 every trapezoid closes.
 
 A trapezoid record gives the scanline range ``[top, bottom)`` and the x of each
-side at ``top`` and at ``bottom``. A piece side's x at a scanline is its key x
-clamped to ``[B_k, S_k+1]``, and a boundary side's x is ``B_k`` or ``S_k+1``.
-The rasterizer joins each side's two corners with a straight line. The bottom
-corners are sampled on the bottom scanline, which the trapezoid does not cover,
-so at a pointed end they can cross by a grid unit. For example, the triangle
-(20,0), (30,0), (25,10) gives bottom corners 25 and 24.
+side at ``top`` and at ``bottom``. A boundary side's x is ``B_k`` or ``S_k+1``.
+A piece side's x at ``top`` is its key x clamped to ``[B_k, S_k+1]``, which
+moves only the west piece, from -1 to 0. At ``bottom`` it is the same where the
+piece's key x on the bottom scanline lies in strip k and is not limited. Where
+the piece has left the strip, or its key x is limited at the swath's west or
+east edge, the bottom corner is the piece's own ``x(bottom)`` from the formula
+above. That value lies within one step of the strip, from -32769 to 49151, so a
+bottom corner is a 17-bit two's complement number.
+
+The rasterizer joins each side's two corners with a straight line, which
+follows the edge within a grid unit on every scanline that the trapezoid
+covers. The bottom corners are sampled on the bottom scanline, which the
+trapezoid does not cover, so at a pointed end they can cross by a grid unit,
+and a bottom corner can lie outside the strip or the swath. For example, the
+triangle (20,0), (30,0), (25,10) gives bottom corners 25 and 24. The polygon
+(0,0), (10000,10), (0,10) in a swath of height 20 has the edge
+``x(r) = 500 + 1000 r``, and lane 0's trapezoid ``[0,4)`` has right corners
+500 and 4500, since scanline 4 lies in strip 1.
 
 Within a lane, records leave in the order in which their trapezoids close.
 Scanline by scanline, a trapezoid closes at the position, in key order, of
@@ -382,10 +394,14 @@ Trapezoid output
    * - 79:65
      - right x at top
    * - 64:50
-     - left x at bottom
+     - left x at bottom, bits 14:0
    * - 49:35
-     - right x at bottom
-   * - 34:0
+     - right x at bottom, bits 14:0
+   * - 34:33
+     - left x at bottom, bits 16:15
+   * - 32:31
+     - right x at bottom, bits 16:15
+   * - 30:0
      - zero
 
 .. list-table:: End record (type 2), sent with ``trap_last``
@@ -484,7 +500,7 @@ Unmapped words read as zero and ignore writes. Bits not listed read as zero.
    * - 0x008
      - STATUS
      - RO
-     - 0 core_reset, 3:1 phase (0 idle, 1 load, 2 sort, 3 sweep, 4 drain), 4 error seen (an end record with an error code was sent since the core reset)
+     - 0 core_reset, 3:1 phase (0 idle, 1 load, 2 sort, 3 sweep, 4 finish), 4 error seen (an end record with an error code was sent since the core reset). Phase 4 is shown while input is discarded after an error and while the end record waits to enter the output. Phase 0 is shown once the end record has entered the output, even while records still wait at ``trap_valid``, and while a header waits with the enable clear.
    * - 0x00C
      - IRQ
      - W1C
@@ -546,15 +562,18 @@ Throughput
 ----------
 
 In the sweep, each lane passes over its table once per scanline at one piece a
-cycle. The ordering step restores, in the same pass, the order of pieces that
-moved up to two places either way past their neighbours since the last
-scanline. A new piece counts as a place, and so does a single cycle in which
-the pass has nothing to order (a lone new piece costs one), so a two-place move
-with such a cycle inside it can still leave a descent. A larger move leaves a descent, which the lane removes with extra
-ordering passes before the next scanline, counted in ``EXTRA_PASSES``. A lane
-with 256 live pieces and no such move finishes a scanline in 270 core cycles
-or fewer. ``LONGEST_SCANLINE`` reports the longest scanline pass, measured from
-the start of one scanline to the start of the next.
+cycle, and a new piece takes one cycle of its own. The ordering step restores,
+in the same pass, the order of pieces that moved up to two places either way
+past their neighbours since the last scanline. Places are counted in the stream
+that the pass reads. A new piece counts as a place, and so do a piece that
+ended on the scanline before, which keeps its place in the stream, and a cycle
+in which a full output holds the pass. A two-place move with such a place
+inside it may therefore leave a descent, and so does any larger move. The lane
+removes a descent with extra ordering passes before the next scanline, counted
+in ``EXTRA_PASSES``. A lane with 256 live pieces, new ones included, and no
+such move finishes a scanline in 270 core cycles or fewer.
+``LONGEST_SCANLINE`` reports the longest scanline pass, measured from the start
+of one scanline to the start of the next.
 
 Where requests meet
 -------------------
@@ -579,7 +598,7 @@ Where requests meet
    * - End record taken just before a core reset
      - Its ``IRQ`` bits and ``ERROR`` are still set, since a core reset alone does not drop an event on its way to the registers.
    * - End record taken just before a fabric reset
-     - Its ``IRQ`` bits and ``ERROR`` can be set again after the reset, because a transfer that the reset cut off is sent once more.
+     - Its ``IRQ`` bits and ``ERROR`` can be set again after the reset, because a transfer that the reset cut off is sent once more. If ``fabric_rst_n`` falls within about one ``core_clk`` period before a ``fabric_clk`` edge while the transfer is open, they can be lost instead.
    * - Header while disabled
      - Waits at the input with ``shape_tready`` low.
    * - Event and W1C clear in the same cycle
