@@ -75,8 +75,8 @@ foreach net [$block getNets] {
   lappend arrival_sites [list $lane $site [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
-if {[llength $arrival_sites] != 24} {
-  fail "found [llength $arrival_sites] compare sites by their kept arrival parts, not 24"
+if {[llength $arrival_sites] != 20} {
+  fail "found [llength $arrival_sites] compare sites by their kept arrival parts, not 20"
 }
 puts "Kept compare nets held: $kept"
 
