@@ -163,11 +163,15 @@ clock edge at which the table samples the read address.
 Insertion select. The new-piece merge sits at the read side. Each cycle it
 compares the advanced key of the captured table entry with the key of the
 bucket's next new piece and passes the smaller. The read address for the next
-edge is chosen in the same cycle: the same entry again when a new piece went
-first, else the following one. An entry that waits is read again, so the data
-that is used is always one cycle old. The re-read leaves one empty cycle after
-a lone new piece, which therefore costs two cycles, while a run of new pieces
-costs one cycle each. This is the first of the three one-cycle recurrences.
+edge is chosen in the same cycle. When the table entry goes on, the address
+moves to the entry after the one already in flight. When the entry waits,
+because a new piece went first or the output holds the pass, the select keeps
+it in the lane's capture register and reads the following entry again, since
+that entry's first read arrives while the register is held. A waiting entry is
+therefore still there in the next cycle, and every new piece costs exactly one
+cycle, a lone one included. A full lane of 256 live pieces with 128 lone new
+ones takes 265 cycles a scanline (r36, against 392 when the entry was read
+again). This is the first of the three one-cycle recurrences.
 
 A table entry whose last scanline lies before the read scanline has ended. The
 span emitter still reads it, but it is not written again. No new piece goes
@@ -189,9 +193,9 @@ therefore move up to two places either way in one pass. A larger move leaves a
 descent, which the write side detects by comparing each written key with the
 one before. The window is the second recurrence.
 
-Ghosts and the empty cycle after a lone new piece still count toward a table
-entry's four cycles, so a move of two places across one of them can leave a
-descent. In the stream X, A, ghost, B, C, where X belongs between B and C, X
+Ghosts, and cycles in which a full output holds the pass, still count toward a
+table entry's four cycles, so a move of two places across one of them can leave
+a descent. In the stream X, A, ghost, B, C, where X belongs between B and C, X
 reaches its limit as C arrives and is written ahead of B. The next pass then
 restores the order.
 
@@ -796,8 +800,8 @@ rides in every key (bit 8 of the 24-bit key), and the base compare skips it.
 
    * - Compare site
      - Instances per lane
-   * - Insertion select (new piece against both carries and the held entry)
-     - 3
+   * - Insertion select (new piece against both carries)
+     - 2
    * - Ordering window (against its low and high entries)
      - 2
    * - Sort merge (the two list heads)
@@ -817,7 +821,7 @@ agree and the second operand's leaving bit when they differ. At each site the
 ECO adds ``tie_first`` in about three cells and moves the loads of
 ``arrival_first`` to it. The two carry compares of the insertion select share
 their operands' arrival and leaving bits, so synthesis keeps one
-``arrival_first`` for both, and one tie term serves them. That gives 24 tie
+``arrival_first`` for both, and one tie term serves them. That gives 20 tie
 terms for the four lanes.
 
 In the fabric domain the change adds one flop, ``CONTROL[8]``, and its read
@@ -847,9 +851,8 @@ lane through one buffer.
 
 The base has no leaving bit in its lane key pipelines. No base logic reads
 bit 8 of a key register, so synthesis dropped those registers. The ECO puts
-them back, which is most of its cost: 64 key-bit registers in the four lanes
-(the stage, window, held, written, previous and new-piece keys and the sort
-heads), besides ``CONTROL[8]``, the two synchronizer stages and the header
+them back, which is most of its cost: 60 key-bit registers in the four lanes
+(the stage, window, written, previous and new-piece keys and the sort heads), besides ``CONTROL[8]``, the two synchronizer stages and the header
 copy. Their data gates are copies of the gates that load the entry registers
 beside them. The rest of the logic is copied from the ECO revision's own
 synthesis, and a base net is reused only where it is fed by the same
@@ -945,11 +948,11 @@ can later go in by metal masks alone (``make GRADE=spare``, in
 ``build/spare``). It has the base's RTL, constraints, outline, macro places,
 pins and bump feed points, and two additions.
 
-First, synthesis keeps the 64 key-bit registers that the change reads
+First, synthesis keeps the 60 key-bit registers that the change reads
 (``eco/key_registers.txt``). No base logic reads them, so the base dropped
 them, and a metal change cannot add a register with its data gates. Their
 next-state logic is the same in the base and ECO RTL, since a key loads with
-its entry, so they cost 64 flops and their data gates (about 150 cells). The
+its entry, so they cost 60 flops and their data gates (about 150 cells). The
 netlist as a whole came out at 96,050 cells against the base's 93,071. The
 difference is the draw of the order in which synthesis takes the gates, which
 any change to its input draws anew: one name of a register that is kept
@@ -961,7 +964,7 @@ itself. What the change still needs once the key registers are kept (115
 cells and 6 repair buffers, r24) sets the groups, placed where those cells want
 to sit, plus general islands for changes not known yet:
 
-- a group at the centre of each of the 24 compare sites' kept arrival parts
+- a group at the centre of each of the 20 compare sites' kept arrival parts
   (majority, NOR2 and OR2 cells, inverters, an AO22 and two buffers);
 - a group at each lane's entry (four BUFx4 and two BUFx8);
 - groups beside the register block, the read-back of ``read_data[8]``, the
@@ -1052,7 +1055,7 @@ Power-recovered revision
 
 The power-recovered revision (``ocarina_frc-lp``, ``make GRADE=lp``, in
 ``build/lp``) is the base RTL with ``eco/low_power.patch`` applied to a copy,
-laid out as an ECO-ready base at 800 MHz: the 64 key-bit registers are kept,
+laid out as an ECO-ready base at 800 MHz: the 60 key-bit registers are kept,
 the spares follow the ECO-ready base's plan, and the outline, macros, 387 pins
 and feed points are release 1.0's. It gates the clock of every macro and of
 every register bank of 16 flops or more whose next-state condition is false on
@@ -1067,7 +1070,10 @@ each register group's next-state duty on the workload before any layout, and
 run r32 measured the gates as built: 17 macro gates and 42 bank gates on 2,169
 flops, with a predicted saving of 30.10 mW on the workload (28.82 mW from the
 macros' clock pins, 1.28 mW from the registers' clock pins, less the gates' own
-power and the macro clock buffers).
+power and the macro clock buffers). The insertion select has since lost its
+held-head registers, and the emitter's bottom corners grew from 13 to 17 bits,
+so the revision now has 38 bank gates on 2,101 flops. The table gives the
+gates as they stand, with the duties that r32 measured.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -1193,25 +1199,18 @@ Duty is the share of clock edges with the enable high on the workload run, count
      - 14.5, 48.9, 13.7, 9.2
    * - emitter event
      - ``event_left``, ``event_continues``, ``event_arrival``, ``event_link``, ``event_top_x``, ``event_bottom_x``
-     - 48
+     - 52
      - ``u_event_gate``
      - ``take``
      - loads on a read side (recurrence enable)
      - 14.5, 48.9, 13.7, 9.2
    * - emitter partner
      - ``partner_top_x``, ``partner_bottom_x``, ``partner_top_row``
-     - 38
+     - 42
      - ``u_partner_gate``
      - ``event_valid && right_boundary_pair``
      - loads on the right boundary's pair
      - 0.19, 0.02, 0, 0
-   * - insertion held head
-     - ``held_key``, ``held_discard``
-     - 25
-     - ``u_held_gate``
-     - ``captured_head``
-     - loads on a captured head (recurrence enable)
-     - 15.6, 50.0, 14.9, 9.9
    * - sort merge output
      - ``out_entry``
      - 128
@@ -1349,21 +1348,18 @@ Duty is the share of clock edges with the enable high on the workload run, count
 The whole ``hold`` and ``snapshot`` bundles are gated, their error and phase bits included. ``pending_code`` shares
 the always block and the condition of ``pending_where``, so it is gated with it.
 
-Three bank gates in each lane take their enable from an ordering recurrence:
-``u_event_gate`` (``take`` decodes the insertion select's new-piece compare),
-``u_held_gate`` (``captured_head``, a register of ``u_insert``) and
+Two bank gates in each lane take their enable from an ordering recurrence:
+``u_event_gate`` (``take`` decodes the insertion select's new-piece compare) and
 ``u_out_entry_gate`` (``take_a || take_b`` decodes the sort merge's head
 compare). Their paths start at the recurrences' registers, so they are in every
 margin list, and the routed layout's site report judges every lane gate's
-enable beside the compare sites. The gates of ``previous_key`` and the held
-head also clock key-bit registers (``previous_key[8]``, ``held_key[8]``),
-whose D logic is unchanged. The register block's ``error_where`` is not gated,
+enable beside the compare sites. The gate of ``previous_key`` also clocks a
+key-bit register (``previous_key[8]``), whose D logic is unchanged. The register block's ``error_where`` is not gated,
 because its condition includes a core-domain signal and a gate on
 ``fabric_clk`` takes its enable from that domain only.
 
-The testbench compares four gated banks with ungated copies of their registers
-on every edge (``swath_records``, ``hold``, ``previous_key`` and the held
-head), and an enable narrowed by one term fails it. The reset bench
+The testbench compares three gated banks with ungated copies of their registers
+on every edge (``swath_records``, ``hold`` and ``previous_key``), and an enable narrowed by one term fails it. The reset bench
 (``tb/reset_gate``) asserts the core reset with records waiting and a header
 offered in the first cycle after, and fails on a count register whose gate
 leaves the reset out.
