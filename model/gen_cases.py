@@ -514,6 +514,93 @@ def small():
     return stream.beats
 
 
+# Sides that leave their strip
+
+def boundary_crossings():
+    """A shallow left and right side across each strip boundary, eastward and westward.
+
+    Each side starts a little short of the boundary and ends far past it, so
+    that the edge's x on the bottom scanline of the trapezoid before the
+    boundary lies several grid units into the next strip.
+    """
+    polygons = []
+    for k, boundary in enumerate((4096, 8192, 12288)):
+        near = 20 + 9 * k
+        far = 140 + 50 * k
+        polygons += [
+            quad(boundary - near, boundary + 400, boundary + 400, boundary + far, 0, 13),
+            quad(boundary + near, boundary + 400, boundary + 400, boundary - far, 16, 29),
+            quad(boundary - 400, boundary - near, boundary + far, boundary - 400, 32, 45),
+            quad(boundary - 400, boundary + near, boundary - far, boundary - 400, 48, 61),
+        ]
+    return shapes(*polygons)
+
+
+def swath_edge_crossings():
+    """Sides across the west and east edges, and two sides of one scanline that reach past 2^15.
+
+    The last two shapes are one scanline high and give bottom corners of 49150
+    and -32767, which need bits 16:15 of the record.
+    """
+    return shapes(
+        [(300, 0), (700, 0), (700, 20), (-420, 20)],
+        quad(-500, 900, 900, 260, 22, 40),
+        [(15900, 0), (16000, 0), (16700, 20), (15900, 20)],
+        quad(15900, 16800, 16050, 15900, 22, 40),
+        [(0, 42), (32767, 43), (0, 43)],
+        [(16384, 44), (16384 - 32767, 45), (16300, 45), (16300, 44)],
+    )
+
+
+def shallow_shapes():
+    """A band across every boundary, a triangle on one, a clockwise quad and a placed cell."""
+    band = [(1000, 0), (1100, 0), (15100, 40), (15000, 40)]
+    triangle = [(12000, 2), (12600, 2), (12290, 27)]
+    clockwise = quad(3900, 4300, 3950, 3700, 20, 37)[::-1]
+    tilted = rotated_rectangle(8192, 30, 3000, 12, math.radians(4))
+    cell = [("polygon", [(0, -500), (12, 500), (0, 500)])]
+    return shapes(band, triangle, clockwise, tilted) + emit([("ref", 5, 4096, 4, cell)])
+
+
+def corners():
+    stream = Stream(4)
+
+    # a side across lanes 0 to 2, one across x = 4096 and one out to the west, each alone in its swath
+    stream.swath(20, shapes([(0, 0), (10000, 10), (0, 10)]))
+    stream.swath(40, shapes([(3000, 0), (4000, 0), (5000, 100), (3000, 100)]))
+    stream.swath(40, shapes([(100, 0), (600, 0), (600, 30), (-200, 30)]))
+
+    stream.swath(64, boundary_crossings())
+    stream.swath(48, swath_edge_crossings())
+    stream.swath(48, shallow_shapes())
+    return stream.beats
+
+
+# Lone new pieces in a full lane
+
+def insert_pairs(offset):
+    """64 rectangles in lane 1 and, from scanline 20, 64 more at the given offset.
+
+    With an offset of 5 each new side falls alone between two table entries,
+    and with 20 the new sides come in runs of two. The rectangles end on
+    scanlines 33 to 40 so that no scanline waits for the output.
+    """
+    polygons = []
+    for i in range(64):
+        x = 4096 + 8 + 62 * i
+        top = 40 - i % 8
+        polygons.append(m.rectangle(x, 0, x + 10, top))
+        polygons.append(m.rectangle(x + offset, 20, x + offset + 10, top))
+    return shapes(*polygons)
+
+
+def inserts():
+    stream = Stream(0x700)
+    stream.swath(40, insert_pairs(5))
+    stream.swath(40, insert_pairs(20))
+    return stream.beats
+
+
 # Files
 
 def write_hex(path, values):
@@ -595,6 +682,39 @@ def check_clean(base, eco):
     assert all(swath.error == 0 for swath in base.swaths + eco.swaths)
 
 
+def check_corners(base, eco):
+    check_clean(base, eco)
+    for result in (base, eco):
+        first = m.decode_trapezoid(result.swaths[0].lane_records[0][0])
+        assert (first["top"], first["bottom"], first["right_top"], first["right_bottom"]) == (0, 4, 500, 4500)
+        bounds = m.strip_bounds(m.LANES)
+        outside = set()
+        corners = []
+        for swath in result.swaths:
+            for lane, records in enumerate(swath.lane_records):
+                for fields in map(m.decode_trapezoid, records):
+                    for corner in (fields["left_bottom"], fields["right_bottom"]):
+                        corners.append(corner)
+                        if not bounds[lane] <= corner <= bounds[lane + 1]:
+                            outside.add(lane)
+        assert outside == set(range(m.LANES)), outside
+        assert min(corners) < 0 and max(corners) >= 1 << 15, (min(corners), max(corners))
+
+
+def check_inserts(base, eco):
+    check_clean(base, eco)
+    for result in (base, eco):
+        live, displacement, passes = lane_summary(result)
+        assert live == [0, 256, 0, 0] and max(displacement) == 0 and passes == 0, (live, displacement, passes)
+    for swath in m.split_packets(inserts()):
+        pieces = m.load_swath(swath, m.LANES).pieces
+        lane = [piece for piece in pieces if 1 in piece.arrival]
+        assert len(lane) == len(pieces) == 256
+        assert sum(1 for piece in lane if piece.start <= 20 < piece.end) == 256
+        assert sum(1 for piece in lane if piece.start == 20) == 128
+        assert all(piece.end > 20 for piece in lane)
+
+
 CASE_LIST = (
     ("workload", workload, check_workload),
     ("basic", basic, check_basic),
@@ -602,6 +722,8 @@ CASE_LIST = (
     ("errors", errors, check_errors),
     ("reset", reset, check_clean),
     ("small", small, check_clean),
+    ("corners", corners, check_corners),
+    ("inserts", inserts, check_inserts),
 )
 
 

@@ -1,11 +1,15 @@
-"""Hand-computed checks of the reference model."""
+"""Checks of the reference model: hand-computed records, and every case drawn against its polygons."""
 
+import bisect
 import sys
 from pathlib import Path
+
+import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 import frc_model as m  # noqa: E402
+import gen_cases  # noqa: E402
 
 
 def swath(number, height, *shapes, x_origin=0, y_origin=0):
@@ -231,3 +235,200 @@ def test_crossing_overflow():
     # one fewer trapezoid stays within the limit
     result = m.run(swath(0, 16, *shapes[:-3]))
     assert result.swaths[0].error == 0
+
+
+# Sides drawn between their corners against the polygons' own coverage
+#
+# This check decodes the input and the records by itself and follows only the
+# interface's rules: the edge's x on each scanline, nonzero winding and the
+# swath's width. Each side is drawn as the straight line between its corners,
+# and every scanline of a swath without an error must be covered as the
+# polygons cover it, except within one grid unit of an edge.
+
+SWATH_WIDTH = 16384
+ORIENTATIONS = ((1, 0, 0, 1), (0, -1, 1, 0), (-1, 0, 0, -1), (0, 1, -1, 0),
+                (1, 0, 0, -1), (0, 1, 1, 0), (-1, 0, 0, 1), (0, -1, -1, 0))
+EPSILON = 1e-9
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def geometry(record):
+    """Scanlines and corners of a trapezoid record, with 17-bit bottom corners."""
+    left_bottom = ((record >> 33) & 3) << 15 | (record >> 50) & 0x7FFF
+    right_bottom = ((record >> 31) & 3) << 15 | (record >> 35) & 0x7FFF
+    return ((record >> 108) & 0x1FFF, (record >> 95) & 0x1FFF, (record >> 80) & 0x7FFF,
+            (record >> 65) & 0x7FFF, signed(left_bottom, 17), signed(right_bottom, 17))
+
+
+def polygons_of(packet):
+    """Height and swath-relative polygons of a packet that loads without an error."""
+    header = packet[0][1]
+    height = (header >> 95) & 0x1FFF
+    x_origin, y_origin = signed(header, 32), signed(header >> 32, 32)
+    matrix, offset, stack = (1, 0, 0, 1), (0, 0), []
+    polygons = []
+    index = 1
+    while index < len(packet):
+        data = packet[index][1]
+        kind = data >> 124
+        index += 1
+        if kind == 2:
+            stack.append((matrix, offset))
+            a, b, c, d = matrix
+            e, f, g, h = ORIENTATIONS[(data >> 64) & 7]
+            x, y = signed(data, 32), signed(data >> 32, 32)
+            offset = (signed(offset[0] + a * x + b * y, 30), signed(offset[1] + c * x + d * y, 30))
+            matrix = (a * e + b * g, a * f + b * h, c * e + d * g, c * f + d * h)
+        elif kind == 3:
+            matrix, offset = stack.pop()
+        elif kind == 4:
+            count = data & 0x1FF
+            halves = []
+            for beat in packet[index:index + (count + 1) // 2]:
+                halves += [beat[1] & ((1 << 64) - 1), beat[1] >> 64]
+            index += (count + 1) // 2
+            a, b, c, d = matrix
+            vertices = []
+            for half in halves[:count]:
+                x, y = signed(half, 32), signed(half >> 32, 32)
+                vertices.append((signed(offset[0] + a * x + b * y, 30) - x_origin,
+                                 signed(offset[1] + c * x + d * y, 30) - y_origin))
+            polygons.append(vertices)
+    return height, polygons
+
+
+def edges_of(polygons):
+    """(ya, yb, xa, dx, winding) of every edge that is not horizontal."""
+    edges = []
+    for vertices in polygons:
+        area2 = sum((x0 - x1) * (y0 + y1) for (x0, y0), (x1, y1) in zip(vertices, vertices[1:] + vertices[:1]))
+        for (x0, y0), (x1, y1) in zip(vertices, vertices[1:] + vertices[:1]):
+            if y0 == y1:
+                continue
+            winding = 1 if y1 < y0 else -1
+            if area2 < 0:
+                winding = -winding
+            if y0 > y1:
+                x0, y0, x1, y1 = x1, y1, x0, y0
+            edges.append((y0, y1, x0, x1 - x0, winding))
+    return edges
+
+
+def merged(spans):
+    out = []
+    for low, high in sorted(spans):
+        if high - low <= EPSILON:
+            continue
+        if out and low <= out[-1][1] + EPSILON:
+            out[-1][1] = max(out[-1][1], high)
+        else:
+            out.append([low, high])
+    return out
+
+
+def holder(x, spans):
+    """The span of a merged list that starts at or before x, if any."""
+    index = bisect.bisect_right(spans, x, key=lambda span: span[0]) - 1
+    return spans[index] if index >= 0 else None
+
+
+def inside(x, spans):
+    span = holder(x, spans)
+    return span is not None and x < span[1]
+
+
+def active_edges(edges, height):
+    lines = [[] for _ in range(height)]
+    for edge in edges:
+        for y in range(max(edge[0], 0), min(edge[1], height)):
+            lines[y].append(edge)
+    return lines
+
+
+def coverage(edges, y):
+    """Covered spans of scanline y, and the x of every edge on it."""
+    crossings = sorted((xa + (2 * (y - ya) + 1) * dx // (2 * (yb - ya)), winding)
+                       for ya, yb, xa, dx, winding in edges)
+    spans = []
+    total = 0
+    for (x, winding), (next_x, _) in zip(crossings, crossings[1:] + [(None, 0)]):
+        total += winding
+        if total and next_x is not None:
+            spans.append((max(x, 0), min(next_x, SWATH_WIDTH)))
+    return merged(spans), [min(max(x, 0), SWATH_WIDTH) for x, _ in crossings]
+
+
+def drawn(records, height):
+    """Spans of every scanline, each side drawn as a straight line between its corners."""
+    spans = [[] for _ in range(height)]
+    for record in records:
+        top, bottom, left_top, right_top, left_bottom, right_bottom = geometry(record)
+        assert 0 <= top < bottom <= height, (top, bottom, height)
+        for y in range(top, bottom):
+            share = (y - top) / (bottom - top)
+            left = left_top + (left_bottom - left_top) * share
+            right = right_top + (right_bottom - right_top) * share
+            spans[y].append((left, right))
+    return [merged(line) for line in spans]
+
+
+def misdrawn(beats, records):
+    """Scanlines on which drawn and own coverage differ further than a grid unit from every edge."""
+    packets = [[]]
+    for beat in beats:
+        packets[-1].append(beat)
+        if beat[0]:
+            packets.append([])
+    swath_records = [[]]
+    for tlast, record in records:
+        if tlast:
+            swath_records[-1] = (swath_records[-1], record)
+            swath_records.append([])
+        else:
+            swath_records[-1].append(record)
+
+    faults = []
+    for packet, (trapezoids, end) in zip(packets[:-1], swath_records[:-1]):
+        number = (end >> 108) & 0xFFFF
+        if (end >> 104) & 0xF:
+            continue
+        height, polygons = polygons_of(packet)
+        lines = active_edges(edges_of(polygons), height)
+        shown = drawn(trapezoids, height)
+        for y in range(height):
+            own, anchors = coverage(lines[y], y)
+            near = merged((x - 1 - EPSILON, x + 1 + EPSILON) for x in anchors)
+            cuts = sorted({x for span in own + shown[y] for x in span})
+            for low, high in zip(cuts, cuts[1:]):
+                middle = (low + high) / 2
+                if high - low <= EPSILON or inside(middle, own) == inside(middle, shown[y]):
+                    continue
+                window = holder(low, near)
+                if window is None or high > window[1]:
+                    faults.append(f"swath {number} scanline {y}: [{low:.2f}, {high:.2f}) is "
+                                  f"{'missing' if inside(middle, own) else 'drawn but not covered'}")
+    return faults
+
+
+CASE_BUILDS = {name: build for name, build, _ in gen_cases.CASE_LIST}
+
+
+@pytest.mark.parametrize("edge_order", (0, 1))
+@pytest.mark.parametrize("name", CASE_BUILDS)
+def test_sides_follow_their_edges(name, edge_order):
+    beats = CASE_BUILDS[name]()
+    faults = misdrawn(beats, m.run(beats, edge_order).records)
+    assert not faults, f"{len(faults)} faults, first: " + "; ".join(faults[:4])
+
+
+def test_bottom_corner_past_the_west_edge():
+    beats = swath(0, 40, m.polygon([(100, 0), (600, 0), (600, 30), (-200, 30)]))
+    record = lanes_of(m.run(beats))[0][0]
+    # the left side is at 95 - 10 r and leaves the swath after scanline 9, so its bottom corner is -5
+    assert geometry(record) == (0, 10, 95, 600, -5, 600)
+    assert (record >> 50) & 0x7FFF == 0x7FFB and (record >> 33) & 3 == 3
+
