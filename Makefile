@@ -585,9 +585,13 @@ endif
 SIGNOFF_JOBS ?= 10
 SIGNOFF_PARALLEL ?= 3
 RELEASE_BARS = python3 scripts/release_bars.py
+# SIGNOFF_RECORD=1 makes every sign-off a record run instead, which renews the configuration's rows in
+# runs/signoff.csv after a change that moves its figures. A record run cannot take the release bars.
+SIGNOFF_RECORD ?=
 define signoff_run
 @mkdir -p $(call check_folder,$(1))
-flags=$$($(RELEASE_BARS) $(SIGNOFF_CONFIG) $(DESIGN_TOP)-$(1) $(RELEASE_WITH_$(1))) || exit 1; \
+flags=$$($(if $(SIGNOFF_RECORD),echo --record,$(RELEASE_BARS) $(SIGNOFF_CONFIG) $(DESIGN_TOP)-$(1) $(RELEASE_WITH_$(1)))) \
+  || exit 1; \
   signoff run $(SIGNOFF_CONFIG) $(2) -j $(SIGNOFF_JOBS) $$flags --out build/signoff/$(DESIGN_TOP)-$(1) \
   > $(call check_folder,$(1))/signoff.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(error|fail|miss)" \
   $(call check_folder,$(1))/signoff.log; exit $$status

@@ -11,7 +11,7 @@ gds = "build/eco/final.gds"
 start = "build/flow/final.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
 # The ECO adds these 64 flops on existing clock leaves and takes out the four gates of the old read-back of
-# CONTROL bit 8 (names from the routed base of run r08).
+# CONTROL bit 8 (names from the routed base of run r36).
 except = [
   "u_back_end.g_lane[0].u_lane.previous_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[0].u_lane.stage_key[8]$_DFF_P_",
@@ -77,10 +77,10 @@ except = [
   "u_regs.control_edge_order$_SDFFE_PP0P_",
   "u_status_cdc.u_edge_order_sync.meta$_SDFF_PP0_",
   "u_status_cdc.u_edge_order_sync.stable$_SDFF_PP0_",
-  "_100319_",
-  "_100320_",
-  "_129639_",
-  "_129640_"
+  "_105378_",
+  "_105379_",
+  "_135884_",
+  "_135885_"
 ]
 reason = "the ECO adds the edge-order compare and its control bit on the routed base; the clock tree and macros stay where they are"
 

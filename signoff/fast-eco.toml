@@ -10,7 +10,7 @@ gds = "build/fast/eco/final.gds"
 start = "build/fast/final.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
 # The ECO adds these 64 flops on existing clock leaves and takes out the four gates of the old read-back of
-# CONTROL bit 8 (names from the grade's routed layout of run r18).
+# CONTROL bit 8 (names from the grade's routed layout of run r36).
 except = [
   "u_back_end.g_lane[0].u_lane.previous_key[8]$_DFFE_PP_",
   "u_back_end.g_lane[0].u_lane.stage_key[8]$_DFF_P_",
@@ -76,10 +76,10 @@ except = [
   "u_regs.control_edge_order$_SDFFE_PP0P_",
   "u_status_cdc.u_edge_order_sync.meta$_SDFF_PP0_",
   "u_status_cdc.u_edge_order_sync.stable$_SDFF_PP0_",
-  "_095752_",
-  "_095753_",
-  "_120721_",
-  "_128482_"
+  "_099152_",
+  "_099153_",
+  "_124212_",
+  "_124213_"
 ]
 reason = "the ECO adds the edge-order compare and its control bit on the grade's routed layout; the clock tree and macros stay where they are"
 
