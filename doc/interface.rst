@@ -342,20 +342,23 @@ every trapezoid closes.
 
 A trapezoid record gives the scanline range ``[top, bottom)`` and the x of each
 side at ``top`` and at ``bottom``. A boundary side's x is ``B_k`` or ``S_k+1``.
-A piece side's x at ``top`` is its key x clamped to ``[B_k, S_k+1]``, which
-moves only the west piece, from -1 to 0. At ``bottom`` it is the same where the
-piece's key x on the bottom scanline lies in strip k and is not limited. Where
-the piece has left the strip, or its key x is limited at the swath's west or
-east edge, the bottom corner is the piece's own ``x(bottom)`` from the formula
-above. That value lies within one step of the strip, from -32769 to 49151, so a
-bottom corner is a 17-bit two's complement number.
+A piece side's x at ``top`` is its key x, which lies in the strip there. At
+``bottom`` it is its key x where that lies in strip k and is not limited, with
+-1 read as 0 in lane 0. Where the piece has left the strip, or its key x is
+limited at the swath's west or east edge, the bottom corner is the piece's own
+``x(bottom)`` from the formula above. That value lies within one step of the
+strip, from -32769 to 49151, so a bottom corner is a 17-bit two's complement
+number.
 
 The rasterizer joins each side's two corners with a straight line, which
 follows the edge within a grid unit on every scanline that the trapezoid
 covers. The bottom corners are sampled on the bottom scanline, which the
-trapezoid does not cover, so at a pointed end they can cross by a grid unit,
-and a bottom corner can lie outside the strip or the swath. For example, the
-triangle (20,0), (30,0), (25,10) gives bottom corners 25 and 24. The polygon
+trapezoid does not cover, so they can lie outside the strip or the swath and
+can cross. At a pointed end inside the strip they cross by a grid unit at most:
+the triangle (20,0), (30,0), (25,10) gives bottom corners 25 and 24. Where a
+side has left the strip they can cross by up to the two sides' last steps, so
+the rasterizer takes nothing from the width at the bottom and fills only the
+scanlines ``[top, bottom)``. The polygon
 (0,0), (10000,10), (0,10) in a swath of height 20 has the edge
 ``x(r) = 500 + 1000 r``, and lane 0's trapezoid ``[0,4)`` has right corners
 500 and 4500, since scanline 4 lies in strip 1.
@@ -595,6 +598,8 @@ Where requests meet
      - Takes effect at the next swath header.
    * - Fabric reset during a swath
      - The swath runs to its end with the settings it copied. Its end record is still counted, and ``IRQ`` bits set after the reset ends.
+   * - Record offered at ``trap_valid`` when a core reset begins
+     - Not transferred, since ``trap_valid`` is low from the first cycle of the reset. It is dropped with the swath and sets no ``IRQ`` bit, ``ERROR`` or count.
    * - End record taken just before a core reset
      - Its ``IRQ`` bits and ``ERROR`` are still set, since a core reset alone does not drop an event on its way to the registers.
    * - End record taken just before a fabric reset

@@ -173,6 +173,14 @@ cycle, a lone one included. A full lane of 256 live pieces with 128 lone new
 ones takes 265 cycles a scanline (r36, against 392 when the entry was read
 again). This is the first of the three one-cycle recurrences.
 
+We count the 7-cycle rule from the cycle in which the select takes an entry
+from the capture register, and the lane's landing assertion checks it so. An
+entry that waits behind k new pieces was read from the macro k cycles before
+that. A pass never writes the table that it reads, so the held data is what a
+fresh read would give, and the pass still ends at most 7 cycles after its last
+take, which keeps the scanline turnaround as short as before. Read from the
+macro's read instead, the rule does not hold for such an entry (review D1).
+
 A table entry whose last scanline lies before the read scanline has ended. The
 span emitter still reads it, but it is not written again. No new piece goes
 ahead of an ended entry, because the new piece's place is only known against
@@ -642,7 +650,11 @@ with two exceptions that the protocols need. ``trap_ready`` drives the enable
 of the output register directly, through the select of the two-entry skid
 buffer, and has the whole 0.71 ns for that. The AHB address-phase inputs feed
 the response registers directly, including the decode for the read data, and
-have 2.96 ns.
+have 2.96 ns. ``shape_tready``, ``trap_valid`` and ``trap_last`` are their
+registers ANDed with the synchronized core reset, so that each is low from the
+first cycle of a reset. The reset register's path to the trap pins crosses the
+block and has the 0.71 ns output budget, which the sign-off's port timing
+judges.
 
 Inside the block
 ~~~~~~~~~~~~~~~~
