@@ -6,9 +6,11 @@ requirements alone, by working concrete cases through it. The first review
 gave R1 to R11, the second gave S1 to S5, S6 comes from the first workload run of
 the lane, and S7 from planning the ECO on the flat netlist. Later work that
 changed the architecture was reviewed the same way: E1 to E4 for the 1 GHz
-grade's ECO, M1 to M5 for the ECO-ready base and its metal-only ECO, and P1 to
-P6 for the power-recovered revision. Every finding below was accepted, and
-the specification carries its fix. The last column names the test or run that
+grade's ECO, M1 to M5 for the ECO-ready base and its metal-only ECO, P1 to
+P6 for the power-recovered revision, and D1 to D7 for the mends of the bottom
+corners, the lone new piece and the output valid in reset. Every finding below
+was accepted, and the specification carries its fix, but for D1 and D2, whose
+rows say what stands instead. The last column names the test or run that
 must show that the fix works. Testbench runs are named as in ``tb/README.rst``
 (``test=basic`` and so on), and a case inside a run by its swath in
 ``model/gen_cases.py``.
@@ -141,7 +143,7 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - high
      - The header copy of ``edge_order`` drives a buffer in each lane, and a spare flop of the common drive cannot be resized in metal. At 800 MHz an SDFHx1 there read 0.365 ns of slew.
      - The header group holds two SDFHx4 and two BUFx12f spares, each lane's entry four BUFx4 and two BUFx8. Spare flops are held against resizing from stitching on. Repair buffers count in the spare plan's rule like the patch's own cells.
-     - The metal-only ECO's electrical check and the setup slack through the 24 compare sites (``make GRADE=spare site-slack-eco``, run r25)
+     - The metal-only ECO's electrical check and the setup slack through the compare sites (``make GRADE=spare site-slack-eco``, run r25 with 24 sites, 20 since r36)
    * - M3
      - high
      - The stitcher kept only registers named like synchronizers off chain ends, so a spare flop at a chain's end could become a synchronizer's first stage and reach a scan output.
@@ -165,7 +167,7 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
    * - P2
      - high
      - The lane tables' selects are outputs of the ordering recurrences, so gates enabled from them end those paths at an enable whose clock arrives earlier, and no margin list names it.
-     - Every macro gate is enabled from registered state known a cycle ahead, and the select stays on ``ce_in``. Where a gate enable decodes a recurrence's registers (the tables' ``table_done`` and ``window_empty``, three bank gates a lane), its paths start at the recurrences' registers and so sit in every margin list, and the placement report and the routed site report judge every lane gate's enable.
+     - Every macro gate is enabled from registered state known a cycle ahead, and the select stays on ``ce_in``. Where a gate enable decodes a recurrence's registers (the tables' ``table_done`` and ``window_empty``, two bank gates a lane since r36), its paths start at the recurrences' registers and so sit in every margin list, and the placement report and the routed site report judge every lane gate's enable.
      - ``reports/loop_slack.txt`` after placement (gate enables 431.1 ps against 312.5 ps) and ``make GRADE=lp site-slack`` and ``site-slack-eco`` after routing (r34)
    * - P3
      - high
@@ -176,7 +178,7 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - medium
      - A bank gated by its load enable alone gets no clock during a core reset in a cycle without a load, keeps its value, and the next end record carries a wrong count.
      - Every bank gate's enable is its whole next-state condition, reset included, and the duties were measured that way.
-     - ``tb/reset_gate`` (``make reset-gate-bench``, ``reset-gate-netlist``; a count register gated on a take alone fails in ``make reset-gate-test``); four banks compared with ungated copies on every edge in the testbench
+     - ``tb/reset_gate`` (``make reset-gate-bench``, ``reset-gate-netlist``; a count register gated on a take alone fails in ``make reset-gate-test``); banks compared with ungated copies on every edge in the testbench (three since r36)
    * - P5
      - medium
      - CI already takes about 21 minutes with all cores pinned, and another flow, proof and bench run does not fit.
@@ -187,3 +189,38 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - The ECO-ready base's 2,770 unexplained cells belong to the base RTL's synthesis with the keep list; a cause found on the power-recovered synthesis would say nothing about them.
      - Isolated on the base RTL: synthesis with the keep list, without it, with halves and kinds of it, with one name and with three seeds, cells compared by module and type.
      - Run r30 (the draw of synthesis's gate order, not the kept registers)
+   * - D1
+     - high
+     - With a waiting entry kept in the capture register, an entry read from the macro at edge 0 waits behind k new pieces and lands at edge 3 + k + its window cycles, past requirement 4's 7 cycles counted from that read, and S3's re-read is gone.
+     - Not taken. The rule is counted from the select's take, which the landing assertion checks, since the pass never writes the table it reads and its turnaround still ends 7 cycles after the last take. A design that refreshes a waiting entry with a second capture register and counts the window's limit from the read was worked out but not built. The requirement's owner has to rule on the reading.
+     - The lane's landing assertion in every run; ``test=workload +case=inserts`` (265 cycles)
+   * - D2
+     - medium
+     - A two-place move with a ghost inside it (X 990, A 995, B 1000, G 1005 ending, C 1010, X advancing to 1002) leaves a descent in the window, although the swath's largest move by the vectors' count is 2.
+     - The interface now says that a ghost or a cycle held by the output counts as a place, so such a move may take an extra pass, and the test-vector description says the same. The cases whose largest move is 2 pass the testbench's no-extra-pass check. The window is unchanged.
+     - ``test=moves``, ``test=workload`` (``EXTRA_PASSES`` = 0 where the largest move is 2)
+   * - D3
+     - medium
+     - With exact bottom corners, lane 1's trapezoid [5,10) of the triangle (0,0), (16000,0), (8000,10) has its left corner at 8400 against the right boundary at 8192, so "cross by a grid unit" understates the crossing.
+     - The interface gives the crossing as up to the two sides' last steps and says that the rasterizer fills only ``[top, bottom)``.
+     - ``test=basic +case=corners``; the model tests' drawn-coverage check
+   * - D4
+     - low
+     - A side in lane 0 whose x on the bottom scanline is exactly -1 is in the strip and not limited, so its corner is 0, where one at -2 gets -2. The interface's "moves only the west piece" was wrong, since the west piece is never a side.
+     - The interface states the -1 case and drops the west-piece clause.
+     - The model tests' drawn-coverage check (within a grid unit)
+   * - D5
+     - medium
+     - A record offered when a core reset begins: if the sent events came from the output register rather than the port handshake, ``IRQ`` and ``ERROR`` would be set for a record the rasterizer never took.
+     - The sent events come from the gated ``trap_valid``, and the interface has a row for the case.
+     - ``tb/reset_gate`` (records waiting at the port across the reset)
+   * - D6
+     - low
+     - ``trap_valid`` and ``trap_last`` now pass a gate fed by the reset synchronizer, a path across the block that the rule "outputs launched by registers next to their pins" does not budget.
+     - The specification lists the exception with its 0.71 ns output budget, which the sign-off's port timing judges at both grades.
+     - The sign-off's slack check of every configuration (r36)
+   * - D7
+     - medium
+     - The mends change the RTL under the six released configurations, and the ECO counts, spare tables, kept registers and gate counts in the specification are stale.
+     - Every configuration is laid out again from the mended RTL and signed off by a record run; the counts are taken again from those layouts.
+     - Runs r36 and r37
