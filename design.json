@@ -77,12 +77,12 @@
       "+test=errors",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=backpressure +seed=3",
       "+test=core_reset",
-      "+test=core_reset +seed=2",
       "+test=fabric_reset",
       "+test=regs",
-      "+test=order"
+      "+test=order",
+      "+test=basic +case=corners",
+      "+test=workload +case=inserts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -102,3 +102,15 @@ reason = "the status bundle and the end-record events are held in the core while
 [[retimed]]
 registers = ["u_front_end.u_builder.u_divider.*"]
 reason = "synthesis re-encodes the shared divider's pipeline registers; the placed netlist is proved equal to the RTL as a whole by the equivalence run in CI (2,339 compare points)"
+
+# Every run within 270 cycles a scanline, the insertion case's included, since the locked goal reads the workload's run alone
+[[goal]]
+figure = "bench_max_lane_scanline_cycles"
+max = 270
+
+# Seed repeats of two tests, which still count for coverage and mutants
+# They left the design's bench to make room for the corners and insertion runs, since a bench has twelve runs at most.
+[[extra_bench]]
+top = "ocarina_frc_tb"
+files = ["tb/frc_tb_if.sv", "tb/frc_tb_pkg.sv", "tb/ocarina_frc_tb.sv"]
+plusargs = ["+test=backpressure +seed=3", "+test=core_reset +seed=2"]
