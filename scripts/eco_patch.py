@@ -727,7 +727,8 @@ def main():
             if base.loads.get(net) or net in base.ports:
                 continue
             driver = base.driver.get(net)
-            if not driver or not driver[0]:
+            # A net read by two swept gates comes up twice, and its driver is gone the second time.
+            if not driver or not driver[0] or driver[0] not in base.insts:
                 continue
             inst = driver[0]
             master, pins = base.insts[inst]
