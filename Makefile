@@ -25,6 +25,9 @@ METAL_TOP_LAYER := M5
 # A touched net keeps its wires above M5 and the M5 jogs between two of its kept vias: over a macro, where M4 is
 # blocked, no new wire could join two such vias (lane 3's window compare on the first metal-only layout).
 export METAL_KEEP_ABOVE := M5
+# Landing pads above M5 are held and pinless landings lengthened to the minimum area, as on the power-recovered
+# base: without them the router met an M5 line end beside an unheld landing pad on this base too (r36).
+METAL_HOLD_FLAGS := --landing-patches
 ECO_PATCH_FLAGS := --spares 'spare_*'
 SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 else ifeq ($(GRADE),lp)
@@ -54,6 +57,7 @@ BUILD := build/flow
 DESIGN ?= design.json
 FUNC_SDC := constraints/func.sdc
 export FLOW_SETTINGS :=
+GRADE_FILES := flow/pins_release_1_0.tcl
 export RECURRENCE_SHARE := 0.25
 SIGNOFF_CONFIG := signoff/ocarina_frc.toml
 endif

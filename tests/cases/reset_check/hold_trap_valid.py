@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Copy of the final netlist in which the trap_valid register holds its value and ignores reset."""
+"""Copy of the final netlist in which the register behind trap_valid holds its value and ignores reset."""
 import re
 import sys
 
-REGISTER = "u_back_end.u_trap_merge.trap_valid"
+REGISTER = "u_back_end.u_trap_merge.output_valid"
 
 
 def main():
