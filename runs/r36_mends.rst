@@ -135,5 +135,7 @@ Not run or not done
 - The literal 7-cycle rule of requirement 4, counted from the macro read, no
   longer holds for an entry that waits behind new pieces (review D1); the
   landing assertion counts from the select's take.
-- The reset bench ran on the RTL of every configuration, not on the relaid
-  netlists (``make reset-gate-netlist``).
+- The reset bench ran on the RTL of all five RTL configurations
+  (``make reset-gate-configs``, 25 runs pass) and on the final netlists of the
+  base and the power-recovered base (``make reset-gate-netlist``, one run each,
+  pass in 40 s and 138 s), not on the other final netlists.
