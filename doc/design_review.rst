@@ -192,7 +192,7 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
    * - D1
      - high
      - With a waiting entry kept in the capture register, an entry read from the macro at edge 0 waits behind k new pieces and lands at edge 3 + k + its window cycles, past requirement 4's 7 cycles counted from that read, and S3's re-read is gone.
-     - Not taken. The rule is counted from the select's take, which the landing assertion checks, since the pass never writes the table it reads and its turnaround still ends 7 cycles after the last take. A design that refreshes a waiting entry with a second capture register and counts the window's limit from the read was worked out but not built. The requirement's owner has to rule on the reading.
+     - Not taken. The rule is counted from the select's take, which the landing assertion checks, since the pass never writes the table it reads and its turnaround still ends 7 cycles after the last take. A design that refreshes a waiting entry through a second capture register and counts the window's limit from the read was considered but not built, since it also changes the window, the second recurrence, and its proof. The requirement's owner has to rule on the reading.
      - The lane's landing assertion in every run; ``test=workload +case=inserts`` (265 cycles)
    * - D2
      - medium
