@@ -573,8 +573,9 @@ ended on the scanline before, which keeps its place in the stream, and a cycle
 in which a full output holds the pass. A two-place move with such a place
 inside it may therefore leave a descent, and so does any larger move. The lane
 removes a descent with extra ordering passes before the next scanline, counted
-in ``EXTRA_PASSES``. A lane with 256 live pieces, new ones included, and no
-such move finishes a scanline in 270 core cycles or fewer.
+in ``EXTRA_PASSES``. A lane with 256 live pieces, new ones included, no such
+move and an output that takes its records finishes a scanline in 270 core
+cycles or fewer.
 ``LONGEST_SCANLINE`` reports the longest scanline pass, measured from the start
 of one scanline to the start of the next.
 
