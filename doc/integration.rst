@@ -23,13 +23,28 @@ the same patch on the grade's routed layout. Both are described under their
 own headings below, as are the ECO-ready base and the metal-only ECO on it,
 and everything else here is of the two 800 MHz revisions.
 
-The figures of the 800 MHz revisions are those of release 1.0's run (r13),
-one ``make signoff`` from a fresh clone that rebuilt both revisions. Release
-1.1's run (r19), release 1.2's (r23) and release 1.3's (r27) rebuilt the same
-layouts and gave the same sign-off figures.
-Its base layout is the one first routed in r08, rebuilt byte for byte, so
-earlier records of that layout still apply to it. A figure marked *estimate* rests on the SRAMs' timing model,
-which the kit gives for the typical corner only.
+The RTL was mended after release 1.3, and every configuration was laid out
+again from it (r36) and signed off by a record run (r37). Three things change
+for the chip:
+
+- A trapezoid's bottom corner is a 17-bit two's complement value, its low 15
+  bits where they were (``trap_data[64:50]`` and ``[49:35]``) and its high bits
+  in ``trap_data[34:33]`` and ``[32:31]``, which were zero. It can lie outside
+  the lane's strip and outside the swath, and the two bottom corners can cross,
+  so the rasterizer must fill only the scanlines ``[top, bottom)`` and take
+  nothing from the width at the bottom. Every record whose sides stay in their
+  strip is bit for bit what it was.
+- ``trap_valid`` and ``trap_last``, like ``shape_tready``, are low from the
+  first cycle of a core reset; each is its register ANDed with the
+  synchronized reset.
+- A lane with 256 live pieces, new ones included, finishes a scanline in 265
+  cycles with the output taking its records.
+
+The ports, outline, pins, bump grid and supply layers are those of release 1.0
+in every configuration. Where a figure below names a run before r36, it is
+that of the RTL before the mends, and the README's tables give the figures of
+r37. A figure marked *estimate* rests on the SRAMs' timing model, which the kit
+gives for the typical corner only.
 
 Ports and pins
 --------------
