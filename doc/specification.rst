@@ -864,16 +864,21 @@ lane through one buffer.
 The base has no leaving bit in its lane key pipelines. No base logic reads
 bit 8 of a key register, so synthesis dropped those registers. The ECO puts
 them back, which is most of its cost: 60 key-bit registers in the four lanes
-(the stage, window, written, previous and new-piece keys and the sort heads), besides ``CONTROL[8]``, the two synchronizer stages and the header
-copy. Their data gates are copies of the gates that load the entry registers
+(the stage, window, written, previous and new-piece keys and the sort heads),
+besides ``CONTROL[8]``, the two synchronizer stages and the header copy. Their data gates are copies of the gates that load the entry registers
 beside them. The rest of the logic is copied from the ECO revision's own
 synthesis, and a base net is reused only where it is fed by the same
 registers.
 
+The table gives the ECO on the base of release 1.0 (r10), before the mends,
+when it still had the held-head register and 24 tie terms. On the mended RTL's
+base (r36) it adds 291 cells, 64 scan flops and 20 majority cells among them,
+and removes 4, 295 of 300.
+
 .. list-table::
    :header-rows: 1
 
-   * - Cells
+   * - Cells (r10)
      - Count
    * - Scan flops (key bit 8, control bit, synchronizer, header copy)
      - 68
@@ -893,7 +898,7 @@ registers.
 No base cell is moved or resized, because legalization locks every other cell.
 ``scripts/eco_disturbance.py`` (``make eco-check``) counts added, removed,
 moved and resized cells from the two DEFs and checks the clock tree and the
-macros, 298 of 300 on the strict count. The margin is thin, so a change to
+macros, 298 of 300 on the strict count in r10 and 295 in r36. The margin is thin, so a change to
 the ECO that adds hold buffers must be counted again. Each new flop takes the
 clock leaf, scan enable and chain position of its nearest register of the
 same clock, ahead of it, so no chain gains a new end and no synchronizer's
@@ -925,7 +930,7 @@ and sources that meets the site's kept ``x_equal`` at one gate.
 .. list-table::
    :header-rows: 1
 
-   * - Cells of the grade's ECO
+   * - Cells of the grade's ECO (r21)
      - Count
    * - Scan flops (key bit 8, control bit, synchronizer, header copy)
      - 68
@@ -950,7 +955,8 @@ pin. A repair step then spends what the patch leaves of the limit (33 cells):
 it may size the new cells and buffer their nets to 10% below the slew and
 capacitance limits, and repair setup and hold, with every base cell and base
 net held. It fails if it would add more cells than are left. On the grade it
-resized two new cells and added two buffers, 269 of 300 in all.
+resized two new cells and added two buffers, 269 of 300 in all (r21). On the
+mended RTL's grade (r36) the ECO adds 258 cells and removes 4, 262 of 300.
 
 ECO-ready base
 --------------
@@ -991,8 +997,13 @@ The rule for the count is that the change and its repair use at most half of
 the spares of each type that lie within 50 um of each place where the change
 wants a cell, counting every cell of the change that wants one within the same
 distance. ``flow/metal_patch.tcl`` checks it on every metal-only ECO and fails
-on a shortfall. The plan holds 2,072 spares and 407 tie cells (223.8 um2 of
-spares), which took utilization from 52.7% to 53.5% of the 52% plan.
+on a shortfall. On the mended RTL the general islands carry four AND2 and OR2,
+three NAND2 and NOR2 and six BUFx4, since the change's CONTROL decode and its
+slew repair landed among the north islands, and the read-back group stands
+where the change's read-back gates want it, 50 to 60 um from ``read_data[8]``.
+The plan holds 2,548 spares and 455 tie cells (267.7 um2) on the ECO-ready
+base (r36), where it held 2,072 and 407 before the mends, and utilization after
+legalization is 53.4%.
 
 Spare gates are held (``dont_touch``) with every input on a TIELO of their own
 group (at most 12 inputs a tie) and every output open. Spare flops sit on

@@ -73,7 +73,7 @@ key-bit registers and adds 64 flops, its patch and the slack report cover 20
 compare sites, and the spare plan has 20 site groups. The eco sign-off files
 name the read-back gates that the ECOs take out of the relaid bases.
 
-Four things failed on the first layouts of the mended RTL and were fixed
+Five things failed on the first layouts of the mended RTL and were fixed
 before the record runs:
 
 - The base's pin check found 269 of 387 pins away from release 1.0's record:
@@ -81,21 +81,29 @@ before the record runs:
   netlist. The base now places the recorded pins, as the other grades do.
 - The ECO-ready bases' spare plan fell short of its rule (twice the need of
   each type within 50 um) by one to four cells of AND2, OR2, NOR2 and BUFx4
-  over three layouts. The change's CONTROL decode landed among the north
+  over four layouts. The change's CONTROL decode landed among the north
   islands, and the power-recovered base's slew repair took up to nine BUFx4
   there. The general islands now carry four AND2 and OR2, three NAND2 and NOR2
-  and five BUFx4, and the read-back group stands where the change's read-back
+  and six BUFx4, and the read-back group stands where the change's read-back
   gates want it, as the power-recovered base already had it. The plan holds
-  2,488 spares and 455 tie cells on the ECO-ready base (261.5 um2, utilization
+  2,548 spares and 455 tie cells on the ECO-ready base (267.7 um2, utilization
   53.4% after legalization).
 - On the ECO-ready base the metal-only route left two M5 line-end and corner
   spacings beside held wiring. Landing pads are now held there too, as on the
-  power-recovered base, and the route ended clean.
+  power-recovered base, and the route ended clean. One later layout stopped
+  in the hold step because a touched net's kept M6 wiring landed only over
+  macros; the next layout, with the islands' sixth BUFx4, did not meet it.
+- The 800 MHz layouts' scan_en tree gave 356 ps of slew at SS at the inputs of
+  its first-level buffers, against 320, in the base's first record run (r37),
+  because two trunk buffers drove twenty of them across half the die. The
+  upper levels now drive eight buffers each, as on the 1 GHz grade, and the
+  electrical check passes (``signoff run --only electrical``, 13 of 13).
 - The ECO patch's sweep of dead gates failed on the power-recovered base's
   netlist, where two swept gates read one net. The sweep now skips a net whose
   driver it has already taken out.
 
-The flow's own figures after routing, at SS and FF:
+The flow's own figures after routing of the layouts that r37 signs off (commit
+c9e7714), at SS and FF:
 
 .. list-table::
    :header-rows: 1
@@ -105,21 +113,21 @@ The flow's own figures after routing, at SS and FF:
      - Hold SS, FF (ps)
      - ECO
    * - base
-     - +122.5, +365.4
-     - +31.7, +11.2
-     - 296 of 300 cells (292 added, 4 removed)
+     - +126.1, +379.9
+     - +31.2, +12.0
+     - 295 of 300 cells (291 added, 4 removed)
    * - 1 GHz grade
      - +49.8, +177.6
      - +31.3, +12.2
      - 262 of 300 cells (258 added, 4 removed)
    * - ECO-ready base
-     - +174.0, +376.2
-     - +30.3, +12.5
-     - metal only: 100 spares taken, 258 nets rerouted, no router violation
+     - +140.8, +375.7
+     - +23.2, +13.2
+     - metal only: 100 spares taken (3 of them repair buffers), 258 nets rerouted, no router violation
    * - power-recovered base
-     - +95.5, +339.7
-     - +30.9, +11.2
-     - metal only: 113 spares taken, 290 nets rerouted, no router violation
+     - +109.1, +355.2
+     - +25.2, +9.0
+     - metal only: 119 spares taken (9 of them repair buffers), 299 nets rerouted, no router violation
 
 The insertion select's capture enable reaches the 256 capture flops of a lane
 from the select. After placement the loop slack report gives its worst path
