@@ -1,32 +1,32 @@
 name,figure,value
 ocarina_frc-base,bench_lane_scanline_cycles,265
-ocarina_frc-base,cell_area_um2,16811.8
+ocarina_frc-base,cell_area_um2,17400.6
 ocarina_frc-base,core_area_um2,71261.1
 ocarina_frc-base,die_area_um2,73633.3
 ocarina_frc-base,excepted_endpoints,778
 ocarina_frc-base,exceptions,18
-ocarina_frc-base,hold_slack_ns,0.011956
+ocarina_frc-base,hold_slack_ns,0.011954
 ocarina_frc-base,max_delays_ns,26.5
 ocarina_frc-base,period_ns,1.25
-ocarina_frc-base,power_mw,134.396
-ocarina_frc-base,setup_slack_ns,0.115296
-ocarina_frc-base,synth_cells,93054
-ocarina_frc-base,timed_endpoints,94688
-ocarina_frc-base,wire_length_um,903635
+ocarina_frc-base,power_mw,134.524
+ocarina_frc-base,setup_slack_ns,0.133597
+ocarina_frc-base,synth_cells,98252
+ocarina_frc-base,timed_endpoints,95188
+ocarina_frc-base,wire_length_um,962345
 ocarina_frc-eco,bench_lane_scanline_cycles,265
-ocarina_frc-eco,cell_area_um2,16858.6
+ocarina_frc-eco,cell_area_um2,17445.9
 ocarina_frc-eco,core_area_um2,71261.1
 ocarina_frc-eco,die_area_um2,73633.3
 ocarina_frc-eco,excepted_endpoints,782
 ocarina_frc-eco,exceptions,18
-ocarina_frc-eco,hold_slack_ns,0.011725
+ocarina_frc-eco,hold_slack_ns,0.011954
 ocarina_frc-eco,max_delays_ns,26.5
 ocarina_frc-eco,period_ns,1.25
-ocarina_frc-eco,power_mw,134.505
-ocarina_frc-eco,setup_slack_ns,0.115344
-ocarina_frc-eco,synth_cells,95821
-ocarina_frc-eco,timed_endpoints,94960
-ocarina_frc-eco,wire_length_um,913682
+ocarina_frc-eco,power_mw,134.628
+ocarina_frc-eco,setup_slack_ns,0.133558
+ocarina_frc-eco,synth_cells,95336
+ocarina_frc-eco,timed_endpoints,95444
+ocarina_frc-eco,wire_length_um,972355
 ocarina_frc-fast,bench_lane_scanline_cycles,265
 ocarina_frc-fast,cell_area_um2,16458.1
 ocarina_frc-fast,core_area_um2,71261.1
