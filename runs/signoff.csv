@@ -28,19 +28,19 @@ ocarina_frc-eco,synth_cells,95336
 ocarina_frc-eco,timed_endpoints,95444
 ocarina_frc-eco,wire_length_um,972355
 ocarina_frc-fast,bench_lane_scanline_cycles,265
-ocarina_frc-fast,cell_area_um2,16458.1
+ocarina_frc-fast,cell_area_um2,16740.7
 ocarina_frc-fast,core_area_um2,71261.1
 ocarina_frc-fast,die_area_um2,73633.3
 ocarina_frc-fast,excepted_endpoints,778
 ocarina_frc-fast,exceptions,18
-ocarina_frc-fast,hold_slack_ns,0.01234
+ocarina_frc-fast,hold_slack_ns,0.012431
 ocarina_frc-fast,max_delays_ns,26
 ocarina_frc-fast,period_ns,1
-ocarina_frc-fast,power_mw,148.684
-ocarina_frc-fast,setup_slack_ns,0.039572
-ocarina_frc-fast,synth_cells,90538
-ocarina_frc-fast,timed_endpoints,94688
-ocarina_frc-fast,wire_length_um,899317
+ocarina_frc-fast,power_mw,149.849
+ocarina_frc-fast,setup_slack_ns,0.064337
+ocarina_frc-fast,synth_cells,92052
+ocarina_frc-fast,timed_endpoints,95188
+ocarina_frc-fast,wire_length_um,932260
 ocarina_frc-fast-eco,bench_lane_scanline_cycles,265
 ocarina_frc-fast-eco,cell_area_um2,16502.8
 ocarina_frc-fast-eco,core_area_um2,71261.1
