@@ -42,19 +42,19 @@ ocarina_frc-fast,synth_cells,92052
 ocarina_frc-fast,timed_endpoints,95188
 ocarina_frc-fast,wire_length_um,932260
 ocarina_frc-fast-eco,bench_lane_scanline_cycles,265
-ocarina_frc-fast-eco,cell_area_um2,16502.8
+ocarina_frc-fast-eco,cell_area_um2,16783.4
 ocarina_frc-fast-eco,core_area_um2,71261.1
 ocarina_frc-fast-eco,die_area_um2,73633.3
 ocarina_frc-fast-eco,excepted_endpoints,782
 ocarina_frc-fast-eco,exceptions,18
-ocarina_frc-fast-eco,hold_slack_ns,0.012144
+ocarina_frc-fast-eco,hold_slack_ns,0.01229
 ocarina_frc-fast-eco,max_delays_ns,26
 ocarina_frc-fast-eco,period_ns,1
-ocarina_frc-fast-eco,power_mw,148.82
-ocarina_frc-fast-eco,setup_slack_ns,0.036993
-ocarina_frc-fast-eco,synth_cells,88081
-ocarina_frc-fast-eco,timed_endpoints,94960
-ocarina_frc-fast-eco,wire_length_um,912123
+ocarina_frc-fast-eco,power_mw,149.979
+ocarina_frc-fast-eco,setup_slack_ns,0.037736
+ocarina_frc-fast-eco,synth_cells,91786
+ocarina_frc-fast-eco,timed_endpoints,95444
+ocarina_frc-fast-eco,wire_length_um,943592
 ocarina_frc-lp,bench_lane_scanline_cycles,265
 ocarina_frc-lp,cell_area_um2,17181.3
 ocarina_frc-lp,core_area_um2,71261.1
