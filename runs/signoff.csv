@@ -84,19 +84,19 @@ ocarina_frc-lp-metal-eco,synth_cells,116008
 ocarina_frc-lp-metal-eco,timed_endpoints,95206
 ocarina_frc-lp-metal-eco,wire_length_um,953278
 ocarina_frc-metal-eco,bench_lane_scanline_cycles,265
-ocarina_frc-metal-eco,cell_area_um2,17260.9
+ocarina_frc-metal-eco,cell_area_um2,17214.8
 ocarina_frc-metal-eco,core_area_um2,71261.1
 ocarina_frc-metal-eco,die_area_um2,73633.3
 ocarina_frc-metal-eco,excepted_endpoints,782
 ocarina_frc-metal-eco,exceptions,18
-ocarina_frc-metal-eco,hold_slack_ns,0.012109
+ocarina_frc-metal-eco,hold_slack_ns,0.012716
 ocarina_frc-metal-eco,max_delays_ns,26.5
 ocarina_frc-metal-eco,period_ns,1.25
-ocarina_frc-metal-eco,power_mw,133.734
-ocarina_frc-metal-eco,setup_slack_ns,0.107086
-ocarina_frc-metal-eco,synth_cells,117524
-ocarina_frc-metal-eco,timed_endpoints,95088
-ocarina_frc-metal-eco,wire_length_um,934070
+ocarina_frc-metal-eco,power_mw,134.885
+ocarina_frc-metal-eco,setup_slack_ns,0.150677
+ocarina_frc-metal-eco,synth_cells,121086
+ocarina_frc-metal-eco,timed_endpoints,95572
+ocarina_frc-metal-eco,wire_length_um,947773
 ocarina_frc-spare,bench_lane_scanline_cycles,265
 ocarina_frc-spare,cell_area_um2,17260.9
 ocarina_frc-spare,core_area_um2,71261.1
