@@ -1053,9 +1053,9 @@ and the proof's copy of the netlist renames the four spares by the stage's
 register map (``reports/register_map.txt``). The crossing entry of
 ``CONTROL.edge_order`` names the spare that took ``CONTROL[8]``.
 
-On the mended RTL's ECO-ready base (r36) the patch and its repair take 100
-spares, 20 MAJx2 among them for the 20 tie terms and 3 BUFx4 for slew, and
-258 nets are rerouted. The table gives the first metal-only ECO (r25).
+On the mended RTL's ECO-ready base (r37) the patch and its repair take 102
+spares, 20 MAJx2 among them for the 20 tie terms and 5 BUFx4 for slew, and
+262 nets are rerouted. The table gives the first metal-only ECO (r25).
 
 .. list-table:: The metal-only ECO on the spares (r25)
    :header-rows: 1

@@ -123,7 +123,7 @@ c9e7714), at SS and FF:
    * - ECO-ready base
      - +140.8, +375.7
      - +23.2, +13.2
-     - metal only: 100 spares taken (3 of them repair buffers), 258 nets rerouted, no router violation
+     - metal only: 102 spares taken (5 of them repair buffers, under the 200 ps repair limit of r37), 262 nets rerouted, no router violation
    * - power-recovered base
      - +109.1, +355.2
      - +25.2, +9.0
