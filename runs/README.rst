@@ -302,6 +302,26 @@ clock tree is at FF without hold repair.
      - 0
      - 112,677 placed
      - 17,181
+   * - r36
+     - mended RTL (commit d10961c), all eight configurations
+     - routed; the base's pins, the spare plans, the metal-only route and the ECO patch's sweep fixed on the way
+     - +126.1 (base, flow's figure)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 98,269 after synthesis (base)
+     -
+   * - r37
+     - mended RTL, commit c9e7714 (df03ab0 for the metal-only ECOs)
+     - record runs of all eight; the base's first run failed on scan_en slew and the metal-only ECO's first on one new net's slew, both fixed
+     - +133.6 (base)
+     - 0
+     - +12.0 (FF, base)
+     - 0
+     - 0
+     - 114,922 placed (base)
+     - 17,400.6 (base)
 
 Records
 -------
@@ -341,3 +361,5 @@ Records
 - ``r33_lp_proofs.rst``: the power-recovered netlist against the released RTL, the gated wrappers, the refute cases and the undecided gate proof.
 - ``r34_lp_layouts.rst``: the power-recovered base and its metal-only ECO laid out: the macro gates on the tree, spares where the change wants them, the metal-only router, slew after routing.
 - ``r35_lp_records.rst``: the record runs of the power-recovered base and its metal-only ECO.
+- ``r36_mends.rst``: the three RTL mends before and after, and every configuration laid out again from the mended RTL.
+- ``r37_records.rst``: the record runs of the eight configurations on the mended RTL.
