@@ -98,16 +98,16 @@ ocarina_frc-metal-eco,synth_cells,121086
 ocarina_frc-metal-eco,timed_endpoints,95572
 ocarina_frc-metal-eco,wire_length_um,947773
 ocarina_frc-spare,bench_lane_scanline_cycles,265
-ocarina_frc-spare,cell_area_um2,17260.9
+ocarina_frc-spare,cell_area_um2,17214.8
 ocarina_frc-spare,core_area_um2,71261.1
 ocarina_frc-spare,die_area_um2,73633.3
 ocarina_frc-spare,excepted_endpoints,778
 ocarina_frc-spare,exceptions,18
-ocarina_frc-spare,hold_slack_ns,0.012095
+ocarina_frc-spare,hold_slack_ns,0.012662
 ocarina_frc-spare,max_delays_ns,26.5
 ocarina_frc-spare,period_ns,1.25
-ocarina_frc-spare,power_mw,133.721
-ocarina_frc-spare,setup_slack_ns,0.119803
-ocarina_frc-spare,synth_cells,96033
-ocarina_frc-spare,timed_endpoints,95080
-ocarina_frc-spare,wire_length_um,929265
+ocarina_frc-spare,power_mw,134.872
+ocarina_frc-spare,setup_slack_ns,0.150677
+ocarina_frc-spare,synth_cells,93261
+ocarina_frc-spare,timed_endpoints,95564
+ocarina_frc-spare,wire_length_um,942628
