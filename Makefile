@@ -629,7 +629,10 @@ release-bars-test:
 # releases' (runs/released_defs.sha256) instead of signing them off again.
 SIGNOFF_RELEASED ?= signoff
 RELEASED_NAMES := base eco fast fast-eco spare metal-eco
-SIGNOFF_NAMES := $(if $(filter compare,$(SIGNOFF_RELEASED)),,$(RELEASED_NAMES)) lp lp-metal-eco
+# SIGNOFF_RELEASES_ONLY=1 leaves out the power-recovered pair, which has never been released: the six released
+# configurations alone, with their proofs, views and records.
+SIGNOFF_RELEASES_ONLY ?=
+SIGNOFF_NAMES := $(if $(filter compare,$(SIGNOFF_RELEASED)),,$(RELEASED_NAMES)) $(if $(SIGNOFF_RELEASES_ONLY),,lp lp-metal-eco)
 SIGNOFF_PROOFS := $(if $(filter compare,$(SIGNOFF_RELEASED)),sec released,sec equiv handoff handoff_records)
 signoff:
 	@rm -rf $(CHECKS) $(foreach name,$(RELEASED_NAMES) lp lp-metal-eco,build/signoff/$(DESIGN_TOP)-$(name))
@@ -640,7 +643,7 @@ signoff:
 ifeq ($(SIGNOFF_RELEASED),compare)
 signoff-steps: proof-sec released signoff-lp-grade
 else
-signoff-steps: signoff-handoff signoff-grade signoff-spare-grade signoff-lp-grade
+signoff-steps: signoff-handoff signoff-grade signoff-spare-grade $(if $(SIGNOFF_RELEASES_ONLY),,signoff-lp-grade)
 endif
 
 # The 1 GHz grade and its ECO, in makes of their own: the grade's layout, the ECO on it, their own checks,
