@@ -314,7 +314,7 @@ clock tree is at FF without hold repair.
      -
    * - r37
      - mended RTL, commit c9e7714 (df03ab0 for the metal-only ECOs)
-     - record runs of all eight; the base's first run failed on scan_en slew and the metal-only ECO's first on one new net's slew, both fixed
+     - record runs of six, the power-recovered pair's not made; the base's first run failed on scan_en slew and the metal-only ECO's first on one new net's slew, both fixed
      - +133.6 (base)
      - 0
      - +12.0 (FF, base)
@@ -362,4 +362,4 @@ Records
 - ``r34_lp_layouts.rst``: the power-recovered base and its metal-only ECO laid out: the macro gates on the tree, spares where the change wants them, the metal-only router, slew after routing.
 - ``r35_lp_records.rst``: the record runs of the power-recovered base and its metal-only ECO.
 - ``r36_mends.rst``: the three RTL mends before and after, and every configuration laid out again from the mended RTL.
-- ``r37_records.rst``: the record runs of the eight configurations on the mended RTL.
+- ``r37_records.rst``: the record runs of six configurations on the mended RTL.
