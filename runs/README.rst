@@ -322,6 +322,16 @@ clock tree is at FF without hold repair.
      - 0
      - 114,922 placed (base)
      - 17,400.6 (base)
+   * - r38
+     - mended RTL, commit f151aba, six configurations, release 1.4
+     - release run from a fresh clone beside the lock folder, six SIGNOFF PASS with the release bars
+     - +133.6 base and ECO, +64.3 grade, +37.7 grade's ECO, +150.7 ECO-ready base and metal-only ECO
+     - 0
+     - +12.0 base and ECO, +12.4 grade, +12.3 grade's ECO, +12.7 ECO-ready base and metal-only ECO (FF)
+     - 0
+     - 0
+     - 114,922 base, 115,209 ECO, 106,727 grade, 106,981 grade's ECO, 113,138 ECO-ready base and metal-only ECO placed
+     - 17,401 base, 17,446 ECO, 16,741 grade, 16,783 grade's ECO, 17,215 ECO-ready base and metal-only ECO
 
 Records
 -------
@@ -363,3 +373,4 @@ Records
 - ``r35_lp_records.rst``: the record runs of the power-recovered base and its metal-only ECO.
 - ``r36_mends.rst``: the three RTL mends before and after, and every configuration laid out again from the mended RTL.
 - ``r37_records.rst``: the record runs of six configurations on the mended RTL.
+- ``r38_release.rst``: the release run of release 1.4, the six released configurations on the mended RTL with the release bars and the hand-off.
