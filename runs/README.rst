@@ -332,6 +332,16 @@ clock tree is at FF without hold repair.
      - 0
      - 114,922 base, 115,209 ECO, 106,727 grade, 106,981 grade's ECO, 113,138 ECO-ready base and metal-only ECO placed
      - 17,401 base, 17,446 ECO, 16,741 grade, 16,783 grade's ECO, 17,215 ECO-ready base and metal-only ECO
+   * - r39
+     - mended RTL, commit f151aba, power-recovered base and metal-only ECO
+     - record runs: the base SIGNOFF PASS, the metal-only ECO SIGNOFF FAIL on slew (3 pins, 379.3 ps at SS against 320)
+     - +121.1 base, +121.1 metal-only ECO
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     -
+     - 17,758 both
 
 Records
 -------
@@ -374,3 +384,4 @@ Records
 - ``r36_mends.rst``: the three RTL mends before and after, and every configuration laid out again from the mended RTL.
 - ``r37_records.rst``: the record runs of six configurations on the mended RTL.
 - ``r38_release.rst``: the release run of release 1.4, the six released configurations on the mended RTL with the release bars and the hand-off.
+- ``r39_lp_records.rst``: the record runs of the power-recovered pair on the mended RTL; its metal-only ECO fails on slew.

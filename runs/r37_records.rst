@@ -22,8 +22,7 @@ layout with ``make GRADE=spare signoff-spare -o signoff-metal-eco
 SIGNOFF_RECORD=1``, so that the metal-only ECO's record run was not repeated.
 The machine was replaced again before the power-recovered base's and its
 metal-only ECO's record runs had started. Those two have no record run on the
-mended RTL: their rows in ``runs/signoff.csv`` are still those of r35, on the
-RTL before the mends, and they are not part of any release.
+mended RTL in this run; r39 made them.
 
 .. code-block:: text
 

@@ -56,19 +56,19 @@ ocarina_frc-fast-eco,synth_cells,91786
 ocarina_frc-fast-eco,timed_endpoints,95444
 ocarina_frc-fast-eco,wire_length_um,943592
 ocarina_frc-lp,bench_lane_scanline_cycles,265
-ocarina_frc-lp,cell_area_um2,17181.3
+ocarina_frc-lp,cell_area_um2,17758.1
 ocarina_frc-lp,core_area_um2,71261.1
 ocarina_frc-lp,die_area_um2,73633.3
 ocarina_frc-lp,excepted_endpoints,778
 ocarina_frc-lp,exceptions,18
-ocarina_frc-lp,hold_slack_ns,0.012227
+ocarina_frc-lp,hold_slack_ns,0.00915
 ocarina_frc-lp,max_delays_ns,26.5
 ocarina_frc-lp,period_ns,1.25
-ocarina_frc-lp,power_mw,102.399
-ocarina_frc-lp,setup_slack_ns,0.134725
-ocarina_frc-lp,synth_cells,93822
-ocarina_frc-lp,timed_endpoints,95198
-ocarina_frc-lp,wire_length_um,946866
+ocarina_frc-lp,power_mw,102.635
+ocarina_frc-lp,setup_slack_ns,0.121078
+ocarina_frc-lp,synth_cells,96536
+ocarina_frc-lp,timed_endpoints,95674
+ocarina_frc-lp,wire_length_um,953128
 ocarina_frc-lp-metal-eco,bench_lane_scanline_cycles,265
 ocarina_frc-lp-metal-eco,cell_area_um2,17181.3
 ocarina_frc-lp-metal-eco,core_area_um2,71261.1
