@@ -33,8 +33,8 @@ mended RTL in this run; r39 made them.
    ocarina_frc-fast-eco     SIGNOFF PASS    29              1fb1198
    ocarina_frc-metal-eco    SIGNOFF PASS    29              4f3a851   (frozen passing)
    ocarina_frc-spare        SIGNOFF PASS    28              4453452
-   ocarina_frc-lp           not run         -               (rows of r35, RTL before the mends)
-   ocarina_frc-lp-metal-eco not run         -               (rows of r35, RTL before the mends)
+   ocarina_frc-lp           not run         -               (made in r39)
+   ocarina_frc-lp-metal-eco not run         -               (made in r39)
 
 The last line of the ECO-ready base's run:
 
