@@ -105,26 +105,35 @@ module frc_lane
   );
 
   // read data is registered before any logic
-  // While a table entry waits, the insertion select keeps the entry after it in a second register,
-  // and the capture register takes the fresh read, the second register, or holds.
+  // In a pass the write table's capture register is free, so it keeps the entry after a waiting one.
+  // The read table's capture register then takes the fresh read, that entry, or holds.
   logic [ENTRY_W-1:0] bucket_captured;
   logic [ENTRY_W-1:0] table_a_captured;
   logic [ENTRY_W-1:0] table_b_captured;
-  logic [ENTRY_W-1:0] table_a_next;
-  logic [ENTRY_W-1:0] table_b_next;
   logic keep_head;
   logic head_from_next;
   logic next_load;
+  logic a_follows;
+  logic b_follows;
+
+  assign a_follows = passing && read_b;
+  assign b_follows = passing && !read_b;
 
   always_ff @(posedge clk) begin
     bucket_captured <= bucket_rdata;
-    if (!keep_head) begin
-      table_a_captured <= head_from_next ? table_a_next : table_a_rdata;
-      table_b_captured <= head_from_next ? table_b_next : table_b_rdata;
+    if (a_follows) begin
+      if (next_load) begin
+        table_a_captured <= table_b_rdata;
+      end
+    end else if (!keep_head) begin
+      table_a_captured <= head_from_next ? table_b_captured : table_a_rdata;
     end
-    if (next_load) begin
-      table_a_next <= table_a_rdata;
-      table_b_next <= table_b_rdata;
+    if (b_follows) begin
+      if (next_load) begin
+        table_b_captured <= table_a_rdata;
+      end
+    end else if (!keep_head) begin
+      table_b_captured <= head_from_next ? table_a_captured : table_b_rdata;
     end
   end
 
@@ -569,7 +578,7 @@ module frc_lane
 `ifndef SYNTHESIS
   // Every entry read in a pass lands in the other table once, within 9 edges of the edge at which
   // the table sampled the read address of the data that lands. The edge of each read follows its
-  // data through the read port, the capture register and the second register. Requirement 4 asks
+  // data through the read port and the capture registers. Requirement 4 asks
   // for 7 edges, so each new longest landing beyond 7 is reported.
   int unsigned cycle;
   int unsigned read_edge [256];
@@ -577,8 +586,6 @@ module frc_lane
   int unsigned port_b_edge;
   int unsigned captured_a_edge;
   int unsigned captured_b_edge;
-  int unsigned next_a_edge;
-  int unsigned next_b_edge;
   int unsigned longest_landing;
   logic [255:0] in_flight;
   logic [255:0] written;
@@ -599,13 +606,15 @@ module frc_lane
   always_ff @(posedge clk) begin
     if (table_a_ce && !table_a_we) port_a_edge <= cycle + 1;
     if (table_b_ce && !table_b_we) port_b_edge <= cycle + 1;
-    if (!keep_head) begin
-      captured_a_edge <= head_from_next ? next_a_edge : port_a_edge;
-      captured_b_edge <= head_from_next ? next_b_edge : port_b_edge;
+    if (a_follows) begin
+      if (next_load) captured_a_edge <= port_b_edge;
+    end else if (!keep_head) begin
+      captured_a_edge <= head_from_next ? captured_b_edge : port_a_edge;
     end
-    if (next_load) begin
-      next_a_edge <= port_a_edge;
-      next_b_edge <= port_b_edge;
+    if (b_follows) begin
+      if (next_load) captured_b_edge <= port_a_edge;
+    end else if (!keep_head) begin
+      captured_b_edge <= head_from_next ? captured_a_edge : port_b_edge;
     end
   end
 
