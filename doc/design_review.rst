@@ -192,8 +192,8 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
    * - D1
      - high
      - With a waiting entry kept in the capture register, an entry read from the macro at edge 0 waits behind k new pieces and lands at edge 3 + k + its window cycles, past requirement 4's 7 cycles counted from that read, and with a held output there is no bound.
-     - A waiting entry and the one after it, kept in a second register, are read again in turn, so every entry lands within 9 cycles of the read whose data it carries, with or without a held output, and a lone new piece still costs one cycle. Requirement 4's 7 cycles are not met. Counting the window's limit from the read meets them but leaves 3 extra passes in the workload, and reading a waiting entry again with the register left empty meets them at 392 cycles a scanline (specification, Lane pipeline).
-     - The lane's landing assertion, counted from the table's read, in every run (it fails on the RTL without the second register in ``test=basic``, both back-pressure runs, ``test=order`` and ``test=workload``); ``test=workload +case=inserts`` (265 cycles)
+     - A waiting entry and the one after it, kept in the write table's capture register, are read again in turn, so every entry lands within 9 cycles of the read whose data it carries, with or without a held output, and a lone new piece still costs one cycle. Requirement 4's 7 cycles are not met. Counting the window's limit from the read meets them but leaves 3 extra passes in the workload, and reading a waiting entry again with the register left empty meets them at 392 cycles a scanline (specification, Lane pipeline).
+     - The lane's landing assertion, counted from the table's read, in every run (it fails on the RTL that kept only the waiting entry in ``test=basic``, both back-pressure runs, ``test=order`` and ``test=workload``); ``test=workload +case=inserts`` (265 cycles)
    * - D2
      - medium
      - A two-place move with a ghost inside it (X 990, A 995, B 1000, G 1005 ending, C 1010, X advancing to 1002) leaves a descent in the window, although the swath's largest move by the vectors' count is 2.

@@ -171,9 +171,10 @@ compares the advanced key of the captured table entry with the key of the
 bucket's next new piece and passes the smaller. The read address for the next
 edge is chosen in the same cycle, and normally runs one entry ahead of the
 capture register. An entry waits when a new piece goes first or the output
-holds the pass. While it waits, the entry after it is kept in a second register
-and the table reads the two again in turn, so that whichever of them goes on
-next is in a register in the next cycle. A lone new piece therefore costs one
+holds the pass. While it waits, the entry after it is kept in the capture
+register of the table being written, which a pass does not otherwise use, and
+the table reads the two again in turn, so that whichever of them goes on next
+is in a register in the next cycle. A lone new piece therefore costs one
 cycle, and a full lane of 256 live pieces with 128 lone new ones takes 265
 cycles a scanline. This is the first of the three one-cycle recurrences.
 

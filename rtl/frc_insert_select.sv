@@ -1,10 +1,11 @@
 // Insertion select at the read side of a lane pass.
 // Each cycle the captured table entry is advanced to the written scanline and compared with the
 // bucket's next new piece, and the smaller goes on to the window, so a lone new piece costs one
-// cycle. While the captured entry waits, the entry after it is kept in a second register and the
-// table reads the two again in turn, so that no entry is taken more than 3 cycles after the read
-// whose data it carries. The address candidates and both carries of the advance are prepared from
-// registers, so that only the select reaches the read address and the capture selects.
+// cycle. While the captured entry waits, the lane keeps the entry after it in the write table's
+// capture register and the table reads the two again in turn, so that no entry is taken more than
+// 3 cycles after the read whose data it carries. The address candidates and both carries of the
+// advance are prepared from registers, so that only the select reaches the read address and the
+// capture selects.
 module frc_insert_select
   import frc_lane_pkg::*;
 (
@@ -136,7 +137,7 @@ module frc_insert_select
   assign take_table = !start && captured_head && !hold && !take_new;
   assign pass_table = take_table && !discard;
 
-  // capture register and second register
+  // capture registers
   logic [8:0] head_plus1;
   logic [8:0] head_plus2;
   logic waiting;

@@ -108,9 +108,9 @@ module frc_ref_insert_select
   assign take_table = !start && captured_head && !hold && !take_new;
   assign pass_table = take_table && !discard;
 
-  // A head that waits stays in the lane's capture register and the entry after it in the second
-  // register, and the table is read again: the head when the data arriving is not its own, else the
-  // entry after it. After a take the new head comes from the arriving data or the second register.
+  // A head that waits stays in the read table's capture register and the entry after it in the write
+  // table's, and the table is read again: the head when the data arriving is not its own, else the
+  // entry after it. After a take the new head comes from the arriving data or the write table's register.
   logic waiting;
   logic [8:0] head_next;
   logic head_data;
