@@ -92,8 +92,8 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
    * - S3
      - high
      - Twenty new edges ahead of an active edge make it wait over 20 cycles. A three-entry window whose entries may stay only three cycles is a FIFO and reorders nothing.
-     - Insertion at the read side. The window's hold of 0 to 4 cycles follows from the counted pipeline, and its reach is two places each way. A waiting entry and the one after it are read again in turn, so a waiting entry is taken at most 3 cycles after its newest read and lands within 9 cycles of it. Requirement 4's 7 cycles are missed by 2 for entries that wait (D1).
-     - ``test=basic``: twenty new edges before an active one; the lane's landing assertion (9 edges from the read) in every run
+     - Insertion at the read side. The window's hold of 0 to 4 cycles follows from the counted pipeline, and its reach is two places each way. A waiting entry is kept in the capture register (D1), so the twenty new edges still make it land 25 cycles after its read: requirement 4 is not met for an entry that waits.
+     - ``test=basic``: twenty new edges before an active one; the lane's landing assertion (7 cycles from the edge before the take) in every run; the lane testbench's longest landing counted from the read
    * - S4
      - medium
      - Enable and edge-order bits written together cross in separate synchronizers, so the header can be accepted one cycle before the new order arrives.
@@ -191,9 +191,9 @@ must show that the fix works. Testbench runs are named as in ``tb/README.rst``
      - Run r30 (the draw of synthesis's gate order, not the kept registers)
    * - D1
      - high
-     - With a waiting entry kept in the capture register, an entry read from the macro at edge 0 waits behind k new pieces and lands at edge 3 + k + its window cycles, past requirement 4's 7 cycles counted from that read, and with a held output there is no bound.
-     - A waiting entry and the one after it, kept in the write table's capture register, are read again in turn, so every entry lands within 9 cycles of the read whose data it carries, with or without a held output, and a lone new piece still costs one cycle. Requirement 4's 7 cycles are not met. Counting the window's limit from the read meets them but leaves 3 extra passes in the workload, and reading a waiting entry again with the register left empty meets them at 392 cycles a scanline (specification, Lane pipeline).
-     - The lane's landing assertion, counted from the table's read, in every run (it fails on the RTL that kept only the waiting entry in ``test=basic``, both back-pressure runs, ``test=order`` and ``test=workload``); ``test=workload +case=inserts`` (265 cycles)
+     - With a waiting entry kept in the capture register, an entry read from the macro at edge 0 waits behind k new pieces and lands at edge 3 + k + its window cycles, past requirement 4's 7 cycles counted from that read, and S3's re-read is gone. With a held output there is no bound.
+     - Not met, and stated so in the specification (Lane pipeline). Reading a waiting entry again meets 7 cycles at 392 cycles a scanline against requirement 2's 270. Keeping the entry after a waiting one in the other capture register and reading the two in turn gives 9 cycles; counting the window's limit from the read then gives 7 but 3 extra passes in the workload, where the interface allows none. The landing assertion checks 7 cycles from the edge before the take, not requirement 4's count.
+     - The lane testbench's longest landing counted from the read (25 edges for twenty new pieces, 246 for the closing burst); ``test=workload +case=inserts`` (265 cycles)
    * - D2
      - medium
      - A two-place move with a ghost inside it (X 990, A 995, B 1000, G 1005 ending, C 1010, X advancing to 1002) leaves a descent in the window, although the swath's largest move by the vectors' count is 2.

@@ -144,10 +144,9 @@ Lane pipeline
 
 Requirement 4 asks that an edge read from one table lands in the other within
 7 cycles of the read, counted from the clock edge at which the table samples
-the read address, so that a scanline's turnaround stays short. The lane does
-not meet it. An entry that goes on in the cycle after its read lands within 7
-cycles, but one that waits in the insertion select lands up to 9 cycles after
-the read whose data it carries, with or without a held output.
+the read address, so that a scanline's turnaround stays short. The lane meets
+it for an entry that goes on in the cycle after its read, as the table below
+counts, and misses it for an entry that waits in the insertion select.
 
 .. list-table::
    :header-rows: 1
@@ -163,33 +162,40 @@ the read whose data it carries, with or without a held output.
    * - 3 to 7
      - the table samples the write, after the entry has spent 0 to 4 cycles in the ordering window, which releases it straight to the table's write port
 
-An entry that waits is taken at edge 2 or 3 of its newest read instead of edge
-1, so it lands at edge 8 or 9 when it then spends 4 cycles in the window.
-
 Insertion select. The new-piece merge sits at the read side. Each cycle it
 compares the advanced key of the captured table entry with the key of the
 bucket's next new piece and passes the smaller. The read address for the next
-edge is chosen in the same cycle, and normally runs one entry ahead of the
-capture register. An entry waits when a new piece goes first or the output
-holds the pass. While it waits, the entry after it is kept in the capture
-register of the table being written, which a pass does not otherwise use, and
-the table reads the two again in turn, so that whichever of them goes on next
-is in a register in the next cycle. A lone new piece therefore costs one
-cycle, and a full lane of 256 live pieces with 128 lone new ones takes 265
-cycles a scanline. This is the first of the three one-cycle recurrences.
+edge is chosen in the same cycle. When the table entry goes on, the address
+moves to the entry after the one already in flight. When the entry waits,
+because a new piece went first or the output holds the pass, the select keeps
+it in the lane's capture register and reads the following entry again, since
+that entry's first read arrives while the register is held. A waiting entry is
+therefore still there in the next cycle, and every new piece costs exactly one
+cycle, a lone one included. A full lane of 256 live pieces with 128 lone new
+ones takes 265 cycles a scanline. This is the first of the three one-cycle
+recurrences.
 
-Why 9 and not 7. With one read port, the read that arrives in a cycle was
-chosen before the select knew whether the waiting entry would go on, so it
-cannot be a fresh copy of both the waiting entry and the one after it. Reading
-them in turn leaves one of them up to 2 cycles older than a streamed entry.
-The window cannot make up those cycles. An entry that moves two places back
-needs its full 4 cycles in the window when the stream is full, and the
-workload's edges make such moves after waiting behind a new piece. Counting
-the window's limit from the read gives 7 cycles but leaves descents in the
-workload, which then takes 3 extra passes where the interface allows none.
-Reading a waiting entry again with the capture register left empty also gives
-7 cycles, but a lone new piece then costs two cycles and the full lane above
-takes 392 cycles a scanline, against requirement 2's 270.
+An entry that waits k cycles in the capture register lands up to 7 + k cycles
+after its read, so requirement 4 is not met. Behind new pieces alone, k is at
+most the number of new pieces that go ahead of it on one scanline, which is
+below 256, so an entry lands at most 262 cycles after its read. With a held
+output there is no bound, since the entry waits as long as the output holds.
+The lane testbench reports the longest landing counted from the read, 25 edges
+for twenty new pieces ahead of an entry and 246 for the closing burst of 244
+pieces. The lane's landing assertion checks the 7 cycles from the edge before
+the take, which is the count for an entry that does not wait, and not
+requirement 4's count.
+
+The cause is the single read port. Reading a waiting entry again lands it
+within 7 cycles, but leaves an empty cycle, so a lone new piece costs two and
+the full lane above takes 392 cycles, against requirement 2's 270. Keeping
+the entry after a waiting one in the lane's other capture register and reading
+the two in turn lands every entry within 9 cycles at one cycle a new piece,
+because the read that arrives in a cycle was chosen before the select knew
+whether the waiting entry would go on. Counting the window's age limit from
+the read then gives 7 cycles, but the window can no longer restore the
+two-place moves of entries that waited, and the workload takes 3 extra passes
+where the interface allows none.
 
 A table entry whose last scanline lies before the read scanline has ended. The
 span emitter still reads it, but it is not written again. No new piece goes
@@ -203,9 +209,9 @@ Ordering window. The window holds up to two entries in key order and takes at
 most one a cycle. It releases the smallest of its entries and the incoming one
 when it would otherwise hold three, releases its oldest table entry when that
 has been held four cycles, and drains in order when the stream ends. New
-pieces have no age limit, because the landing rule covers only entries read
-from a table, and releasing one early would put it out of order. The four
-cycles count from the take, not from the read, which keeps the reach below. A ghost is
+pieces have no age limit, because the limit serves the landing rule, which
+covers only entries read from a table, and releasing one early would put it
+out of order. A ghost is
 never held. When the window holds two entries, a ghost releases the smaller
 one if that one goes first, and otherwise nothing leaves. An entry can
 therefore move up to two places either way in one pass. A larger move leaves a

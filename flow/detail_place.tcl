@@ -30,16 +30,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Compare arrival parts
-# The edge-order ECO finds the arrival part of every ordering compare by its net name. Repair could rebuild
-# one as its complement under a new name, so these nets are held until the last repair after global routing.
-set arrival_nets [get_nets -quiet {u_back_end.g_lane*.u_lane.*.arrival_first}]
-if {![llength $arrival_nets]} {
-  fail "no arrival parts of the ordering compares found"
-}
-set_dont_touch $arrival_nets
-puts "Arrival parts held: [llength $arrival_nets]"
-
 estimate_parasitics -placement
 repair_design
 

@@ -15,7 +15,6 @@ report_corner_timing global_route_before_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $groute_hold_margin
-unset_dont_touch [get_nets {u_back_end.g_lane*.u_lane.*.arrival_first}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 check_placement -verbose

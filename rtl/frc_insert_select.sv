@@ -1,11 +1,10 @@
 // Insertion select at the read side of a lane pass.
 // Each cycle the captured table entry is advanced to the written scanline and compared with the
-// bucket's next new piece, and the smaller goes on to the window, so a lone new piece costs one
-// cycle. While the captured entry waits, the lane keeps the entry after it in the write table's
-// capture register and the table reads the two again in turn, so that no entry is taken more than
-// 3 cycles after the read whose data it carries. The address candidates and both carries of the
-// advance are prepared from registers, so that only the select reaches the read address and the
-// capture selects.
+// bucket's next new piece, and the smaller goes on to the window. When the new piece goes first, the
+// lane keeps the entry in its capture register and the following entry is read again, so a lone new
+// piece costs one cycle. Both possible carries of the advance are keyed and compared in parallel, and
+// the three address candidates are prepared from registers, so that only the select reaches the read
+// address and the capture enable.
 module frc_insert_select
   import frc_lane_pkg::*;
 (
@@ -26,8 +25,6 @@ module frc_insert_select
   output logic               pass_table,
   output logic               take_new,
   output logic               keep_head,
-  output logic               head_from_next,
-  output logic               next_load,
   output logic               table_done,
   output logic [ENTRY_W-1:0] advanced,
   output logic [KEY_W-1:0]   advanced_key
@@ -37,7 +34,6 @@ module frc_insert_select
   logic [8:0] issued;
   logic issued_valid;
   logic captured_head;
-  logic next_valid;
   logic running;
 
   // entry fields
@@ -136,26 +132,13 @@ module frc_insert_select
   assign take_new = !start && sweep && new_valid && (!table_left || (captured_head && !discard && new_first));
   assign take_table = !start && captured_head && !hold && !take_new;
   assign pass_table = take_table && !discard;
-
-  // capture registers
-  logic [8:0] head_plus1;
-  logic [8:0] head_plus2;
-  logic waiting;
-  logic issued_at_head;
-  logic issued_at_plus1;
-  logic follower_ready;
-
-  assign head_plus1 = head + 9'd1;
-  assign head_plus2 = head + 9'd2;
-  assign issued_at_head = issued_valid && issued == head;
-  assign issued_at_plus1 = issued_valid && issued == head_plus1;
-  assign waiting = !start && captured_head && !take_table;
-  assign follower_ready = issued_at_plus1 || next_valid;
-  assign keep_head = waiting && !issued_at_head;
-  assign head_from_next = take_table && !issued_at_plus1 && next_valid;
-  assign next_load = waiting && issued_at_plus1;
+  assign keep_head = !start && captured_head && !take_table;
 
   // address candidates
+  logic [8:0] head_plus1;
+  logic [8:0] head_plus2;
+  logic issued_at_head;
+  logic issued_at_plus1;
   logic below0;
   logic below1;
   logic below2;
@@ -165,21 +148,29 @@ module frc_insert_select
   logic [8:0] next_address;
   logic next_below;
 
+  assign head_plus1 = head + 9'd1;
+  assign head_plus2 = head + 9'd2;
+  assign issued_at_head = issued_valid && issued == head;
+  assign issued_at_plus1 = issued_valid && issued == head_plus1;
   assign below0 = head < count;
   assign below1 = head_plus1 < count;
   assign below2 = head_plus2 < count;
   assign open0 = head != count;
   assign open1 = head_plus1 != count;
 
-  // After a take the read runs one ahead of the new head. A waiting head and the entry after it
-  // are read in turn: the head again when the data arriving is not its own, else the next entry.
+  // A kept head stays captured, and the entry after it is read again, since its first read arrives
+  // while the capture register is held.
   always_comb begin
     if (take_table) begin
-      match = follower_ready;
-      next_address = follower_ready ? head_plus2 : head_plus1;
-      next_below = follower_ready ? below2 : below1;
+      match = issued_at_plus1;
+      next_address = issued_at_plus1 ? head_plus2 : head_plus1;
+      next_below = issued_at_plus1 ? below2 : below1;
+    end else if (captured_head) begin
+      match = 1'b1;
+      next_address = head_plus1;
+      next_below = below1;
     end else begin
-      match = captured_head || issued_at_head;
+      match = issued_at_head;
       next_address = issued_at_head ? head_plus1 : head;
       next_below = issued_at_head ? below1 : below0;
     end
@@ -194,19 +185,16 @@ module frc_insert_select
       head <= '0;
       issued_valid <= 1'b0;
       captured_head <= 1'b0;
-      next_valid <= 1'b0;
       running <= 1'b0;
     end else if (start) begin
       head <= '0;
       issued_valid <= count != 9'd0;
       captured_head <= 1'b0;
-      next_valid <= 1'b0;
       running <= count != 9'd0;
     end else begin
       head <= take_table ? head_plus1 : head;
       issued_valid <= read_enable;
       captured_head <= match;
-      next_valid <= waiting && follower_ready;
       running <= running && (take_table ? open1 : open0);
     end
   end

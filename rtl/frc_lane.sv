@@ -105,35 +105,17 @@ module frc_lane
   );
 
   // read data is registered before any logic
-  // In a pass the write table's capture register is free, so it keeps the entry after a waiting one.
-  // The read table's capture register then takes the fresh read, that entry, or holds.
+  // A table entry that the insertion select keeps stays in its register.
   logic [ENTRY_W-1:0] bucket_captured;
   logic [ENTRY_W-1:0] table_a_captured;
   logic [ENTRY_W-1:0] table_b_captured;
   logic keep_head;
-  logic head_from_next;
-  logic next_load;
-  logic a_follows;
-  logic b_follows;
-
-  assign a_follows = passing && read_b;
-  assign b_follows = passing && !read_b;
 
   always_ff @(posedge clk) begin
     bucket_captured <= bucket_rdata;
-    if (a_follows) begin
-      if (next_load) begin
-        table_a_captured <= table_b_rdata;
-      end
-    end else if (!keep_head) begin
-      table_a_captured <= head_from_next ? table_b_captured : table_a_rdata;
-    end
-    if (b_follows) begin
-      if (next_load) begin
-        table_b_captured <= table_a_rdata;
-      end
-    end else if (!keep_head) begin
-      table_b_captured <= head_from_next ? table_a_captured : table_b_rdata;
+    if (!keep_head) begin
+      table_a_captured <= table_a_rdata;
+      table_b_captured <= table_b_rdata;
     end
   end
 
@@ -250,8 +232,6 @@ module frc_lane
     .pass_table(pass_table),
     .take_new(take_new),
     .keep_head(keep_head),
-    .head_from_next(head_from_next),
-    .next_load(next_load),
     .table_done(table_done),
     .advanced(advanced),
     .advanced_key(advanced_key)
@@ -576,17 +556,9 @@ module frc_lane
   assign row_extra_passes = extra_passes;
 
 `ifndef SYNTHESIS
-  // Every entry read in a pass lands in the other table once, within 9 edges of the edge at which
-  // the table sampled the read address of the data that lands. The edge of each read follows its
-  // data through the read port and the capture registers. Requirement 4 asks
-  // for 7 edges, so each new longest landing beyond 7 is reported.
+  // each entry taken in a pass lands once, within 7 edges of its start, the edge before its take
   int unsigned cycle;
-  int unsigned read_edge [256];
-  int unsigned port_a_edge;
-  int unsigned port_b_edge;
-  int unsigned captured_a_edge;
-  int unsigned captured_b_edge;
-  int unsigned longest_landing;
+  int unsigned start_edge [256];
   logic [255:0] in_flight;
   logic [255:0] written;
   logic [KEY_W-1:0] read_key;
@@ -604,24 +576,8 @@ module frc_lane
   assign write_arrival = write_entry[ARRIVAL_LSB +: 8];
 
   always_ff @(posedge clk) begin
-    if (table_a_ce && !table_a_we) port_a_edge <= cycle + 1;
-    if (table_b_ce && !table_b_we) port_b_edge <= cycle + 1;
-    if (a_follows) begin
-      if (next_load) captured_a_edge <= port_b_edge;
-    end else if (!keep_head) begin
-      captured_a_edge <= head_from_next ? captured_b_edge : port_a_edge;
-    end
-    if (b_follows) begin
-      if (next_load) captured_b_edge <= port_a_edge;
-    end else if (!keep_head) begin
-      captured_b_edge <= head_from_next ? captured_a_edge : port_b_edge;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
       cycle <= 0;
-      longest_landing <= 0;
       in_flight <= '0;
       written <= '0;
       read_key_valid <= 1'b0;
@@ -635,7 +591,7 @@ module frc_lane
         read_key_valid <= 1'b0;
       end else begin
         if (pass_table) begin
-          read_edge[advanced[ARRIVAL_LSB +: 8]] <= read_b ? captured_b_edge : captured_a_edge;
+          start_edge[advanced[ARRIVAL_LSB +: 8]] <= cycle - 1;
           in_flight[advanced[ARRIVAL_LSB +: 8]] <= 1'b1;
         end
         if (write_valid) begin
@@ -643,23 +599,16 @@ module frc_lane
             else $error("lane %0d: entry %0d written twice in one pass", LANE, write_arrival);
           written[write_arrival] <= 1'b1;
           if (in_flight[write_arrival]) begin
-            assert (cycle + 1 - read_edge[write_arrival] <= 9)
-              else $error("lane %0d: entry %0d written %0d edges after its read", LANE, write_arrival,
-                          cycle + 1 - read_edge[write_arrival]);
-            if (cycle + 1 - read_edge[write_arrival] > 7 && cycle + 1 - read_edge[write_arrival] > longest_landing) begin
-              $display("lane %0d: entry %0d landed %0d edges after its read, the longest so far", LANE,
-                       write_arrival, cycle + 1 - read_edge[write_arrival]);
-            end
-            if (cycle + 1 - read_edge[write_arrival] > longest_landing) begin
-              longest_landing <= cycle + 1 - read_edge[write_arrival];
-            end
+            assert (cycle + 1 - start_edge[write_arrival] <= 7)
+              else $error("lane %0d: entry %0d written %0d edges past its start", LANE, write_arrival,
+                          cycle + 1 - start_edge[write_arrival]);
             in_flight[write_arrival] <= 1'b0;
           end
         end
         for (int i = 0; i < 256; i++) begin
           if (in_flight[i] && !(write_valid && write_arrival == 8'(i))) begin
-            assert (cycle + 1 - read_edge[i] < 9)
-              else $error("lane %0d: entry %0d not written within 9 edges", LANE, i);
+            assert (cycle + 1 - start_edge[i] < 7)
+              else $error("lane %0d: entry %0d not written within 7 edges", LANE, i);
           end
         end
         // a sweep reads its table in key order

@@ -19,8 +19,6 @@ module frc_ref_insert_select
   output logic               pass_table,
   output logic               take_new,
   output logic               keep_head,
-  output logic               head_from_next,
-  output logic               next_load,
   output logic               table_done,
   output logic [ENTRY_W-1:0] advanced,
   output logic [KEY_W-1:0]   advanced_key
@@ -30,7 +28,6 @@ module frc_ref_insert_select
   logic [8:0] issued;
   logic issued_valid;
   logic captured_head;
-  logic next_valid;
   logic running;
 
   // entry fields
@@ -108,27 +105,18 @@ module frc_ref_insert_select
   assign take_table = !start && captured_head && !hold && !take_new;
   assign pass_table = take_table && !discard;
 
-  // A head that waits stays in the read table's capture register and the entry after it in the write
-  // table's, and the table is read again: the head when the data arriving is not its own, else the
-  // entry after it. After a take the new head comes from the arriving data or the write table's register.
-  logic waiting;
+  // A head that waits stays in the lane's capture register, and the entry after it is read again,
+  // since its first read arrives while the register is held.
+  assign keep_head = !start && captured_head && !take_table;
+
+  // next read address
   logic [8:0] head_next;
-  logic head_data;
-  logic follower_data;
   logic match;
   logic [8:0] next_address;
 
-  assign waiting = !start && captured_head && !take_table;
-  assign head_data = issued_valid && issued == head;
-  assign follower_data = issued_valid && issued == head + 9'd1;
-  assign keep_head = waiting && !head_data;
-  assign head_from_next = take_table && !follower_data && next_valid;
-  assign next_load = waiting && follower_data;
-
   assign head_next = head + {8'd0, take_table};
-  assign match = (issued_valid && issued == head_next) || (take_table ? next_valid : captured_head);
-  assign next_address = start ? 9'd0
-                      : head_next + {8'd0, take_table ? match : (issued_valid && issued == head_next)};
+  assign match = keep_head || (issued_valid && issued == head_next);
+  assign next_address = start ? 9'd0 : (match ? head_next + 9'd1 : head_next);
   assign read_enable = start ? count != 9'd0 : running && next_address < count;
   assign read_address = next_address[7:0];
   assign table_done = !start && !running && !captured_head;
@@ -138,19 +126,16 @@ module frc_ref_insert_select
       head <= '0;
       issued_valid <= 1'b0;
       captured_head <= 1'b0;
-      next_valid <= 1'b0;
       running <= 1'b0;
     end else if (start) begin
       head <= '0;
       issued_valid <= count != 9'd0;
       captured_head <= 1'b0;
-      next_valid <= 1'b0;
       running <= count != 9'd0;
     end else begin
       head <= head_next;
       issued_valid <= read_enable;
       captured_head <= match;
-      next_valid <= waiting && (follower_data || next_valid);
       running <= running && head_next != count;
     end
   end

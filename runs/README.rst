@@ -342,6 +342,16 @@ clock tree is at FF without hold repair.
      - 0
      -
      - 17,758 both
+   * - r40
+     - landing forms of commits 6d8f78d, f5423bc and efdc5b4, not kept; main went back to commit 3ddfe32's RTL
+     - routed in the flow with the ECO stages, no sign-off; utilization 54.5% (6d8f78d) and 54.1% on the ECO-ready base (efdc5b4) over the floorplan check
+     - +120.6 base, +48.1 grade (efdc5b4, flow's figures)
+     - 0
+     - +12.6 base (FF, flow's figure)
+     -
+     -
+     - 95,865 after synthesis (base, f5423bc)
+     -
 
 Records
 -------
@@ -385,3 +395,4 @@ Records
 - ``r37_records.rst``: the record runs of six configurations on the mended RTL.
 - ``r38_release.rst``: the release run of release 1.4, the six released configurations on the mended RTL with the release bars and the hand-off.
 - ``r39_lp_records.rst``: the record runs of the power-recovered pair on the mended RTL; its metal-only ECO fails on slew.
+- ``r40_landing.rst``: requirement 4's landing rule counted from the read; the figures on the released RTL and the three schemes tried.

@@ -85,7 +85,7 @@ for run in "${runs[@]}"; do
   fi
   # A run passes only on its own PASS line, so a simulator that stops early fails.
   if grep -q "^PASS" "$log" && ! grep -q -E "FAIL|Assertion failed|%Error|%Fatal|ERROR" "$log"; then
-    echo "$scene $seed (ready $ready%, gaps $gap%, reset in pass $abort): $(grep '^pieces' "$log")"
+    echo "$scene $seed (ready $ready%, gaps $gap%, reset in pass $abort): $(grep '^pieces' "$log"), $(grep '^longest landing' "$log")"
   else
     grep -m 8 -E "FAIL|Assertion|%Error|%Fatal|ERROR|rror" "$log" || tail -5 "$log"
     echo "$scene $seed: FAIL"

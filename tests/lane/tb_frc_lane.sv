@@ -30,6 +30,12 @@ module tb_frc_lane;
 
   always #5 clk = ~clk;
 
+  int unsigned edge_count = 0;
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+  end
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     frc_lane #(
       .LANE(k),
@@ -59,6 +65,45 @@ module tb_frc_lane;
       .rec_ready(rec_ready[k]),
       .rec_data(rec_data[k])
     );
+
+    // Landing counted from the table read whose data lands
+    // The lane's own assertion counts from the edge before the take. This follows each read's edge through
+    // the read port and the capture register, which holds a waiting entry, and keeps the longest landing.
+    int unsigned port_a_edge;
+    int unsigned port_b_edge;
+    int unsigned held_a_edge;
+    int unsigned held_b_edge;
+    int unsigned read_edge [256];
+    logic [255:0] in_flight = '0;
+    int unsigned longest_landing = 0;
+    logic [7:0] taken;
+    logic [7:0] landed;
+
+    assign taken = dut.advanced[frc_lane_pkg::ARRIVAL_LSB +: 8];
+    assign landed = dut.write_entry[frc_lane_pkg::ARRIVAL_LSB +: 8];
+
+    always @(posedge clk) begin
+      if (dut.table_a_ce && !dut.table_a_we) port_a_edge <= edge_count + 1;
+      if (dut.table_b_ce && !dut.table_b_we) port_b_edge <= edge_count + 1;
+      if (!dut.keep_head) begin
+        held_a_edge <= port_a_edge;
+        held_b_edge <= port_b_edge;
+      end
+      if (rst || dut.pass_start) begin
+        in_flight <= '0;
+      end else begin
+        if (dut.pass_table) begin
+          read_edge[taken] <= dut.read_b ? held_b_edge : held_a_edge;
+          in_flight[taken] <= 1'b1;
+        end
+        if (dut.write_valid && in_flight[landed]) begin
+          in_flight[landed] <= 1'b0;
+          if (edge_count + 1 - read_edge[landed] > longest_landing) begin
+            longest_landing <= edge_count + 1 - read_edge[landed];
+          end
+        end
+      end
+    end
   end
 
   // case files
@@ -396,6 +441,8 @@ module tb_frc_lane;
     $display("pieces %0d/%0d/%0d/%0d rows %0d records %0d/%0d/%0d/%0d sort %0d cycles longest pass %0d cycles extra passes %0d",
              piece_count[0], piece_count[1], piece_count[2], piece_count[3], issued,
              received[0], received[1], received[2], received[3], sort_cycles, longest_pass, extra_total);
+    $display("longest landing after the read %0d/%0d/%0d/%0d edges", g_lane[0].longest_landing,
+             g_lane[1].longest_landing, g_lane[2].longest_landing, g_lane[3].longest_landing);
     if (failures != 0) begin
       $fatal(1, "FAIL %s", folder);
     end
