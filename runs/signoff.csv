@@ -1,18 +1,18 @@
 name,figure,value
 ocarina_frc-base,bench_lane_scanline_cycles,265
-ocarina_frc-base,cell_area_um2,17400.6
+ocarina_frc-base,cell_area_um2,17273.8
 ocarina_frc-base,core_area_um2,71261.1
 ocarina_frc-base,die_area_um2,73633.3
 ocarina_frc-base,excepted_endpoints,778
 ocarina_frc-base,exceptions,18
-ocarina_frc-base,hold_slack_ns,0.011954
+ocarina_frc-base,hold_slack_ns,0.012589
 ocarina_frc-base,max_delays_ns,26.5
 ocarina_frc-base,period_ns,1.25
-ocarina_frc-base,power_mw,134.524
-ocarina_frc-base,setup_slack_ns,0.133597
-ocarina_frc-base,synth_cells,98252
-ocarina_frc-base,timed_endpoints,95188
-ocarina_frc-base,wire_length_um,962345
+ocarina_frc-base,power_mw,134.241
+ocarina_frc-base,setup_slack_ns,0.137752
+ocarina_frc-base,synth_cells,100320
+ocarina_frc-base,timed_endpoints,95204
+ocarina_frc-base,wire_length_um,970796
 ocarina_frc-eco,bench_lane_scanline_cycles,265
 ocarina_frc-eco,cell_area_um2,17445.9
 ocarina_frc-eco,core_area_um2,71261.1
