@@ -641,7 +641,7 @@ signoff:
 	    --proofs $(SIGNOFF_PROOFS); exit $$status
 
 ifeq ($(SIGNOFF_RELEASED),compare)
-signoff-steps: proof-sec released signoff-lp-grade
+signoff-steps: proof-sec released $(if $(SIGNOFF_RELEASES_ONLY),,signoff-lp-grade)
 else
 signoff-steps: signoff-handoff signoff-grade signoff-spare-grade $(if $(SIGNOFF_RELEASES_ONLY),,signoff-lp-grade)
 endif

@@ -43,7 +43,7 @@ def main():
     parser.add_argument("--checks", default="build/checks")
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--top", default="ocarina_frc")
-    parser.add_argument("--revisions", nargs="+", default=["base", "eco"])
+    parser.add_argument("--revisions", nargs="*", default=["base", "eco"])
     parser.add_argument("--proofs", nargs="+", default=["sec", "equiv", "handoff", "handoff_records"])
     parser.add_argument("--own", nargs="+",
                         default=["placement", "vt", "clock", "scan", "reset", "power_sources", "pins"])
