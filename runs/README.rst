@@ -352,6 +352,16 @@ clock tree is at FF without hold repair.
      -
      - 95,865 after synthesis (base, f5423bc)
      -
+   * - r41
+     - commit 6aeed8a (release 1.4's netlists), six configurations
+     - compare run from a fresh clone: all six final DEFs equal to release 1.4's, so its figures hold
+     - as r38
+     - 0
+     - as r38
+     - 0
+     - 0
+     - as r38
+     - as r38
 
 Records
 -------
@@ -396,3 +406,4 @@ Records
 - ``r38_release.rst``: the release run of release 1.4, the six released configurations on the mended RTL with the release bars and the hand-off.
 - ``r39_lp_records.rst``: the record runs of the power-recovered pair on the mended RTL; its metal-only ECO fails on slew.
 - ``r40_landing.rst``: requirement 4's landing rule counted from the read; the figures on the released RTL and the three schemes tried.
+- ``r41_compare.rst``: release 1.4's six layouts rebuilt from commit 6aeed8a to the released final DEFs.
