@@ -497,7 +497,7 @@ eco-repair-test: $(ECO)/patch.tcl $(ECO_BASE)/final.odb
 	@grep -q "FLOW FAIL: repair added 2 cells, 1 left under the ECO's limit" $(ECO)/repair_test/logs/eco_place.log
 	@echo "the ECO stage refuses a repair beyond its cell limit: as expected"
 
-include mk/ci.mk mk/handoff.mk mk/repair_tests.mk mk/reset_gate.mk mk/macro_gates.mk mk/lp_proofs.mk
+include mk/ci.mk mk/handoff.mk mk/repair_tests.mk mk/reset_gate.mk mk/macro_gates.mk mk/lp_proofs.mk mk/sort_bench.mk
 
 $(eval $(call revision_checks,$(GRADE),$(BUILD),$(BUILD)/detail_place.def))
 $(eval $(call revision_checks,$(ECO_NAME),$(ECO),$(ECO)/final.def,CHECK_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt))

@@ -66,8 +66,9 @@ into its bucket at its next arrival number.
 Sort. Each lane merge-sorts its bucket by ``(start scanline, key x at start,
 [leaving,] arrival)``, using its idle tables A and B as ping-pong buffers. The
 last pass writes into the bucket, so it ends up holding the new pieces in the
-order in which the sweep inserts them. A bucket of n pieces takes
-``ceil(log2 n)`` passes of about n cycles.
+order in which the sweep inserts them. A bucket of n pieces, n of 2 or more,
+takes ``max(2, ceil(log2 n))`` passes, each of which writes all n pieces in n
+to about 4n/3 cycles (Sort merge, below).
 
 Sweep. The lanes run in lockstep, one scanline at a time. For scanline y+1 each
 lane reads its table of scanline y in order, advances each piece exactly,
@@ -225,8 +226,22 @@ reaches its limit as C arrives and is written ahead of B. The next pass then
 restores the order.
 
 Sort merge. In the sort phase a two-input merge reads both runs from one
-single-port memory through two small prefetch buffers and writes one entry a
-cycle. Its compare-select is the third recurrence.
+single-port memory through two prefetch buffers of three entries each and
+writes at most one entry a cycle. Its compare-select is the third recurrence. A
+read lands in its buffer two cycles after it is issued, and each entry holds a
+place of its run's three from the cycle after its read until the cycle in which
+the merge takes it, three cycles at least, so one place serves at most one read
+in four cycles and a run read alone gives three entries in four cycles. Each
+cycle the read goes to the run whose places hold fewer entries, the first run
+on a tie and the other run when one is full, counting the reads in flight on
+each side. A pass of n entries thus takes about n cycles where the merge takes
+from both runs in turn and about 4n/3 where it takes from one run alone. The
+sort bench (``tests/sort``) and the lane testbench hold every pass to
+``ceil(4n/3) + 6`` cycles, counted from the sort's start or from the cycle
+after the previous pass's last write; the 6 covers the read latency and the
+turn between passes. That bound is the most that the sort bench measured, on
+45,280 buckets of 0 to 256 entries in six orders (r43), and that the lane
+testbench measured on its scenes; it is not proved.
 
 The first form of each recurrence is kept beside the restructured one as its
 reference, and ``make sec`` proves them sequentially equivalent from reset.
@@ -800,7 +815,9 @@ cases are described in *Test vectors* there. The self-checking testbench in
 ``tb/`` runs the vectors through the block in both revisions, with the runs
 listed beside it, and the workload run prints the throughput figure
 ``lane_scanline_cycles``. Unit benches for the front end, a lane, the back end
-and the registers are in ``tests/``.
+and the registers are in ``tests/``, and the sort bench in ``tests/sort``
+checks the lane's merge sort on its own memories, entry by entry and against
+the pass bound above, in CI.
 
 ``make sec`` proves each restructured ordering loop sequentially equivalent to
 its first form from reset in ``func``. It also proves that inverting the clamp

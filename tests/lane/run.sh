@@ -24,6 +24,7 @@ sources=(
   "$repo/rtl/frc_lane_bucket_queue.sv"
   "$repo/rtl/frc_lane_emitter.sv"
   "$repo/rtl/frc_lane.sv"
+  "$repo/tests/sort/frc_sort_rate_check.sv"
   "$here/tb_frc_lane.sv"
 )
 
