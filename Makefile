@@ -760,7 +760,8 @@ own-check-test:
 own-check-empty:
 	$(call own_check,own_check_test,empty,true,^NEVER)
 
-# The summary must fail where one own check failed.
+# The summary must fail where one own check failed, and where one sign-off failed; it must say OPEN, and exit 0,
+# where one sign-off is open and everything else passed.
 .PHONY: signoff-summary-test
 signoff-summary-test:
 	@mkdir -p build
@@ -770,7 +771,20 @@ signoff-summary-test:
 	fi
 	@grep -q "^  FAIL (exit 1) scan .*SCAN FAIL" build/signoff_summary_test.log
 	@grep -q "^SIGNOFF SUMMARY FAIL: 1 items not passed" build/signoff_summary_test.log
-	@echo "the summary refuses a failed own check: as expected"
+	@rm -rf build/signoff_summary_open && cp -r tests/cases/signoff_summary build/signoff_summary_open
+	@echo "RESULT PASS" > build/signoff_summary_open/checks/eco/scan.txt
+	@sed -i 's/"verdict": "PASS", "release": true/"verdict": "OPEN"/' build/signoff_summary_open/signoff/$(DESIGN_TOP)-eco/report.json
+	@python3 scripts/signoff_summary.py --checks build/signoff_summary_open/checks \
+	    --signoff build/signoff_summary_open/signoff > build/signoff_summary_open.log 2>&1 \
+	  || { echo "the summary failed a run whose one open sign-off has every failed item on its pending list"; exit 1; }
+	@grep -q "^SIGNOFF SUMMARY OPEN: .*signed off: eco$$" build/signoff_summary_open.log
+	@sed -i 's/"verdict": "OPEN"/"verdict": "FAIL"/' build/signoff_summary_open/signoff/$(DESIGN_TOP)-eco/report.json
+	@if python3 scripts/signoff_summary.py --checks build/signoff_summary_open/checks \
+	    --signoff build/signoff_summary_open/signoff > build/signoff_summary_fail.log 2>&1; then \
+	  echo "the summary passed a run whose ECO sign-off failed"; exit 1; \
+	fi
+	@grep -q "^SIGNOFF SUMMARY FAIL: 1 items not passed" build/signoff_summary_fail.log
+	@echo "the summary refuses a failed own check and a failed sign-off, and calls an open one open: as expected"
 
 # Hand-off views of both revisions, built beside the sign-offs, then their proofs and run records
 .PHONY: signoff-views signoff-handoff

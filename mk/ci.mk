@@ -57,10 +57,10 @@ ci-lp-flow:
 # Their threads add up to 15: sec runs its three proofs at once with one thread each, the sign-off checks, the
 # layout and the 1 GHz grade's layout take four each. The model tests take one thread for about two seconds,
 # before sec starts. The reset bench and its bad input follow the sign-off checks and build with four threads,
-# about 20 s each.
+# about 20 s each, and then the sort bench and its three bad copies, about 15 s together.
 CI_LOGS := build/ci
-ci_steps_proofs := test-model signoff-summary-test release-bars-test own-check-test sec
-ci_steps_signoff := signoff-bench reset-gate-bench reset-gate-test
+ci_steps_proofs := test-model signoff-summary-test handoff-records-open-test release-bars-test own-check-test sec
+ci_steps_signoff := signoff-bench reset-gate-bench reset-gate-test sort-bench sort-bench-test
 ci_steps_layout := ci-flow ci-equiv ci-equiv-test signoff-early
 ci_steps_grade := ci-grade-flow ci-lp-flow
 ci_threads_proofs := 3

@@ -79,7 +79,7 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 # Both revisions are checked, and the target fails if either check does.
-.PHONY: handoff handoff-records handoff-test handoff-records-test
+.PHONY: handoff handoff-records handoff-test handoff-records-test handoff-records-open-test
 .NOTPARALLEL: handoff
 handoff_check = $(HANDOFF_CHECK) --dir $(call handoff_dir,$(1)) --revision $(1) > $(call handoff_dir,$(1))/check.txt 2>&1 || status=1
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_dir,$(revision))/manifest.txt)
@@ -164,3 +164,22 @@ handoff-records-test: $(handoff_test_dir)/manifest.txt
 	@grep -q "^MISS checks/power_sources.txt: 1 failing lines, such as 'RESULT FAIL'" \
 	  $(handoff_test_dir)/logs/records_failed_check.log
 	@echo "handoff_records stops on a missing sign-off output and refuses a failed check: as expected"
+
+# The records must call a sign-off that says OPEN open, with every record in place, and refuse one that says FAIL.
+# The report is a short one made for this test, in the sign-off's report format; it needs no build.
+HANDOFF_OPEN_TEST := build/handoff_records_open
+handoff_open_records = python3 scripts/handoff_records.py --dir $(HANDOFF_OPEN_TEST)/views --signoff $(1) \
+  --record checks/vt.txt=tests/cases/signoff_summary/checks/base/vt.txt
+handoff-records-open-test:
+	@rm -rf $(HANDOFF_OPEN_TEST) && mkdir -p $(HANDOFF_OPEN_TEST)/views && touch $(HANDOFF_OPEN_TEST)/views/manifest.txt
+	@$(call handoff_open_records,tests/cases/handoff_check/open/report.json) > $(HANDOFF_OPEN_TEST)/open.log 2>&1 \
+	  || { cat $(HANDOFF_OPEN_TEST)/open.log; echo "handoff_records failed an open sign-off with every record in place"; exit 1; }
+	@grep -q "^OPEN sign-off verdict: SIGNOFF OPEN ocarina_frc-lp-metal-eco" $(HANDOFF_OPEN_TEST)/open.log
+	@grep -q "^RECORDS OPEN: 1 records passed; the sign-off is open, not signed off" $(HANDOFF_OPEN_TEST)/open.log
+	@sed 's/"verdict": "OPEN"/"verdict": "FAIL"/' tests/cases/handoff_check/open/report.json > $(HANDOFF_OPEN_TEST)/failed.json
+	@if $(call handoff_open_records,$(HANDOFF_OPEN_TEST)/failed.json) > $(HANDOFF_OPEN_TEST)/failed.log 2>&1; then \
+	  echo "handoff_records passed a failed sign-off"; exit 1; \
+	fi
+	@grep -q "^MISS sign-off verdict: SIGNOFF FAIL ocarina_frc-lp-metal-eco" $(HANDOFF_OPEN_TEST)/failed.log
+	@grep -q "^RECORDS FAIL: 1 misses" $(HANDOFF_OPEN_TEST)/failed.log
+	@echo "handoff_records calls an open sign-off open and refuses a failed one: as expected"

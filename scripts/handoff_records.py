@@ -101,7 +101,13 @@ def main():
     summary = signoff_summary(report)
     with open(os.path.join(target, "signoff.txt"), "w") as file:
         file.write(summary)
-    results.append((report["verdict"] == "PASS", "sign-off verdict", summary.splitlines()[0]))
+    # A sign-off that says OPEN failed only items of the pending list: the records say so and stay open, and
+    # the hand-off is not signed off.
+    opened = []
+    if report["verdict"] == "OPEN":
+        opened.append(("sign-off verdict", summary.splitlines()[0] + " (failed items on the pending list)"))
+    else:
+        results.append((report["verdict"] == "PASS", "sign-off verdict", summary.splitlines()[0]))
 
     # The sign-off must have read the files that the views come from, and the GDS that is handed off. A report
     # can list several files of one name (the ECO's own final.def and the base's, for example), so a file is
@@ -135,9 +141,15 @@ def main():
         passed, detail = text_verdict(copy)
         results.append((passed, name, detail))
 
-    lines = [f"{'PASS' if passed else 'MISS'} {item}: {detail}" for passed, item, detail in results] + notes
+    lines = [f"{'PASS' if passed else 'MISS'} {item}: {detail}" for passed, item, detail in results] \
+        + [f"OPEN {item}: {detail}" for item, detail in opened] + notes
     misses = sum(1 for passed, _, _ in results if not passed)
-    lines.append(f"RECORDS FAIL: {misses} misses" if misses else f"RECORDS PASS: {len(results)} records")
+    if misses:
+        lines.append(f"RECORDS FAIL: {misses} misses")
+    elif opened:
+        lines.append(f"RECORDS OPEN: {len(results)} records passed; the sign-off is open, not signed off")
+    else:
+        lines.append(f"RECORDS PASS: {len(results)} records")
     with open(os.path.join(target, "summary.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))

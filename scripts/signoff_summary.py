@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Summary of make signoff: every configuration's sign-off verdict and own checks' results."""
+"""Summary of make signoff: every configuration's sign-off verdict and own checks' results.
+
+The summary passes when every own check and proof passes and every sign-off says PASS. A sign-off that says OPEN
+(all it failed stands on the pending list) leaves the summary OPEN, which exits 0 as the sign-off does; any other
+verdict, a missing or unread report, or a failed own check fails it.
+"""
 import argparse
 import json
 import sys
@@ -61,6 +66,7 @@ def main():
 
     checks = Path(args.checks)
     failures = 0
+    open_names = []
     print("Sign-off summary")
     for proof in args.proofs:
         state, detail = check_result(checks / f"{proof}.txt")
@@ -81,13 +87,24 @@ def main():
             failures += state != "PASS"
             print(f"  {state:8s} {name:14s} {detail}")
         state, figures, failed = verdict(Path(args.signoff) / f"{args.top}-{revision}" / "report.json")
-        failures += not state.startswith("PASS")
+        if state.startswith("OPEN"):
+            open_names.append(revision)
+        else:
+            failures += not state.startswith("PASS")
         shown = ", ".join(f"{label} {figures[key]}" for key, label in FIGURES if key in figures)
         print(f"  SIGNOFF {state} {args.top}-{revision}" + (f": failed {', '.join(failed)}" if failed else ""))
         if shown:
             print(f"    {shown}")
-    print("SIGNOFF SUMMARY " + ("PASS" if not failures else f"FAIL: {failures} items not passed"))
-    return 1 if failures else 0
+    if failures:
+        print(f"SIGNOFF SUMMARY FAIL: {failures} items not passed"
+              + (f"; open on pending rows: {', '.join(open_names)}" if open_names else ""))
+        return 1
+    if open_names:
+        print(f"SIGNOFF SUMMARY OPEN: every own check passed; open on pending rows, not signed off: "
+              f"{', '.join(open_names)}")
+        return 0
+    print("SIGNOFF SUMMARY PASS")
+    return 0
 
 
 if __name__ == "__main__":
