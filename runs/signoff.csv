@@ -70,19 +70,19 @@ ocarina_frc-lp,synth_cells,96536
 ocarina_frc-lp,timed_endpoints,95674
 ocarina_frc-lp,wire_length_um,953128
 ocarina_frc-lp-metal-eco,bench_lane_scanline_cycles,265
-ocarina_frc-lp-metal-eco,cell_area_um2,17181.3
+ocarina_frc-lp-metal-eco,cell_area_um2,17758.1
 ocarina_frc-lp-metal-eco,core_area_um2,71261.1
 ocarina_frc-lp-metal-eco,die_area_um2,73633.3
 ocarina_frc-lp-metal-eco,excepted_endpoints,782
 ocarina_frc-lp-metal-eco,exceptions,18
-ocarina_frc-lp-metal-eco,hold_slack_ns,0.012227
+ocarina_frc-lp-metal-eco,hold_slack_ns,0.00915
 ocarina_frc-lp-metal-eco,max_delays_ns,26.5
 ocarina_frc-lp-metal-eco,period_ns,1.25
-ocarina_frc-lp-metal-eco,power_mw,102.415
-ocarina_frc-lp-metal-eco,setup_slack_ns,0.134725
-ocarina_frc-lp-metal-eco,synth_cells,116008
-ocarina_frc-lp-metal-eco,timed_endpoints,95206
-ocarina_frc-lp-metal-eco,wire_length_um,953278
+ocarina_frc-lp-metal-eco,power_mw,102.648
+ocarina_frc-lp-metal-eco,setup_slack_ns,0.121118
+ocarina_frc-lp-metal-eco,synth_cells,118702
+ocarina_frc-lp-metal-eco,timed_endpoints,95682
+ocarina_frc-lp-metal-eco,wire_length_um,959360
 ocarina_frc-metal-eco,bench_lane_scanline_cycles,265
 ocarina_frc-metal-eco,cell_area_um2,17214.8
 ocarina_frc-metal-eco,core_area_um2,71261.1
