@@ -362,6 +362,26 @@ clock tree is at FF without hold repair.
      - 0
      - as r38
      - as r38
+   * - r42
+     - commit cf5d6cf (release 1.4's design files), power-recovered pair; six released configurations compared
+     - record run of the metal-only ECO (rows renewed), then a compare run: six final DEFs equal to release 1.4's, the power-recovered base SIGNOFF PASS, its metal-only ECO SIGNOFF OPEN on its slew row (3 pins, 379.3 ps at SS against 320), SIGNOFF SUMMARY OPEN
+     - +121.1 base, +121.1 metal-only ECO
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 118,702 metal-only ECO's synthesis
+     - 17,758 both
+   * - r43
+     - commit eb58810, frc_lane_sort alone and one term of it changed
+     - sort bench and lane testbench: every pass within ceil(4n/3) + 6 cycles on 45,280 buckets; the changed term passes the design's bench and fails the sort rate check
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -407,3 +427,5 @@ Records
 - ``r39_lp_records.rst``: the record runs of the power-recovered pair on the mended RTL; its metal-only ECO fails on slew.
 - ``r40_landing.rst``: requirement 4's landing rule counted from the read; the figures on the released RTL and the three schemes tried.
 - ``r41_compare.rst``: release 1.4's six layouts rebuilt from commit 6aeed8a to the released final DEFs.
+- ``r42_lp_open.rst``: the power-recovered metal-only ECO's rows renewed, and one compare run that ends with its sign-off OPEN on its slew row.
+- ``r43_sort_bench.rst``: the sort's read rule changed in one term, which no CI test saw, and the sort bench and rate check that catch it.
